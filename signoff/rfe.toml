@@ -49,3 +49,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement; functional mode holds scan_en and scan_mode at 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
+reason = "each domain's reset state reaches the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge"]
+reason = "the request and acknowledge of the ring node's four-phase handshake cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_addr", "u_ring.request_data", "u_ring.request_write"]
+to = ["u_ring.access_addr", "u_ring.access_data", "u_ring.access_write"]
+reason = "address, data and direction are held from the rise of the request until the acknowledge returns, and core_clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.response_data", "u_ring.response_error"]
+to = ["u_ring.response_flit"]
+reason = "the response is written before the acknowledge rises and held until the next request, and ring_clk loads it only on the synchronized acknowledge"
