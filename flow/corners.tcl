@@ -55,3 +55,19 @@ proc report_corner_timing {stage} {
     puts $report $line
     close $report
 }
+
+# Read the flow constraints with the scan ports' hold 25 ps harder than sign-off's. With scan_en
+# held high, OpenSTA passes no edge through the clock gates, so shift mode takes its mean clock
+# arrival from other registers, and its reference moved by more than 10 ps against this one.
+proc read_flow_constraints {} {
+    read_constraints $::env(FLOW_SDC)
+    set core [at_mean_arrival core_clk]
+    set ring [at_mean_arrival ring_clk]
+    set core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+    set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+    set_input_delay {*}$core -min -25 $core_in
+    set_output_delay {*}$core -min -25 $core_out
+    set_input_delay {*}$ring -min -25 [get_ports {scan_in[15]}]
+    set_output_delay {*}$ring -min -25 [get_ports {scan_out[15]}]
+    progress "scan port hold budgets 25 ps harder"
+}

@@ -314,12 +314,13 @@ proc report_banks {stage} {
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_flow_constraints
 estimate_parasitics -placement
 report_corner_timing cts_tree
 
-# repair setup at SS, then hold at FF with a margin
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Repair setup at SS with a margin, then hold at FF. Global routing took 8 ps from the clock gate
+# enables, whose gates sit near the root and get the clock about 230 ps before their enable registers.
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
 report_corner_timing cts_repair
 

@@ -24,7 +24,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rfe/base
 CHECK_FLOORPLAN = openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb
 
 .PHONY: synth floorplan place-ci place place-timing picture check-floorplan check-floorplan-ci check-floorplan-bad \
-    scan-flush scan-flush-bad
+    scan-flush scan-flush-bad check-floorplan-final
 
 # ORFS synthesis at the slow corner
 synth:
@@ -89,8 +89,9 @@ check-floorplan-bad: floorplan
 	    echo "check_floorplan accepted a wrong outline ratio (exit $$status)"; exit 1; \
 	fi
 
-# scan flush of the placed netlist
-SCAN_FLUSH = python3 $(RFE_ROOT)/scripts/scan_flush.py --odb $(PLACED_ODB) --chains $(RESULTS)/scan_chains.txt \
+# scan flush of the placed netlist, or of another database given as SCAN_FLUSH_ODB
+SCAN_FLUSH_ODB ?= $(PLACED_ODB)
+SCAN_FLUSH = python3 $(RFE_ROOT)/scripts/scan_flush.py --odb $(SCAN_FLUSH_ODB) --chains $(RESULTS)/scan_chains.txt \
     --threads $(FLOW_THREADS)
 
 scan-flush: place
@@ -107,3 +108,7 @@ scan-flush-bad: place
 	else \
 	    echo "scan_flush did not single out the cut link (exit $$status)"; exit 1; \
 	fi
+
+# floorplan targets on the routed block
+check-floorplan-final:
+	$(CHECK_FLOORPLAN) --placed $(FINAL_ODB) --settings $(RFE_ROOT)/flow/settings.mk

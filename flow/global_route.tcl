@@ -29,7 +29,20 @@ progress "global route done"
 
 # timing on global-route parasitics
 estimate_parasitics -global_routing
-read_constraints $::env(FLOW_SDC)
+read_flow_constraints
+report_corner_timing grt_routed
+
+# repair on global-route parasitics and route the changed nets again
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repair.rpt
+check_placement -verbose
+progress "repaired and routed again"
+
+estimate_parasitics -global_routing
 report_corner_timing grt
 report_stage_timing grt_cells
 

@@ -15,7 +15,13 @@ if {$::env(TIMING_PARASITICS) eq "global_routing"} {
     set_route_adjustments
     global_route -congestion_iterations 50 -allow_congestion
 }
-estimate_parasitics -$::env(TIMING_PARASITICS)
+if {$::env(TIMING_PARASITICS) eq "spef"} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $results/6_final.spef
+    }
+} else {
+    estimate_parasitics -$::env(TIMING_PARASITICS)
+}
 read_constraints $sdc
 report_corner_timing ${stage}_$mode
 

@@ -24,3 +24,48 @@ global-route: cts
 	    $(CTS_ODB) $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/global_route.tcl -- \
 	    env FLOW_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl && \
 	    $(call MODE_TIMING,grt,5_1_grt.odb,global_routing)'
+
+ROUTE_ODB = $(RESULTS)/5_2_route.odb
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
+# Detailed routing is most of the run, so it takes eight threads.
+PYTHON_EXE ?= python3
+DETAIL_ROUTE_THREADS = 8
+ROUTE_ITERATIONS = 64
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: detail-route final gds layout-picture
+
+# detailed route within the guides, reserved M7 tracks still blocked
+detail-route: global-route
+	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) detail_route $(ROUTE_ODB) \
+	    $(FLOW_DIR)/stamps/global_route.hash $(STAGE_INPUTS) $(FLOW_SCRIPTS)/detail_route.tcl -- \
+	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl
+
+# fill, final views and timing on extracted parasitics
+final: detail-route
+	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) final $(FINAL_ODB) \
+	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
+	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl && \
+	    $(call MODE_TIMING,final,6_final.odb,spef)'
+
+# GDS from the final DEF and the kit's cell layouts. The kit ships no layout for the fakeram macros,
+# so they stay empty cells named by their LEF.
+gds: final
+	@STAGE_SETTINGS="$(TOOLS) $(shell klayout -v)" $(RUN_STAGE) gds $(FINAL_GDS) \
+	    $(FLOW_DIR)/stamps/final.hash -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --output $(RESULTS)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(RESULTS) && \
+	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=rfe -rd in_def=$(RESULTS)/6_final.def \
+	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(FINAL_GDS) \
+	        -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
+# picture of the routed block
+layout-picture: final
+	@STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) layout_picture $(RESULTS)/6_final.png \
+	    $(FLOW_DIR)/stamps/final.hash $(FLOW_SCRIPTS)/layout_picture.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/layout_picture.tcl

@@ -16,3 +16,5 @@ trial-cts-root-tap,2026-12-21,e995dc6,cts,2.3,0.0,8.2,,,11726.3,80408,placed dat
 cts-cm3-01,2026-12-21,e995dc6,cts,-35.9,-3049.8,7.5,,,11951.3,82750,placed database of place-cm3-04 with scan chains; taps up to the root buffer; 3855 hold buffers; 8 banks 33 to 40 ps ahead at FF against 45; setup misses all on scan enable pins; make stopped on a script edit after writing 4_cts.odb
 cts-cm3-02,2026-12-21,e995dc6,cts,-43.1,-3924.2,7.5,,,11995.8,83360,make cts on place-cm3-04; 178 BUFx2 delay the P and R registers of 10 banks; every macro 51.9 ps or more ahead at FF and 84.5 at SS; func setup 4.0 hold 7.5; shift setup 161.9 hold 0.6; 122 scan enable pins miss in the flow SDC only; 788 s
 grt-cm3-01,2026-12-21,e995dc6,global_route,-4.1,-4.1,1.0,0,,11995.8,83360,make global-route on cts-cm3-02; reserved M7 tracks blocked; adjustments M2 0.35 M3 0.30 M4-M7 0.20; no overflow after 3 extra iterations; M3 43% used; func setup miss at the u_gate_peak enable; shift hold -0.8 at scan_in[1]; 599 s with two reroutes for the mode reports
+cts-cm3-03,2026-12-21,1e69873,cts,19.1,0.0,7.5,,,11999.4,83402,make cts on place-cm3-04 with a 15 ps setup margin and scan port hold budgets 25 ps harder in the flow; 4322 hold buffers; macros 51.9 ps or more ahead at FF; shift hold 10.1
+grt-cm3-02,2026-12-21,1e69873,global_route,24.7,0.0,3.6,0,,12015.3,83619,make global-route on cts-cm3-03 with repair on global-route parasitics; 216 hold buffers and 1 split; shift setup 199.4 hold 9.3; 925 s with the mode reports

@@ -1,0 +1,17 @@
+# Full sign-off
+
+SIGNOFF_OUT = build/signoff/rfe
+
+.PHONY: signoff signoff-only project-checks
+
+# the block from its sources to GDS and the views, the sign-off command, then the project's own checks
+signoff: gds layout-picture views
+	$(MAKE) --no-print-directory signoff-only project-checks
+
+signoff-only:
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/rfe.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+project-checks:
+	bash scripts/project_checks.sh
