@@ -212,6 +212,10 @@ Engine pipeline
 
 Every bank, work and twiddle alike, has the same five-cycle read path. Cycle 0 is the engine's address register (A) in the datapath. Cycle 1 is the bank port register (P) beside the bank, after one cycle of wire. The macro latches P at cycle 2. Its output is caught at cycle 3 by the read register (R) beside the bank, so the 240 ps access never shares a cycle with the long wire. Cycle 4 is the return register (X) at the datapath edge, after one cycle of wire back. The read crossbar (set select and rotation) sits between X and the operand register (O), loaded at cycle 5. Writes go from the write crossbar's output register through P to the macro, so each stage writes the other set a fixed number of cycles after it reads. An assertion in the engine checks that distance for every write of every stage, and another checks that the accumulator never reads and writes one S bank in the same cycle and always writes a bin 7 cycles after reading it.
 
+The routed read and write paths of every bank are listed in the Penstemon-RFE bank path table, which ``make bank-paths`` generates. For every work bank A0 to A3 and B0 to B3 and every twiddle bank T1 to T3 it counts the register stages through the netlist from A to O and from the write register to the macro. For each segment (A to P, write register to P, P to the macro inputs, macro to R, R to X and X to O) it gives the worst setup slack at SS, the worst hold slack at FF, the end registers of those paths, and the longest distance between two connected registers. Every work bank must read in five stages, the twiddle banks must all read in the same number, every bank must write two stages after the write register, and no slack may be negative. The macro input hold slack at FF is counted after the macros' 50 ps hold time, so it shows the early macro clock of R12. Each corner is timed in its own session on the extracted parasitics of the routed block, and a table made on global-route estimates says so in its first lines.
+
+The placer does not hold every P register beside its bank. In set B the address P registers sit about 120 um north of their macros, beside the A registers, so the long wire of that set is the one from P to the macro (124 to 133 um) and not the one from A to P (run bank-grt-cm3-01 on the global route of grt-cm3-02). The slack of those paths is positive, but the short P-to-macro wire assumed under Sizes and margins does not hold for set B.
+
 Clocks, resets and modes
 ------------------------
 
@@ -220,6 +224,8 @@ Clocks, resets and modes
 The crossings are the ring node's request and acknowledge, each through a ``sync_bit``, with the address, data and response held in registers from before the request or acknowledge rises until after it falls, and each domain's reset state as seen by the other, through a ``sync_bit`` each. The constraints bound every path between the clocks by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. One core period is far inside the two destination cycles for which held data is stable before its qualifier is seen, so no bit of a held word can be caught late.
 
 Each reset is asserted asynchronously and released through ``sync_reset`` in its own domain. Its output is the in-reset signal of the domain. Every other flip-flop takes the reset synchronously, because the kit's scan flip-flop has no asynchronous reset, and ``scan_mode`` bypasses the synchronizers. The five handshake outputs are ANDed with the synchronizer output, so they fall as soon as the reset is asserted, even between clock edges.
+
+The four-state reset simulation (``make reset-sim``) runs the final netlist in Icarus Verilog with the kit's cell models and the macro models, and every flip-flop and memory word starts at X. Both clocks run with unrelated phases. Both resets are held low for eight ``ring_clk`` cycles (40 ns) and released between edges, with every input idle and ``scan_en`` and ``scan_mode`` low. The five handshake outputs must stay 0 in reset, and from 40 ns after the release until 140 ns those five and ``snap_req_lane`` must never be X or Z. The simulation covers R1 of the design review, and ``make reset-sim-bad`` shows it refusing a netlist with the tap handoff clock gate held shut.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +348,9 @@ Every fakeram has its pins on its west edge, on M4, so each faces the logic that
 Layers and reserved tracks
 --------------------------
 
-Signals and clocks use M2 to M7 (M1 inside cells). The chip reserves every third M7 track over the block for its lane buses: M7 runs north to south on a 64 nm pitch from x = 16 nm, and the tracks ``3k`` are blocked over the whole die before routing (867 of 2,600). The power grid and the abstract leave them free too. A wider M7 wire needs 72 nm of spacing and would take a reserved track, so every M7 wire of the block, power included, is minimum width on an unreserved track.
+Signals and clocks use M2 to M7 (M1 inside cells). The chip reserves every third M7 track over the block for its lane buses: M7 runs north to south on a 64 nm pitch from x = 16 nm, and the tracks ``3k`` are blocked over the whole die before routing (868 of the 2,602 tracks). The power grid and the abstract leave them free too. A wider M7 wire needs 72 nm of spacing and would take a reserved track, so every M7 wire of the block, power included, is minimum width on an unreserved track.
+
+A reserved track is free when no M7 shape of the block comes closer than 0.048 um to its centre line. An edge at exactly 0.048 um is allowed, because a minimum-width wire on the next track has its edge there. ``make check-m7`` applies this rule to every M7 shape of the routed DEF (net wires and patches, special wires, via enclosures, pins and fill) and to the pin and obstruction shapes of the LEF abstract. The routing blockages that reserve the tracks are not counted.
 
 Power grid
 ----------
@@ -373,12 +381,16 @@ Power grid
 
 The top feeds the block from M8 over the M7 straps. Static IR drop must stay within 3% on VDD and VSS at the workload's power, with 3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro. At placement, before the clock tree, 99.9% of the VDD nodes dropped less than 6 mV (0.8%) when fed over every M7 strap (run ir-cm3-01). The worst nodes sat at the clock gates, which drive their whole gated clock net until the tree exists.
 
+The M7 straps are the block's supply pins and the feed points of the IR drop analysis. ``make check-layout`` reads them from the final database and ``make check-m7`` from the abstract. Every pin must be 0.032 um wide on an unreserved track, with the VSS strap one track east of each VDD strap on the first track after a reserved one. The pairs repeat every 10.752 um, the outermost pairs lie less than one pitch from the core edges, VDD and VSS have equal counts, and the pins span the core height. The abstract's pins must equal the routed DEF's. The grid has 16 pins a net, from x = 3.152 to 164.496 um.
+
 Sizes and margins
 -----------------
 
 A bank read at the slow corner takes 240 ps (the typical 218 ps with the 10% derate), so the cycle from the macro to R has about 680 ps left after the uncertainty and the register's setup, and the wire cycles A to P and R to X have about 900 ps each for up to 140 um of wire. The macros' clock pins run at least 45 ps ahead of their P and R registers at the fast corner, so that the macros' 50 ps input hold is met without hold buffers on the short P-to-macro wires. That offset lengthens the macro-to-R cycle by the same amount and shortens the P-to-macro one, which has most of the period to spare.
 
 The first synthesis counted 80,124 cells with three multipliers and 74,369 with two, against about 50,000 in the plan, and 13,454 flip-flops. Only three multipliers meet the window limit, so the block keeps three (runs place-cm3-01 and size-cm2).
+
+``make check-layout`` counts the placed logic, clock tree, buffer and tie cells, and leaves out fill, decap, taps and macros. It reads "about 50,000" as 37,500 to 62,500, so the block is listed as a miss at its present size. The same check limits SLVT cells to 28% of the counted cells, and it reports the final utilization of cells, taps and macros over the core as a figure, since 50% is the floorplan's starting value.
 
 Tap handoff protocol check
 --------------------------

@@ -23,7 +23,7 @@ check() {
         failed=$((failed + 1))
         echo "checks: $key: FAILED"
     fi
-    grep -E '^(ok|MISS|FAIL|PASS|ERROR)|FIGURE|refused|scan_flush: (PASS|FAIL)' "$log" | tail -n 30
+    grep -E '(^|: )(ok|MISS|FAIL|PASS|ERROR)|FIGURE|refused' "$log" | tail -n 30
 }
 
 check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/results/6_final.odb
