@@ -4,8 +4,8 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 read_db $results/5_2_route.odb
 set block [ord::get_db_block]
 
-# Fill the rows with filler cells only. Decap cells added after routing can break the spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the rows with filler cells of every Vt, and no decap. Decap cells added after routing can break the spacing to wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 progress "filled the rows"

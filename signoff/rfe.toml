@@ -39,6 +39,12 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# Bits 20:16 of the tap command word are zero in every command
+[[allow]]
+what = "constant_output"
+names = ["tap_cmd_data[16]", "tap_cmd_data[17]", "tap_cmd_data[18]", "tap_cmd_data[19]", "tap_cmd_data[20]"]
+reason = "bits 20:16 of the tap command word are zero by the interface guide's command format"
+
 # Estimated macro power at the workload
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 3.0, fakeram7_256x32 = 2.0 }
