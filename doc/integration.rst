@@ -27,3 +27,29 @@ Port timing
 -----------
 
 The block's port budgets count from the mean clock arrival at its own registers. Snapshot inputs arrive at most 400 ps after the core clock edge, and the block's snapshot and tap outputs must reach the lane DSPs within 450 ps. The ring gets 2.0 ns each way. The block was timed with a ``BUFx4`` driving each input and 4 fF on each output, and you should buffer the long wires to the lane DSP cluster at the block's edge to match.
+
+Hand-off views
+--------------
+
+You build the hand-off views with ``make views``, which writes them to ``build/views/`` from the routed database and checks them. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``rfe.gds``
+     - The routed block as the flow streams it. The fakeram macros in it are empty cells named by their LEF, so you merge their layouts at the top.
+   * - ``rfe.lef``
+     - An abstract of class BLOCK the size of the die. Signal pins are on M4 and M6 on the west edge and on M5 on the south edge. The supply pins VDD and VSS are the M7 straps, which you join from M8. M1 to M6 are obstructed over the whole block except one routing pitch around each pin. M7 is obstructed only over the block's own tracks, so no shape comes within 48 nm of the centre of any reserved track, and nothing is drawn on M8 or M9.
+   * - ``rfe_ss.lib``, ``rfe_tt.lib``, ``rfe_ff.lib``
+     - Timing models of cell ``rfe``, each written in a session with only that corner's Liberty loaded. Their arcs start at the clock pins without a boundary buffer and include the block's clock insertion delay, which your tree must allow for. They carry no derate, so you must derate the ``rfe`` cell at the top. The macros' extra 10% is not in them.
+   * - ``rfe.spef``
+     - Parasitics of the kit's single extraction rule set, for all three corners.
+   * - ``rfe.v``
+     - The flat netlist of standard cells, tie cells and the 17 macros, without tap or filler cells and without supply ports.
+   * - ``rfe_func_ss.sdc`` and the other five
+     - One SDC per mode and corner, with each port budget written as a plain number that includes that corner's mean clock arrival at the block's registers. Use them with ``rfe.v`` and ``rfe.spef`` at the matching corner when you time the block on its own. They name pins of the reset synchronizers and set the OpenSTA variable ``sta_preset_clear_arcs_enabled``.
+
+The bank path table of the routed block is the Penstemon-RFE bank path table, ``make bank-paths``.

@@ -26,6 +26,7 @@ global-route: cts
 	    $(call MODE_TIMING,grt,5_1_grt.odb,global_routing)'
 
 ROUTE_ODB = $(RESULTS)/5_2_route.odb
+ECO_ODB = $(RESULTS)/5_3_eco.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 # Detailed routing is most of the run, so it takes eight threads.
@@ -37,7 +38,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: detail-route final gds layout-picture
+.PHONY: detail-route eco final gds layout-picture
 
 # detailed route within the guides, reserved M7 tracks still blocked
 detail-route: global-route
@@ -46,10 +47,17 @@ detail-route: global-route
 	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl
 
+# port buffers, slew and clock slew fixes on the routed database
+eco: detail-route
+	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
+	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl -- \
+	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl'
+
 # fill, final views and timing on extracted parasitics
-final: detail-route
+final: eco
 	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) final $(FINAL_ODB) \
-	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
+	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
 	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl && \
 	    $(call MODE_TIMING,final,6_final.odb,spef)'
 

@@ -18,3 +18,5 @@ cts-cm3-02,2026-12-21,e995dc6,cts,-43.1,-3924.2,7.5,,,11995.8,83360,make cts on 
 grt-cm3-01,2026-12-21,e995dc6,global_route,-4.1,-4.1,1.0,0,,11995.8,83360,make global-route on cts-cm3-02; reserved M7 tracks blocked; adjustments M2 0.35 M3 0.30 M4-M7 0.20; no overflow after 3 extra iterations; M3 43% used; func setup miss at the u_gate_peak enable; shift hold -0.8 at scan_in[1]; 599 s with two reroutes for the mode reports
 cts-cm3-03,2026-12-21,1e69873,cts,19.1,0.0,7.5,,,11999.4,83402,make cts on place-cm3-04 with a 15 ps setup margin and scan port hold budgets 25 ps harder in the flow; 4322 hold buffers; macros 51.9 ps or more ahead at FF; shift hold 10.1
 grt-cm3-02,2026-12-21,1e69873,global_route,24.7,0.0,3.6,0,,12015.3,83619,make global-route on cts-cm3-03 with repair on global-route parasitics; 216 hold buffers and 1 split; shift setup 199.4 hold 9.3; 925 s with the mode reports
+route-cm3-01,2026-12-21,2cd9ccb,final,40.1,0.0,2.7,0,0,12015.3,83619,make gds on grt-cm3-02; 7 router passes to 0 violations in 3172 s on 8 threads; 590263 um of wire; shift setup 234.2 hold 8.8; OpenRCX with the kit's one rule set
+signoff-01,2026-12-21,2cd9ccb,signoff,40.1,0.0,2.7,0,0,12015.3,83619,signoff run on route-cm3-01 in both modes at SS TT FF; 23 checks pass; fails structure (5 constant command bits) electrical (14 unbuffered ports and 2 slews) clocks (485 pins over 60 ps at TT) sdc (scan ports in func) record; mutants open; IR 0.64%; 43 min

@@ -28,6 +28,20 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 
+# Functional mode keeps the scan ports' own budgets, a fifth of the core period on chains 0 to 14
+# and of the ring period on chain 15, with scan_en low
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 # Macros: the kit's, with the project's model where the kit ships a stub
 [[macro]]
 name = "fakeram7_64x256"

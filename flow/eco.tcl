@@ -1,0 +1,181 @@
+# Routed-database ECO
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set ::clock_tree_built 1
+load_corners $results/5_2_route.odb $::env(FLOW_SDC)
+read_flow_constraints
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+foreach corner {ss ff} {
+    read_spef -corner $corner $results/5_2_route.spef
+}
+
+proc is_repeater_master {master} {
+    regexp {^(BUF|INV)} [$master getName]
+}
+
+proc lock_placement {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+# Hold every placed cell, so that only the ECO's own cells move in legalization.
+global_route -start_incremental
+lock_placement LOCKED
+set touched {}
+
+# Put a buffer between each signal port and the logic that it meets. An input counts as
+# buffered when a single buffer or inverter is all that it drives.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        }
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set plain [expr {[llength $outputs] != 1 || ![is_repeater_master [[[lindex $outputs 0] getInst] getMaster]]}]
+    } else {
+        set plain 1
+        if {[llength $inputs] == 1 && [is_repeater_master [[[lindex $inputs 0] getInst] getMaster]]} {
+            set plain 0
+        }
+        set repeaters 1
+        foreach iterm $inputs {
+            if {![is_repeater_master [[$iterm getInst] getMaster]]} {
+                set repeaters 0
+            }
+        }
+        if {$repeaters && [llength $inputs]} {
+            set plain 0
+        }
+    }
+    if {!$plain} {
+        continue
+    }
+    set name [$bterm getName]
+    set port_net [odb::dbNet_create $block eco_port_net_$buffered]
+    set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$buffered]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend touched $net $port_net
+    progress "  buffered port $name"
+    incr buffered
+}
+progress "$buffered ports buffered"
+
+# Size up the driver of every net whose slew comes within 20 ps of the kit's 320 ps limit at SS.
+set_max_transition 300 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes ss -no_line_splits
+set report [sta::redirect_string_end]
+set resized 0
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![regexp {^([A-Z0-9]+)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} [$master getName] -> family drive suffix]} {
+        error "no larger drive known for [$master getName]"
+    }
+    set larger ""
+    foreach candidate {2 3 4 5 6f 8 10 12f 16f} {
+        set next [[ord::get_db] findMaster ${family}x${candidate}_$suffix]
+        if {$next ne "NULL" && [regsub {f$} $candidate ""] > $drive} {
+            set larger $next
+            break
+        }
+    }
+    if {$larger eq "" || [lsearch $touched $net] >= 0} {
+        continue
+    }
+    progress "  [$driver_inst getName]: [$master getName] to [$larger getName] for $inst_name/$pin_name"
+    $driver_inst swapMaster $larger
+    $driver_inst setPlacementStatus PLACED
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+        }
+    }
+    incr resized
+}
+progress "$resized drivers sized up"
+
+# The BUFx2 that delay the port and read registers of a bank drive up to 28 flops, and their sinks
+# see up to 76 ps of slew at TT against sign-off's 60. A BUFx4 of the slower RVT flavour sharpens
+# the edge and keeps most of the delay that holds the macro clock ahead of those registers.
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sharpened 0
+foreach inst [$block getInsts] {
+    if {![string match *.clock_delay_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] <= 17} {
+        continue
+    }
+    $inst swapMaster $clock_buffer
+    $inst setPlacementStatus PLACED
+    lappend touched $net [[$inst findITerm A] getNet]
+    incr sharpened
+}
+progress "$sharpened clock delay buffers made BUFx4"
+
+# legalize the new and resized cells, route their nets again
+global_connect
+detailed_placement
+check_placement -verbose
+lock_placement PLACED
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations [detailed_route_num_drvs]
+progress "ECO route done, $violations violations left"
+write_db $results/5_3_eco.odb
+progress "wrote 5_3_eco.odb"
+if {$violations} {
+    error "$violations router violations after the ECO"
+}

@@ -1,0 +1,71 @@
+# Hand-off views of the routed block
+
+VIEWS_FROM ?= $(RESULTS)/6_final
+VIEWS_DIR ?= $(RFE_ROOT)/build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+# extract on the routed block, estimate from placement on an earlier stage
+VIEWS_PARASITICS ?= extract
+# Other runs share the machine, so the views keep to three threads.
+VIEWS_JOBS = 3
+VIEWS_CORNERS = ss tt ff
+VIEWS_SESSIONS = $(foreach corner,$(VIEWS_CORNERS),model_$(corner) func_$(corner) shift_$(corner))
+VIEWS_ENV = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_FROM=$(VIEWS_FROM) \
+    VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+VIEWS_TIMING_INPUTS = $(VIEWS_FROM).odb $(VIEWS_WORK)/stamps/views_physical.hash $(FLOW_SCRIPTS)/common.tcl \
+    $(FLOW_SCRIPTS)/views_timing.tcl $(RFE_ROOT)/constraints/rfe_func.sdc $(RFE_ROOT)/constraints/rfe_shift.sdc \
+    /opt/signoff/sdc.tcl
+
+.PHONY: views views-physical views-timing views-check views-check-bad
+
+views: views-check
+
+# GDS as streamed by the flow
+$(VIEWS_DIR)/rfe.gds: $(VIEWS_FROM).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# netlist, parasitics and abstract
+views-physical: $(VIEWS_FROM).odb
+	@mkdir -p $(VIEWS_DIR)
+	@FLOW_DIR=$(VIEWS_WORK) STAGE_SETTINGS="$(VIEWS_PARASITICS) $(TOOLS)" $(RUN_STAGE) views_physical $(VIEWS_DIR)/rfe.lef \
+	    $(VIEWS_FROM).odb $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/views.tcl $(RFE_ROOT)/flow/settings.mk -- \
+	    $(VIEWS_ENV) FLOW_THREADS=$(VIEWS_JOBS) $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl
+
+# One timing session, named by view and corner (func_ss): a Liberty model or a mode's constraints.
+VIEWS_SESSION = view=$${0%_*}; corner=$${0\#*_}; \
+    case $$view in model) output=rfe_$$corner.lib ;; *) output=rfe_$${view}_$$corner.sdc ;; esac; \
+    FLOW_DIR=$(VIEWS_WORK) STAGE_SETTINGS="$$0 $(TOOLS)" $(RUN_STAGE) views_$$0 $(VIEWS_DIR)/$$output \
+    $(VIEWS_TIMING_INPUTS) -- $(VIEWS_ENV) FLOW_THREADS=1 VIEWS_VIEW=$$view VIEWS_CORNER=$$corner \
+    $(OPENROAD) $(FLOW_SCRIPTS)/views_timing.tcl
+
+# Liberty models and resolved constraints, each corner in a session of its own
+views-timing: views-physical
+	@printf '%s\n' $(VIEWS_SESSIONS) | xargs -P $(VIEWS_JOBS) -n 1 sh -c '$(VIEWS_SESSION)'
+
+# every view present and read back
+views-check: views-timing $(VIEWS_DIR)/rfe.gds
+	@VIEWS_WORK=$(VIEWS_WORK) bash $(FLOW_SCRIPTS)/views_check.sh $(VIEWS_DIR) $(VIEWS_WORK)/check
+
+# The check must refuse the abstract with whole layers obstructed, a cut model, constraints that
+# still name a reference pin, and constraints without the macros' derate.
+VIEWS_BAD = $(VIEWS_WORK)/bad
+views-check-bad: views-timing $(VIEWS_DIR)/rfe.gds
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/views && \
+	ln -s $(VIEWS_DIR)/rfe* $(VIEWS_BAD)/views/ && \
+	rm $(VIEWS_BAD)/views/rfe.lef $(VIEWS_BAD)/views/rfe_ff.lib $(VIEWS_BAD)/views/rfe_func_ss.sdc \
+	    $(VIEWS_BAD)/views/rfe_func_tt.sdc && \
+	cp $(VIEWS_WORK)/rfe_stock.lef $(VIEWS_BAD)/views/rfe.lef && \
+	head -c 100000 $(VIEWS_DIR)/rfe_ff.lib > $(VIEWS_BAD)/views/rfe_ff.lib && \
+	cp $(VIEWS_WORK)/rfe_func_ss.raw.sdc $(VIEWS_BAD)/views/rfe_func_ss.sdc && \
+	grep -v '^set_timing_derate -cell_delay' $(VIEWS_DIR)/rfe_func_tt.sdc > $(VIEWS_BAD)/views/rfe_func_tt.sdc
+	@VIEWS_WORK=$(VIEWS_WORK) bash $(FLOW_SCRIPTS)/views_check.sh $(VIEWS_BAD)/views $(VIEWS_BAD)/check \
+	    > $(VIEWS_BAD)/check.log 2>&1; status=$$?; \
+	grep '^FAIL' $(VIEWS_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .*reserved tracks free' $(VIEWS_BAD)/check.log && \
+	    grep -q '^FAIL rfe_ff.lib reads' $(VIEWS_BAD)/check.log && \
+	    grep -q '^FAIL rfe_func_ss.sdc stands alone' $(VIEWS_BAD)/check.log && \
+	    grep -q '^FAIL rfe_func_tt.sdc gives the slack' $(VIEWS_BAD)/check.log; then \
+	    echo "views_check refused the four bad views"; \
+	else \
+	    echo "views_check missed a bad view (exit $$status)"; exit 1; \
+	fi
