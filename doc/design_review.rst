@@ -120,3 +120,13 @@ The work on the specification, the models and the bench found these further faul
      - The access waits for a cycle in which the engine does not read that bank, at most one stage.
      - bench run ``test=live_writes``; engine assertion on one access a cycle at each bank port
 
+   * - W6
+     - The placer puts the address P registers of set B about 120 um north of their banks, beside the A registers, so the long wire of that set runs from P to the macro (124 to 133 um) instead of from A to P.
+     - low
+     - None yet. The P-to-macro cycle has most of the period to spare, and the routed table shows +348.8 ps of setup slack or more on every bank path at SS. A placement region beside each bank would restore the plan.
+     - bank path table (``make bank-paths``, run bank-route-cm3-01)
+   * - W7
+     - The BUFx2 that the tree stage puts on the leaf nets of a bank's port and read registers, to keep the macro clock 45 ps ahead, drive up to 28 flops, and their sinks see 76 ps of clock slew at TT against 60.
+     - medium
+     - The ECO stage makes every such buffer with more than 16 sinks a BUFx4 of the RVT flavour.
+     - sign-off ``clocks`` check (runs signoff-01 and signoff-02); bank path table for the macro input hold
