@@ -30,8 +30,10 @@ lock_placement LOCKED
 set touched {}
 
 # Put a buffer between each signal port and the logic that it meets. An input counts as
-# buffered when a single buffer or inverter is all that it drives.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# buffered when a single buffer or inverter is all that it drives. An input's buffer sits among
+# its loads, so that the long wire from the edge stays on the outside driver, and it is a fast
+# BUFx6f because snap_valid had only 40 ps of slack into the capture unit.
+set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -64,7 +66,7 @@ foreach bterm [$block getBTerms] {
             set plain 0
         }
     }
-    if {!$plain} {
+    if {!$plain || ([$bterm getIoType] ne "OUTPUT" && ![llength $inputs])} {
         continue
     }
     set name [$bterm getName]
@@ -80,9 +82,22 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm Y] connect $net
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        set x 0
+        set y 0
+        foreach iterm $inputs {
+            set location [[$iterm getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+        }
+        set x [expr {$x / [llength $inputs]}]
+        set y [expr {$y / [llength $inputs]}]
+    }
     set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend touched $net $port_net
