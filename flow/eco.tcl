@@ -69,17 +69,21 @@ foreach bterm [$block getBTerms] {
     if {!$plain || ([$bterm getIoType] ne "OUTPUT" && ![llength $inputs])} {
         continue
     }
+    # Keep the port on its own net and move the logic to a new one, because a netlist written
+    # from the database names a port's net after the port, and the SPEF must agree.
     set name [$bterm getName]
-    set port_net [odb::dbNet_create $block eco_port_net_$buffered]
+    set inner_net [odb::dbNet_create $block eco_port_net_$buffered]
     set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$buffered]
-    $bterm disconnect
-    $bterm connect $port_net
+    foreach iterm [concat $inputs $outputs] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "OUTPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-    } else {
-        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm A] connect $inner_net
         [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner_net
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [$pin_box xCenter]
@@ -100,7 +104,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend touched $net $port_net
+    lappend touched $net $inner_net
     progress "  buffered port $name"
     incr buffered
 }
