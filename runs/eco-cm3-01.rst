@@ -43,3 +43,50 @@ What the tools said (attempt 2)
    [INFO DRT-0199]   Number of violations = 1.
    [INFO DRT-0199]   Number of violations = 0.
    flow: final_func setup_ss_wns_ps -14.7 setup_ss_tns_ps -17.6 hold_ff_wns_ps 2.6 hold_ff_tns_ps 0.0 setup_failing 2 hold_failing 0
+
+What the tools said (attempt 3)
+-------------------------------
+
+::
+
+   flow: 14 ports buffered
+   flow: 2 drivers sized up
+   flow: 46 clock delay buffers made BUFx4
+   [INFO DRT-0199]   Number of violations = 555.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   flow: ECO route done, 0 violations left
+   eco: done in 1645 s
+   flow: final_func setup_ss_wns_ps 40.2 setup_ss_tns_ps 0.0 hold_ff_wns_ps 2.6 hold_ff_tns_ps 0.0 setup_failing 0 hold_failing 0
+   flow: final_shift setup_ss_wns_ps 220.9 setup_ss_tns_ps 0.0 hold_ff_wns_ps 8.8 hold_ff_tns_ps 0.0 setup_failing 0 hold_failing 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow timing on OpenRCX)
+     - route-cm3-01
+     - attempt 2
+     - attempt 3
+   * - func setup WNS at SS (ps)
+     - 40.1
+     - -14.7
+     - 40.2
+   * - func hold WNS at FF (ps)
+     - 2.7
+     - 2.6
+     - 2.6
+   * - shift setup WNS at SS (ps)
+     - 234.2
+     - 
+     - 220.9
+   * - shift hold WNS at FF (ps)
+     - 8.8
+     - 
+     - 8.8
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+With the buffer among its loads, the ``snap_valid`` path came back to the slack it had before the
+ECO. The sign-off of this database is run signoff-02.

@@ -1,0 +1,18 @@
+name,figure,value
+rfe,bench_cycles,76284
+rfe,bench_steady_end_ns,66997
+rfe,bench_steady_start_ns,47259
+rfe,bench_window_cycles,2468
+rfe,cell_area_um2,12018.7
+rfe,core_area_um2,40697.9
+rfe,die_area_um2,41592.4
+rfe,excepted_endpoints,370
+rfe,exceptions,20
+rfe,hold_slack_ns,0.00264
+rfe,max_delays_ns,6
+rfe,period_ns,1
+rfe,power_mw,71.1288
+rfe,setup_slack_ns,0.040151
+rfe,synth_cells,80471
+rfe,timed_endpoints,56617
+rfe,wire_length_um,590308

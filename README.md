@@ -8,47 +8,45 @@ The picture shows the routed block of run route-cm3-01.
 
 ## Targets and measured results
 
-The figures come from the sign-off run signoff-01 on the routed block of run route-cm3-01 (commit `2cd9ccb`), with the project's own checks run on the same database. Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power and the IR drop.
+Figures come from the sign-off run signoff-02 on the ECO database of run eco-cm3-01, built by `make signoff` on a clean checkout of commit `a805ccf`, and from the project's own checks, which ran on that database or, where marked, on the routed database before the ECO (route-cm3-01, signoff-01, commit `2cd9ccb`). Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power and the IR drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +40.1 ps in `func`, +234.2 ps in `shift` (TT +182.3, FF +252.4 in `func`) | signoff-01 |
-| hold | no negative slack at any corner | +2.7 ps at FF in both modes (+13.5 at SS) | signoff-01 |
-| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 42 ps | signoff-01 |
-| macro clock ahead of P and R at FF (R12) | at least 45 ps | 51.9 ps at the closest bank after the tree | cts-cm3-03 |
-| bank read latency | five cycles from A to O, equal for every work bank | 5 at every work and twiddle bank, all slack positive (global-route estimate); the routed table is open | bank-grt-cm3-01 |
-| window rate at W = 4 | at most 2,700 cycles a window | 2,468 | signoff-01 bench |
-| placed cells | about 50,000 | 83,619 (80,471 at synthesis; 74,256 with two multipliers) | signoff-01, size-cm2 |
+| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +40.2 ps in `func`, +220.9 ps in `shift` (TT +182.0, FF +252.4 in `func`) | signoff-02 |
+| hold | no negative slack at any corner | +2.6 ps at FF in both modes (+13.5 at SS) | signoff-02 |
+| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 42 ps | signoff-02 |
+| clock pin slew at TT | at most 60 ps | 52.0 ps | signoff-02 |
+| macro clock ahead of P and R at FF (R12) | at least 45 ps | 51.9 ps at the closest bank after the tree; macro input hold +23.9 ps at FF routed | cts-cm3-03, bank-route-cm3-01 |
+| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; farthest bank B0 at +368.3 ps | bank-route-cm3-01 |
+| window rate at W = 4 | at most 2,700 cycles a window | 2,468 | signoff-02 bench |
+| placed cells | about 50,000 | 83,633 (80,471 at synthesis; 74,256 with two multipliers), listed | signoff-02, size-cm2 |
 | SLVT share | at most 28% of cells | 2.8% | `make check-layout` |
-| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), 50.00% at the floorplan, 54.0% routed | place-cm3-03, signoff-01 |
+| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), 50.00% at the floorplan, 54.0% routed | place-cm3-03, signoff-02 |
 | reserved M7 tracks | every third track free | 868 of 2,602 tracks free in the routed DEF and the LEF abstract | `make check-m7` |
-| static IR drop | 3% per rail | 0.64% (4.5 mV), fed over the 16 M7 straps of each rail | signoff-01 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS clean, 0 router violations | signoff-01 |
-| clock pin slew at TT | at most 60 ps | 75.95 ps on 485 of 13,454 pins (open) | signoff-01 |
-| scan | 16 chains flush | 16 of 16 on the routed netlist | `make scan-flush` |
-| reset | no control output unknown after reset (R1) | none, four-state Icarus run on the routed netlist | `make reset-sim` |
+| static IR drop | 3% per rail | 0.64% (4.5 mV), fed over the 16 M7 straps of each rail | signoff-02 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS clean, 0 router violations | signoff-02 |
+| scan | 16 chains flush | 16 of 16 before the ECO; the ECO netlist does not compile (listed) | route-cm3-01, signoff-02 |
+| reset | no control output unknown after reset (R1) | none before the ECO; two ring outputs X on the ECO netlist (listed) | route-cm3-01, signoff-02 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification, the interface guide, the design review table (R1 to R13 and W1 to W5), the integration notes with the hand-off views, and the tap handoff model in `doc/`.
+* The specification, the interface guide, the design review table (R1 to R13 and W1 to W7), the integration notes with the hand-off views, the bank path table and the tap handoff model in `doc/`.
 * The Murphi model of the tap link (`make model`), the bit-exact reference model with 44 unit tests, and the expected results it writes into `tests/cases/`.
-* The whole RTL at full size with all 17 macros, and the self-checking testbench: all twelve runs pass on the RTL and on the synthesized and routed netlists (sign-off's `bench` and `gatesim`), with 99.2% of lines and 97.9% of branches covered.
-* The physical flow from synthesis to GDS: floorplan, 16 scan chains stitched by placement, a clock tree with the macros' early clock, global route with repair, detailed route to zero violations, fill and GDS (`make gds`).
-* Sign-off on the routed block: 23 checks pass, among them slack in both modes at three corners, equivalence, RTL match, crossings, DRC, LVS, routing, IR drop and power.
-* The project's own checks: scan flush, four-state reset simulation, cell count and SLVT share, outline, reserved M7 tracks in the DEF and the LEF, IR feed points, and the bank path table, each seen to refuse a bad case.
-* The hand-off views (`make views`): GDS, LEF abstract with the reserved tracks free, Liberty models of SS, TT and FF, netlist, SPEF and SDC.
+* The whole RTL at full size with all 17 macros, and the self-checking testbench: all twelve runs pass on the RTL and on the synthesized and final netlists (sign-off's `bench` and `gatesim`), with 99.2% of lines and 97.9% of branches covered, and coverage in CI.
+* The physical flow from synthesis to GDS: floorplan, 16 scan chains stitched by placement, a clock tree with the macros' early clock, global route with repair, detailed route to zero violations, an ECO stage on the routed database, fill and GDS (`make gds`).
+* Sign-off on the routed block: 22 checks pass in signoff-02, among them slack in both modes at three corners, clocks, electrical, sdc, crossings, DRC, LVS, routing, IR drop, power and gatesim. The figures are recorded in `runs/signoff.csv`.
+* The project's own checks, each seen to refuse a bad case: scan flush, four-state reset simulation, cell count and SLVT share, outline, reserved M7 tracks in the DEF and the LEF, IR feed points and the bank path table.
+* The hand-off views (`make views`): GDS, LEF abstract with the reserved tracks free, Liberty models of SS, TT and FF each from a session of its own, netlist, SPEF and SDC.
 
 Open, each listed in `signoff/pending`:
 
-* `electrical`: 14 ports meet logic without a buffer, and two pins are 1 to 3 ps over the 320 ps slew limit at SS.
-* `clocks`: 485 clock pins behind the bank register delay buffers see up to 76 ps of slew at TT, against 60.
+* `structure`, `equiv`, `rtl`, `scan-flush`, `reset-sim` and `views`: the ECO moved 14 ports onto new nets, and a netlist written from the database names each port's net after the port, so the port merges with the buffer's inner net. The layout is right (LVS passes). `flow/eco.tcl` now keeps each port on its own net (commit `adfc85c`), and the next `make signoff` reruns the ECO and these checks. Before the ECO all of them passed on the routed block (signoff-01, route-cm3-01), except structure, which then lacked only the allow entry for the five zero command bits.
 * `mutants`: 25 of 30 caught in the draw over all modules, against 26 needed. The five survivors hold a clock gate open or reload a bank's read registers every cycle, which changes no port.
-* `record`: no recorded sign-off figures yet.
-* `check-layout`: 83,619 placed cells against about 50,000. Three multipliers are kept, because two miss the window limit (run size-cm2).
+* `check-layout`: 83,633 placed cells against about 50,000. Three multipliers are kept, because two miss the window limit (run size-cm2).
 
-The ECO stage `flow/eco.tcl` on the routed database buffers the ports and sharpens the slow clock and data edges; its run is the next sign-off. The block is not signed off.
+The block is not signed off.
 
 ## RTL freeze
 
