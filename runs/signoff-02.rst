@@ -62,8 +62,11 @@ signoff-01 no longer have anything under them; they are removed.
      - 0, 0
      - 0, 0
 
-Project checks on the same database: ``check-floorplan``, ``check-layout`` (cell count listed),
-``check-m7`` and ``bank-paths`` ran as below; ``scan-flush`` and ``reset-sim`` failed.
+Project checks on the same database: ``check-layout`` passed but for the listed cell count (83,633
+cells, SLVT 2.8%, 16 supply straps a rail), ``check-m7`` passed on the routed DEF and the LEF, and
+``bank-paths`` passed (run bank-eco-cm3-01, the same figures as bank-route-cm3-01), each with its
+bad case refused. ``scan-flush`` and ``reset-sim`` failed. ``check-floorplan`` on the final database
+had not finished after 15 minutes, with its macro and keep-out items passed, and was stopped.
 
 Diagnosis
 ---------

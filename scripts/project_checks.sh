@@ -13,7 +13,7 @@ check() {
     shift
     local log=build/checks/$key.log
     echo "checks: $key: make $*"
-    if make --no-print-directory "$@" > "$log" 2>&1; then
+    if make --no-print-directory -k "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "checks: $key: passed"
     elif grep -q "^$key " signoff/pending 2>/dev/null; then

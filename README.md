@@ -16,8 +16,8 @@ Figures come from the sign-off run signoff-02 on the ECO database of run eco-cm3
 | hold | no negative slack at any corner | +2.6 ps at FF in both modes (+13.5 at SS) | signoff-02 |
 | port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 42 ps | signoff-02 |
 | clock pin slew at TT | at most 60 ps | 52.0 ps | signoff-02 |
-| macro clock ahead of P and R at FF (R12) | at least 45 ps | 51.9 ps at the closest bank after the tree; macro input hold +23.9 ps at FF routed | cts-cm3-03, bank-route-cm3-01 |
-| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; farthest bank B0 at +368.3 ps | bank-route-cm3-01 |
+| macro clock ahead of P and R at FF (R12) | at least 45 ps | 51.9 ps at the closest bank after the tree; macro input hold +23.9 ps at FF routed | cts-cm3-03, bank-eco-cm3-01 |
+| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; farthest bank B0 at +368.3 ps | bank-eco-cm3-01 |
 | window rate at W = 4 | at most 2,700 cycles a window | 2,468 | signoff-02 bench |
 | placed cells | about 50,000 | 83,633 (80,471 at synthesis; 74,256 with two multipliers), listed | signoff-02, size-cm2 |
 | SLVT share | at most 28% of cells | 2.8% | `make check-layout` |
