@@ -60,3 +60,14 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_window_cycles"
 max = 2700
+
+# outline frozen with the RTL: 166.536 x 249.750 um, 3:2 with the long edge west, 50% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 41592.0
+max = 41593.0
+
+[[goal]]
+figure = "die_width_um"
+min = 166.53
+max = 166.54
