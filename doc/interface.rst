@@ -183,7 +183,7 @@ The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is
 Estimates
 ---------
 
-An estimate covers one lane and ``W`` windows. Estimates run in lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables, and each ends with a new peak report in the ``PEAK`` registers. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
+An estimate covers one lane and ``W`` windows. Estimates run in lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables, and each ends with a new peak report in the ``PEAK`` registers. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates, unless the handoff of an earlier report is still running. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
 
 The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and its handoff finish and starts no other. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues with the lane that ``snap_req_lane`` names, and the collection keeps its count and its ``W``.
 
@@ -191,7 +191,7 @@ The delay profile, the peak rule and the handoff decisions are defined bit-exact
 
 A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and both the loader and ``snap_req_lane`` move to the next enabled lane after the abandoned one, where a new collection and estimate start. A window of a disabled lane is never loaded. It is dropped at load and counted in ``DROP_LANE``, and an estimate of a disabled lane that still needs a window is abandoned as soon as it waits for one, without a count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
-The sustained rate below assumes that each handoff ends within one estimate (about 9,800 cycles at ``W = 4``). A handoff of 20 commands needs a mean status delay below about 490 cycles for that. A slower lane DSP holds the next report in the peak picker, and the engine then waits before its next profile stream.
+Accumulation never waits for a handoff. A report that is made while the handoff of an earlier report still runs is published in the ``PEAK`` registers as usual, but it gets no handoff, and ``HANDOFF_SKIPS`` counts it. This holds for every report, also one whose copy of ``HANDOFF`` is 0. A handoff of up to 4 queries and 16 further commands ends within one estimate (about 9,800 cycles at ``W = 4``) when the lane DSP's mean status delay is below about 490 cycles, and then no report is skipped. At a status delay near the 1,000-cycle limit a handoff takes about two estimates, so about every other report is skipped. With a constant delay the skipped lanes can then be the same ones in every rotation, and those lanes never get a handoff. You can raise ``WINDOWS`` so that each handoff ends within one estimate, and ``HANDOFF_SKIPS`` tells you when that is needed.
 
 The sustained rate at ``W = 4``, from the first accepted beat of one estimate to that of the next, is at most 2,700 core cycles per window when the lane DSP offers windows whenever ``snap_ready`` is high.
 
@@ -259,7 +259,7 @@ A handoff on lane ``L`` runs in this order.
 
 A lane DSP that stops answering must not hold up the other lanes. The controller counts the core cycles from the cycle in which a command is taken on the tap link until its matching status is taken. A status taken at the ``STATUS_LIMIT``-th rising edge after the edge at which the command was taken, or earlier, is matched as usual. When none has come by then (a limit of 0 never expires, and the limit is read as the command is taken), the handoff on that lane is abandoned: no further command is sent for that report, ``STATUS_TIMEOUTS`` counts it, and the controller takes the next report. A status that arrives after its handoff was abandoned finds no command outstanding, so it is dropped and counted in ``DROP_STATUS``. A tap that the abandoned handoff left ``FROZEN`` is released at that lane's next handoff, as after a core reset, and stays frozen while its lane is disabled. The limit covers only the wait for a status. A command that the lane DSP never takes holds the link, as the valid and ready rules require.
 
-Every peak report is followed by a handoff on its lane while the estimate's copy of ``HANDOFF`` is set, even a report with no peaks, so that a tap left frozen by a core reset is released at the lane's next estimate.
+Every peak report is followed by a handoff on its lane while the estimate's copy of ``HANDOFF`` is set, even a report with no peaks, so that a tap left frozen by a core reset is released at the lane's next estimate. The only exception is a report that finds the previous handoff still running, which is skipped as stated under Estimates. A tap left frozen then waits for the lane's next handoff.
 
 Status words are matched to the outstanding command by opcode, lane, tap and sequence tag. A status that arrives while no command is outstanding, or that does not match, is taken, dropped and counted in ``DROP_STATUS``. ``tap_sts_ready`` is high whenever the core is out of reset, so a stale status never blocks the link. A status reports the tap after the command, and its values unchanged on a reject.
 
@@ -411,6 +411,11 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - RO
      - 0
      - 15:0 handoffs abandoned because no status came within ``STATUS_LIMIT``, saturating
+   * - 0x0018
+     - ``HANDOFF_SKIPS``
+     - RO
+     - 0
+     - 15:0 peak reports that found the previous handoff still running and got no handoff, saturating
    * - 0x0020 to 0x0027
      - ``PEAK0`` to ``PEAK7``
      - RO
@@ -498,6 +503,8 @@ Where requests meet
      - the collection ends and the window is dropped at load
    * - ``CONTROL.ENABLE`` cleared in the cycle in which the window time-out expires
      - order free: the estimate is abandoned and counted, or it waits for ``ENABLE``
+   * - a peak report made at the clock edge at which a handoff ends
+     - the report is handed off. The controller judges a report in the cycle after the edge at which the ``PEAK`` registers take it, and it is idle from the edge at which its handoff ends, so a report taken one edge earlier is skipped and counted in ``HANDOFF_SKIPS``. A handoff ends at the second edge after the edge at which its last status is taken, or at the ``STATUS_LIMIT + 1``-th edge after the edge at which the command was taken when that status times out. When the four queries call for no further command, it ends at the third edge after the last query status is taken, plus ``11 + s`` edges for each peak of the report, where ``s`` is ``8 + SEED_SHIFT - X`` clamped to 0 to 31.
    * - a window that starts to load in the cycle in which ``WINDOW_LIMIT`` expires
      - the window is loaded and the estimate goes on
    * - two peaks within one guard zone

@@ -23,7 +23,6 @@ module peak_pick (
     input  logic         est_handoff,
 
     output logic         peaks_valid,
-    input  logic         peaks_ready,
     output logic [2:0]   peaks_lane,
     output logic [3:0]   peaks_count,
     output logic [79:0]  peaks_lag,
@@ -448,13 +447,14 @@ module peak_pick (
     end
 
     // Handoff and readout copy
+    // The report is offered to the handoff for one cycle and never held, so the next profile stream never waits.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             peaks_valid <= 1'b0;
             prof_ready <= 1'b0;
         end else begin
-            peaks_valid <= walk_end | (peaks_valid & ~peaks_ready);
-            prof_ready <= (state == IDLE) & ~scan_start & ~(peaks_valid & ~peaks_ready);
+            peaks_valid <= walk_end;
+            prof_ready <= (state == IDLE) & ~scan_start;
         end
     end
 
@@ -477,7 +477,7 @@ module peak_pick (
     end
 
     // Clock request
-    assign clock_enable = prof_valid | (state != IDLE) | (peaks_valid & peaks_ready) | (prof_ready != ~peaks_valid);
+    assign clock_enable = prof_valid | (state != IDLE) | peaks_valid | ~prof_ready;
 
     // Profile stream contract
     assert property (@(posedge clk) disable iff (!rst_n) !scan_start || prof_lag == est_span - 10'd1);

@@ -199,7 +199,6 @@ module rfe #(
 
     // Peak report
     logic         peaks_valid;
-    logic         peaks_ready;
     logic [2:0]   peaks_lane;
     logic [3:0]   peaks_count;
     logic [79:0]  peaks_lag;
@@ -225,6 +224,7 @@ module rfe #(
     logic [15:0]  tap_fault;
     logic [15:0]  tap_skip;
     logic [15:0]  status_timeouts;
+    logic [15:0]  handoff_skips;
 
     // Ring
     logic         ring_in_ready_reg;
@@ -232,6 +232,7 @@ module rfe #(
 
     snap_capture u_capture (
         .clk              (capture_clk),
+        .port_clk         (core_clk),
         .rst_n            (core_reset_n),
         .clock_enable     (capture_clock_enable),
         .snap_valid       (snap_valid),
@@ -363,7 +364,6 @@ module rfe #(
         .est_seed_gain    (est_seed_gain),
         .est_handoff      (est_handoff),
         .peaks_valid      (peaks_valid),
-        .peaks_ready      (peaks_ready),
         .peaks_lane       (peaks_lane),
         .peaks_count      (peaks_count),
         .peaks_lag        (peaks_lag),
@@ -383,10 +383,10 @@ module rfe #(
 
     tap_handoff u_handoff (
         .clk               (handoff_clk),
+        .port_clk          (core_clk),
         .rst_n             (core_reset_n),
         .clock_enable      (handoff_clock_enable),
         .peaks_valid       (peaks_valid),
-        .peaks_ready       (peaks_ready),
         .peaks_lane        (peaks_lane),
         .peaks_count       (peaks_count),
         .peaks_lag         (peaks_lag),
@@ -409,7 +409,8 @@ module rfe #(
         .drop_status       (drop_status),
         .tap_fault         (tap_fault),
         .tap_skip          (tap_skip),
-        .status_timeouts   (status_timeouts)
+        .status_timeouts   (status_timeouts),
+        .handoff_skips     (handoff_skips)
     );
 
     ring_node u_ring (
@@ -455,6 +456,7 @@ module rfe #(
         .tap_skip           (tap_skip),
         .window_timeouts    (window_timeouts),
         .status_timeouts    (status_timeouts),
+        .handoff_skips      (handoff_skips),
         .rep_count          (rep_count),
         .rep_lane           (rep_lane),
         .rep_exp            (rep_exp),

@@ -47,6 +47,7 @@ module ring_node (
     input  logic [15:0]  tap_skip,
     input  logic [15:0]  window_timeouts,
     input  logic [15:0]  status_timeouts,
+    input  logic [15:0]  handoff_skips,
 
     input  logic [3:0]   rep_count,
     input  logic [2:0]   rep_lane,
@@ -327,6 +328,7 @@ module ring_node (
         .tap_skip(tap_skip),
         .window_timeouts(window_timeouts),
         .status_timeouts(status_timeouts),
+        .handoff_skips(handoff_skips),
         .rep_count(rep_count),
         .rep_lane(rep_lane),
         .rep_exp(rep_exp),

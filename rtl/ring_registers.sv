@@ -36,6 +36,7 @@ module ring_registers (
     input  logic [15:0]  tap_skip,
     input  logic [15:0]  window_timeouts,
     input  logic [15:0]  status_timeouts,
+    input  logic [15:0]  handoff_skips,
 
     input  logic [3:0]   rep_count,
     input  logic [2:0]   rep_lane,
@@ -100,6 +101,7 @@ module ring_registers (
             16'h0015: read_word = {16'd0, tap_skip};
             16'h0016: read_word = {16'd0, window_timeouts};
             16'h0017: read_word = {16'd0, status_timeouts};
+            16'h0018: read_word = {16'd0, handoff_skips};
             16'h0020: read_word = peak_word[0];
             16'h0021: read_word = peak_word[1];
             16'h0022: read_word = peak_word[2];

@@ -2,6 +2,7 @@
 
 module snap_capture (
     input  logic         clk,
+    input  logic         port_clk,
     input  logic         rst_n,
     output logic         clock_enable,
 
@@ -57,6 +58,7 @@ module snap_capture (
     end
 
     // Framing at the snapshot port
+    // The port registers run on the free-running clock, so snap_valid never reaches the clock gate's enable.
     logic       accept;
     logic [4:0] beat_count;
     logic       window_long;
@@ -68,7 +70,7 @@ module snap_capture (
     assign window_good = accept & snap_last & ~window_long & (beat_count == 5'd31);
     assign window_bad = accept & snap_last & ~window_good;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             beat_count <= '0;
             window_long <= 1'b0;
@@ -84,13 +86,13 @@ module snap_capture (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (accept && beat_count == 5'd0 && !window_long) begin
             window_lane <= snap_lane;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             drop_length <= '0;
         end else if (window_bad && drop_length != 16'hffff) begin
@@ -109,17 +111,24 @@ module snap_capture (
     assign full_count_next = full_count + {1'b0, window_good} - {1'b0, bank_release};
     assign ready_next = cfg_enable & (full_count_next != 2'd2);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             write_select <= 1'b0;
-            read_select <= 1'b0;
             full_count <= '0;
             snap_ready_reg <= 1'b0;
         end else begin
             write_select <= write_select ^ window_good;
-            read_select <= read_select ^ bank_release;
             full_count <= full_count_next;
             snap_ready_reg <= ready_next;
+        end
+    end
+
+    // Read bank select
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_select <= 1'b0;
+        end else begin
+            read_select <= read_select ^ bank_release;
         end
     end
 
@@ -130,7 +139,7 @@ module snap_capture (
     logic [4:0]   in_addr;
     logic [255:0] in_data;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             in_write <= 1'b0;
             in_good <= 1'b0;
@@ -141,7 +150,7 @@ module snap_capture (
     end
 
     // Load the data registers every cycle to keep accept off their enables, since snap_valid arrives late.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         in_bank <= write_select;
         in_addr <= beat_count;
         in_data <= snap_data;
@@ -474,8 +483,7 @@ module snap_capture (
     end
 
     // Clock request
-    assign clock_enable = accept
-                        | load_start
+    assign clock_enable = load_start
                         | collect_skip
                         | (cfg_lane_enable != lane_enable)
                         | in_write
@@ -484,8 +492,7 @@ module snap_capture (
                         | (|stage_valid)
                         | load_valid
                         | (|port_ce)
-                        | (|macro_read)
-                        | ((cfg_enable & (full_count != 2'd2)) != snap_ready_reg);
+                        | (|macro_read);
 
     // Bank use invariants
     assert property (@(posedge clk) disable iff (!rst_n) !(in_write && read_issue && in_bank == stream_bank));

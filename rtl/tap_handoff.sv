@@ -2,11 +2,11 @@
 
 module tap_handoff (
     input  logic         clk,
+    input  logic         port_clk,
     input  logic         rst_n,
     output logic         clock_enable,
 
     input  logic         peaks_valid,
-    output logic         peaks_ready,
     input  logic [2:0]   peaks_lane,
     input  logic [3:0]   peaks_count,
     input  logic [79:0]  peaks_lag,
@@ -33,7 +33,8 @@ module tap_handoff (
     output logic [15:0]  drop_status,
     output logic [15:0]  tap_fault,
     output logic [15:0]  tap_skip,
-    output logic [15:0]  status_timeouts
+    output logic [15:0]  status_timeouts,
+    output logic [15:0]  handoff_skips
 );
 
     localparam logic [2:0] OP_FREEZE = 3'd1;
@@ -57,6 +58,7 @@ module tap_handoff (
     } phase_t;
 
     phase_t      phase;
+    logic        peaks_ready;
 
     logic [2:0]  report_lane;
     logic [3:0]  report_count;
@@ -126,8 +128,18 @@ module tap_handoff (
         end
     endfunction
 
+    // Take a report only while idle, and skip it otherwise
+    // The picker never waits, so a slow lane DSP cannot hold up the accumulation.
     assign peaks_ready = phase == PHASE_IDLE;
-    assign clock_enable = (phase != PHASE_IDLE) || awaiting || peaks_valid || tap_sts_valid || status_valid;
+    assign clock_enable = (phase != PHASE_IDLE) || awaiting || peaks_valid || status_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            handoff_skips <= 16'd0;
+        end else if (peaks_valid && !peaks_ready) begin
+            handoff_skips <= increment(handoff_skips);
+        end
+    end
 
     // Take the report
     always_ff @(posedge clk) begin
@@ -146,9 +158,10 @@ module tap_handoff (
         end
     end
 
-    // Register every status at the port.
-    // The ready register stays 1 so that the port follows the core reset alone.
-    always_ff @(posedge clk) begin
+    // Register every status at the port
+    // The ready register stays 1 so that the port follows the core reset alone. The port registers run on the
+    // free-running clock, so tap_sts_valid never reaches the clock gate's enable.
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             tap_sts_ready_reg <= 1'b1;
             status_valid <= 1'b0;
@@ -158,7 +171,7 @@ module tap_handoff (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (tap_sts_valid && tap_sts_ready_reg) begin
             status_data <= tap_sts_data;
         end
