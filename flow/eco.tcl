@@ -178,6 +178,12 @@ foreach inst [$block getInsts] {
 }
 progress "$sharpened clock delay buffers made BUFx4"
 
+# Read the constraints again now that the routed parasitics and the edited clock buffers are in.
+# The port budgets take the register nearest the mean clock arrival as their reference, and a
+# reference picked from unrouted estimates arrived 13.6 ps late at FF, so the repair saw +16.4 ps
+# of hold at snap_data[63] where sign-off saw +2.8 ps (run record port-paths-01).
+read_constraints $::env(RFE_ROOT)/constraints/rfe_func.sdc
+
 # Size up cells on functional paths that come within 15 ps of a setup miss at SS. Only sizes
 # change, so no net is added and every placed cell keeps its row. The threshold voltage swap is
 # left off, because it crashes in swapMaster on the routed database of this OpenROAD build.
