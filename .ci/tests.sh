@@ -41,6 +41,8 @@ step flow-place make place-ci FLOW_THREADS=8 PLACE_TIMING_DRIVEN=0
 step floorplan-check make check-floorplan-ci PLACE_TIMING_DRIVEN=0
 step floorplan-check-bad make check-floorplan-bad PLACE_TIMING_DRIVEN=0
 step early make early-only
+step gate-enables make check-gate-enables
+step gate-enables-bad make check-gate-enables-bad
 
 # collect the sign-off runs
 wait $sign_pid

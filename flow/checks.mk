@@ -68,3 +68,13 @@ reset-sim-bad:
 	    > $(CHECKS_DIR)/reset_sim_bad.log 2>&1; \
 	status=$$?; $(call REFUSED,$(CHECKS_DIR)/reset_sim_bad.log,$$status,"tap_cmd_valid known after release",\
 	    the netlist with the tap handoff clock gate held shut)
+
+.PHONY: check-gate-enables check-gate-enables-bad
+
+# no input port in the cone of a clock gate enable, on the elaborated RTL
+check-gate-enables:
+	bash $(RFE_ROOT)/scripts/check_gate_enables.sh
+
+# The check must refuse the capture enable that still takes snap_valid.
+check-gate-enables-bad:
+	bash $(RFE_ROOT)/scripts/check_gate_enables.sh --bad

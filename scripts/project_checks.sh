@@ -26,6 +26,7 @@ check() {
     grep -E '(^|: )(ok|MISS|FAIL|PASS|ERROR)|FIGURE|refused' "$log" | tail -n 30
 }
 
+check gate-enables check-gate-enables check-gate-enables-bad
 check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/results/6_final.odb
 check reset-sim reset-sim reset-sim-bad
 check check-floorplan check-floorplan-final
