@@ -1,7 +1,7 @@
 Penstemon-RFE specification
 ===========================
 
-Penstemon-RFE estimates the reflections seen by the eight lanes of one octal SerDes macro of a PAM4 receiver and hands four floating FFE taps per lane to the largest of them. It is one flat ASAP7 block, ``rfe``, clocked at 1.0 GHz, with 17 SRAM macros and about 50,000 placed cells. This document is the plan for the block: units, memories, pipeline, arithmetic, clocks, floorplan, and the sizes and margins derived from them. What is seen at the ports and registers is in the Penstemon-RFE interface guide.
+Penstemon-RFE estimates the reflections seen by the eight lanes of one octal SerDes macro of a PAM4 receiver and hands four floating FFE taps per lane to the largest of them. It is one flat ASAP7 block, ``rfe``, clocked at 1.0 GHz, with 17 SRAM macros and about 84,000 placed cells. The requirements estimate about 50,000, and the section Sizes and margins derives the larger figure unit by unit. This document is the plan for the block: units, memories, pipeline, arithmetic, clocks, floorplan, and the sizes and margins derived from them. What is seen at the ports and registers is in the Penstemon-RFE interface guide.
 
 Units
 -----
@@ -332,7 +332,7 @@ Window budget
      - 2,466
      - 3,266
 
-The figures come from the engine's cycle counts in simulation. The limit is 2,700 cycles a window at ``W = 4``, so only three multipliers meet it. The loader's 256 cycles overlap the cross-spectrum pass and the profile stream, and the handoff overlaps the next estimate.
+The figures come from the engine's cycle counts in simulation. The limit is 2,700 cycles a window at ``W = 4``, so only three multipliers meet it. The requirements allow two or three, and two would save only 5,755 cells at synthesis (run size-cm2), so ``COMPLEX_MULTIPLIERS`` stays 3. The loader's 256 cycles overlap the cross-spectrum pass and the profile stream, and the handoff overlaps the next estimate.
 
 Floorplan
 ---------
@@ -413,9 +413,187 @@ Sizes and margins
 
 A bank read at the slow corner takes 240 ps (the typical 218 ps with the 10% derate), so the cycle from the macro to R has about 680 ps left after the uncertainty and the register's setup, and the wire cycles A to P and R to X have about 900 ps each for up to 140 um of wire. The macros' clock pins run at least 45 ps ahead of their P and R registers at the fast corner, so that the macros' 50 ps input hold is met without hold buffers on the short P-to-macro wires. That offset lengthens the macro-to-R cycle by the same amount and shortens the P-to-macro one, which has most of the period to spare.
 
-The first synthesis counted 80,124 cells with three multipliers and 74,369 with two, against about 50,000 in the plan, and 13,454 flip-flops. Only three multipliers meet the window limit, so the block keeps three (runs place-cm3-01 and size-cm2).
+Planned cells
+~~~~~~~~~~~~~
 
-``make check-layout`` counts the placed logic, clock tree, buffer and tie cells, and leaves out fill, decap, taps and macros. It reads "about 50,000" as 37,500 to 62,500, so the block is listed as a miss at its present size. The same check limits SLVT cells to 28% of the counted cells, and it reports the final utilization of cells, taps and macros over the core as a figure, since 50% is the floorplan's starting value.
+The planned size is counted from the registers of each unit and the logic in front of them. A flip-flop is one cell, the kit's DFFHQNx1, whose only output is inverted, so a register that feeds another register, a macro or a port also takes an inverter. Every other cell is counted with the registers that it feeds. The cost of each kind of logic is measured on the synthesized netlist, over register groups that hold that kind alone, and the complex multiplier is synthesized by itself with the flow's settings. Synthesis maps every adder to plain gates, because the flow gives no adder map, and ABC maps the whole block with its speed script at the end (``-noabc`` leaves out only the early ABC pass of Yosys). A 16-bit adder bit then costs about three cells besides its flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - logic in front of a register bit
+     - cells a bit
+     - measured on
+   * - none, register feeding logic
+     - 0
+     - capture input registers
+   * - none, register feeding a register
+     - 1.00
+     - twiddle and y0 delay
+   * - synchronous reset
+     - 1.31
+     - engine tag pipelines
+   * - load enable
+     - 2.65
+     - handoff report, X registers
+   * - reset and load enable
+     - 3.84
+     - engine parameter copy
+   * - 16-bit saturating counter
+     - 3.50
+     - seven event counters
+   * - one of two sources, or hold
+     - 4.47
+     - capture read registers
+   * - one of up to five sources
+     - 4.27
+     - butterfly block shift
+   * - one of eight sources
+     - 12.43
+     - O registers
+   * - 16-bit adder
+     - 2.91
+     - butterfly adders
+   * - 33-bit adder
+     - 4.41
+     - accumulator low halves
+   * - 64-bit shift by 0 to 30
+     - 5.36
+     - accumulator alignment
+   * - magnitude compare, a bit of operand
+     - 2.09
+     - peak list compares
+   * - one of 50 offsets, one-hot
+     - 45.71
+     - accumulator output
+   * - one of 64 entries, one-hot
+     - 50.18
+     - peak walk probe
+   * - one of 32 entries
+     - 67.29
+     - tap table read
+   * - complex 16x16 multiplier
+     - 6,931 cells with 582 flip-flops
+     - synthesized alone
+
+Run ``python3 scripts/size_plan.py --netlist build/flow/results/1_synth.v`` to print the plan register group by register group. It also measures the costs above again on the netlist, beside the recorded ones, and counts the netlist by unit. The flat netlist keeps hierarchical names only on flip-flops, clock gates and macros, so the script shares every other cell among the register groups that its outputs reach. Of the 81,865 cells, 1,571 reach more than one row and are split evenly, and 69 that reach only ports go with the registers that drive them, so the rows add up to the synthesis report's count. ``--measure FOLDER`` synthesizes the multiplier again.
+
+.. list-table:: Planned cells of the RTL of 3a07466, synthesized cells of run signoff-04
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - unit
+     - contents
+     - flip-flops planned
+     - cells planned
+     - cells synthesized
+   * - capture
+     - C0 and C1 port and read registers (2 x 256 bits each), input registers, loader, lane search, counters
+     - 1,599
+     - 6,387
+     - 6,958
+   * - bank ports
+     - P and R registers of 11 banks: 8 address, 32 write and 32 read bits each
+     - 836
+     - 3,153
+     - 3,522
+   * - read crossbar
+     - X registers of 11 banks, 4 x 32-bit O registers each fed from 8 banks
+     - 576
+     - 3,196
+     - 3,188
+   * - butterfly
+     - block shift, 16 adders of 16 bits, twiddle and tag delay
+     - 744
+     - 2,418
+     - 2,364
+   * - multipliers
+     - 3 complex 16x16 multipliers, their operands and pre-adders, round15
+     - 2,093
+     - 22,679
+     - 21,788
+   * - write crossbar
+     - 4 x 32-bit write registers fed by stage, loader and normalizing pass, y0 and tag delay
+     - 452
+     - 2,510
+     - 2,562
+   * - engine control
+     - sequencer, load packer, normalizing writer, address and tag pipelines, parameters, outputs
+     - 875
+     - 3,773
+     - 3,780
+   * - accumulator
+     - S0 to S3 port and read registers, two 64-bit lanes, normalizing shift and output
+     - 1,841
+     - 8,504
+     - 8,147
+   * - peak list
+     - 64 x 26-bit sorted candidate list and its 64 compares
+     - 1,948
+     - 11,794
+     - 11,980
+   * - peak walk
+     - 64-way probe, take decision, taken peaks, readout copy, floor
+     - 961
+     - 6,196
+     - 6,673
+   * - handoff
+     - report, 32 x 20-bit tap table, seed product, commands and counters
+     - 1,329
+     - 5,802
+     - 6,009
+   * - register file
+     - parameters with clamps, read decode, tap table read
+     - 230
+     - 2,774
+     - 2,753
+   * - ring node
+     - input queue, output and response flits, held request, synchronizers
+     - 457
+     - 1,908
+     - 2,049
+   * - top
+     - clock gates, reset and state synchronizers
+     - 8
+     - 48
+     - 90
+   * - total
+     -
+     - 13,949
+     - 81,142
+     - 81,865
+
+The plan comes within 1% of the synthesized total and within 12% for every unit but the top level. The multipliers take 27% of the block and the sorted list with its compares 15%, and a register bit with its inverter, hold or reset costs two to five and a half cells, so the requirements' estimate of about 50,000 placed cells is too low. The synthesized netlist has 13,703 flip-flops, 246 fewer than planned, because synthesis removes constant and unused bits and the netlist predates the 16-bit ``HANDOFF_SKIPS`` counter.
+
+The stages after synthesis change the count as below. Scan replaces each flip-flop by a scan flip-flop one for one, so it adds only its scan enable tree and the scan-out buffers.
+
+.. list-table:: Cells by stage, database of run signoff-04
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - stage
+     - cells
+     - change
+   * - synthesis
+     - 81,865
+     - 13,703 flip-flops
+   * - placement
+     - 79,341
+     - 6,750 synthesis buffers removed, and 3,545 repair buffers, 670 scan enable and scan-out buffers and 11 tie cells added
+   * - clock tree
+     - 84,478
+     - 990 clock buffers (171 of them macro clock delays) and 4,134 hold buffers added, 13 cells of setup repair
+   * - global route
+     - 84,671
+     - 193 hold buffers
+   * - ECO, final
+     - 85,025
+     - 342 hold buffers and 12 port buffers
+
+The plan for the placed block takes these stages as ratios. Placement keeps 0.969 of the synthesized cells, the clock tree adds 0.072 cells a flip-flop, hold repair 0.341 a flip-flop, and repair and ECO 25 cells. The planned 81,142 cells and 13,949 flip-flops thus give 84,426 placed cells, and the plan is about 84,000. Hold repair is the least certain stage, with 1,726 buffers in run trial-cts-root-tap and 4,669 here.
+
+``make check-layout`` counts the placed logic, clock tree, buffer and tie cells, and leaves out fill, decap, taps and macros. It reads "about 84,000" as 63,000 to 105,000, 25% either way, and the final database of run signoff-04 passes with 85,025 cells (1.012 of the plan). That window takes either multiplier count and the spread of hold buffers between runs, but it would not notice the loss of any one unit smaller than the multipliers. ``make check-layout-bad`` removes 30% of the counted cells in memory, as in a netlist that lost part of its logic, and the check then reports the size miss besides the SLVT and supply pin misses. The same check limits SLVT cells to 28% of the counted cells, and it reports the final utilization of cells, taps and macros over the core as a figure, since 50% is the floorplan's starting value.
 
 Tap handoff protocol check
 --------------------------

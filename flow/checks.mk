@@ -8,6 +8,7 @@ RESET_NETLIST ?= $(RESULTS)/6_final.v
 ABSTRACT_LEF ?= $(RFE_ROOT)/build/views/rfe.lef
 CHECKS_DIR = $(RFE_ROOT)/build/checks
 CASES = $(RFE_ROOT)/tests/cases
+comma := ,
 SETTINGS = $(RFE_ROOT)/flow/settings.mk
 
 CHECK_LAYOUT = openroad -python -exit $(RFE_ROOT)/scripts/check_layout.py --settings $(SETTINGS)
@@ -34,7 +35,7 @@ check-layout-bad:
 	$(CHECK_LAYOUT) --odb $(LAYOUT_ODB) --case $(CASES)/layout_slvt_and_pin.txt \
 	    > $(CHECKS_DIR)/check_layout_bad.log 2>&1; \
 	status=$$?; $(call REFUSED,$(CHECKS_DIR)/check_layout_bad.log,$$status,\
-	    "SLVT share" "database VDD and VSS pin counts",the database with 30% SLVT and a VSS pin missing)
+	    "size" "SLVT share" "database VDD and VSS pin counts",the database with 30% of its cells removed$(comma) 30% SLVT and a VSS pin missing)
 
 # reserved M7 tracks in the routed DEF and in the abstract, and the abstract's supply pins
 check-m7:

@@ -9,7 +9,8 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from m7_rules import CannotCheck, Grid, check_supply_pins, item, misses, note, read_settings  # noqa: E402
 
-SIZE_TARGET = 50000
+# placed cells planned in the specification, section Sizes and margins, with "about" read as 25% either way
+SIZE_TARGET = 84000
 SIZE_TOLERANCE = 0.25
 SLVT_LIMIT = 0.28
 ASPECT = 1.5
@@ -77,7 +78,14 @@ def apply_case(db, block, path):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
-        if fields[0] == "slvt" and len(fields) == 2:
+        if fields[0] == "drop-cells" and len(fields) == 2:
+            # remove a share of the counted cells in name order, like a netlist that lost part of its logic
+            cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
+            dropped = round(float(fields[1]) * len(cells))
+            for inst in cells[:dropped]:
+                odb.dbInst_destroy(inst)
+            print(f"case {path}:{number}: removed {dropped} of {len(cells)} cells", flush=True)
+        elif fields[0] == "slvt" and len(fields) == 2:
             # swap cells to their SLVT twin, in name order, up to the share given
             cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
             slvt = len([inst for inst in cells if vt_of(inst.getMaster()) == "SLVT"])
@@ -131,8 +139,9 @@ def check_cells(block):
          ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + "), left out " +
          ", ".join(f"{count} {name}" for name, count in sorted(left_out.items())) + f", {unplaced} unplaced")
     ratio = cells / SIZE_TARGET
+    low, high = round(SIZE_TARGET * (1 - SIZE_TOLERANCE)), round(SIZE_TARGET * (1 + SIZE_TOLERANCE))
     item("size", abs(ratio - 1) <= SIZE_TOLERANCE,
-         f"{cells} cells, {ratio:.3f} of the {SIZE_TARGET} planned (about means within {SIZE_TOLERANCE:.0%})")
+         f"{cells} cells, {ratio:.3f} of the {SIZE_TARGET} planned (about means {low} to {high})")
     note("threshold voltage mix", ", ".join(f"{vt} {vts.get(vt, 0)} ({vts.get(vt, 0) / cells:.1%})"
                                             for vt in ("LVT", "RVT", "SLVT", "other")))
     share = vts.get("SLVT", 0) / cells
