@@ -191,7 +191,9 @@ The delay profile, the peak rule and the handoff decisions are defined bit-exact
 
 A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and both the loader and ``snap_req_lane`` move to the next enabled lane after the abandoned one, where a new collection and estimate start. A window of a disabled lane is never loaded. It is dropped at load and counted in ``DROP_LANE``, and an estimate of a disabled lane that still needs a window is abandoned as soon as it waits for one, without a count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
-Accumulation never waits for a handoff. A report that is made while the handoff of an earlier report still runs is published in the ``PEAK`` registers as usual, but it gets no handoff, and ``HANDOFF_SKIPS`` counts it. This holds for every report, also one whose copy of ``HANDOFF`` is 0. A handoff of up to 4 queries and 16 further commands ends within one estimate (about 9,800 cycles at ``W = 4``) when the lane DSP's mean status delay is below about 490 cycles, and then no report is skipped. At a status delay near the 1,000-cycle limit a handoff takes about two estimates, so about every other report is skipped. With a constant delay the skipped lanes can then be the same ones in every rotation, and those lanes never get a handoff. You can raise ``WINDOWS`` so that each handoff ends within one estimate, and ``HANDOFF_SKIPS`` tells you when that is needed.
+Accumulation never waits for a handoff. A report that gets no handoff is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it. A report gets no handoff when it is made while the handoff of an earlier report still runs. Its lane is then owed a handoff, and while any enabled lane is owed one, an idle controller takes only the report of an owed lane and skips the others, which become owed in turn. A handoff clears its lane's claim, and so does clearing the lane's bit in ``LANE_ENABLE``. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0.
+
+A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 490 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, so about two reports in three are skipped. While every handoff ends within three estimates, which holds at every status delay allowed here, every enabled lane gets a handoff at least once in every four of its reports. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
 
 The sustained rate at ``W = 4``, from the first accepted beat of one estimate to that of the next, is at most 2,700 core cycles per window when the lane DSP offers windows whenever ``snap_ready`` is high.
 
@@ -415,7 +417,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``HANDOFF_SKIPS``
      - RO
      - 0
-     - 15:0 peak reports that found the previous handoff still running and got no handoff, saturating
+     - 15:0 peak reports that got no handoff (section Estimates), counted modulo 65,536
    * - 0x0020 to 0x0027
      - ``PEAK0`` to ``PEAK7``
      - RO
@@ -504,7 +506,7 @@ Where requests meet
    * - ``CONTROL.ENABLE`` cleared in the cycle in which the window time-out expires
      - order free: the estimate is abandoned and counted, or it waits for ``ENABLE``
    * - a peak report made at the clock edge at which a handoff ends
-     - the report is handed off. The controller judges a report in the cycle after the edge at which the ``PEAK`` registers take it, and it is idle from the edge at which its handoff ends, so a report taken one edge earlier is skipped and counted in ``HANDOFF_SKIPS``. A handoff ends at the second edge after the edge at which its last status is taken, or at the ``STATUS_LIMIT + 1``-th edge after the edge at which the command was taken when that status times out. When the four queries call for no further command, it ends at the third edge after the last query status is taken, plus ``11 + s`` edges for each peak of the report, where ``s`` is ``8 + SEED_SHIFT - X`` clamped to 0 to 31.
+     - the report is handed off, unless another enabled lane is owed a handoff. The controller judges a report in the cycle after the edge at which the ``PEAK`` registers take it, and it is idle from the edge at which its handoff ends, so a report taken one edge earlier is skipped and counted in ``HANDOFF_SKIPS``. A handoff ends at the second edge after the edge at which its last status is taken, or at the ``STATUS_LIMIT + 1``-th edge after the edge at which the command was taken when that status times out. When the four queries call for no further command, it ends at the third edge after the last query status is taken, plus ``11 + s`` edges for each peak of the report, where ``s`` is ``8 + SEED_SHIFT - X`` clamped to 0 to 31.
    * - a window that starts to load in the cycle in which ``WINDOW_LIMIT`` expires
      - the window is loaded and the estimate goes on
    * - two peaks within one guard zone

@@ -151,14 +151,14 @@ The engine runs one estimate at a time, one window after another.
 
 An estimate takes its parameters when it loads the first window tagged with its own lane, so windows dropped at load do not count. The loader marks that window as the estimate's first, and the engine starts a new accumulation on it even when it is still waiting for a window of an estimate that the loader has abandoned after ``WINDOW_LIMIT``. The abandoned estimate's windows stay in the accumulator banks and are overwritten by the new first window, as every first window overwrites them.
 
-The peak picker offers its report to the handoff controller for one cycle and never holds it, so the engine's next profile stream never waits for a handoff. An idle controller takes the report and runs its handoff while the next estimate accumulates. A report that finds the controller still busy with an earlier handoff is published in the ``PEAK`` registers as usual, but it gets no handoff, and ``HANDOFF_SKIPS`` counts it. The interface guide, section Estimates, gives the effect on the lanes.
+The peak picker offers its report to the handoff controller for one cycle and never holds it, so the engine's next profile stream never waits for a handoff. An idle controller takes the report and runs its handoff while the next estimate accumulates. A report that finds the controller still busy with an earlier handoff is published in the ``PEAK`` registers as usual, but it gets no handoff, and ``HANDOFF_SKIPS`` counts it. The controller keeps one owed bit for each lane. A skipped report sets its lane's bit, a report that is taken clears it, and so does a zero in ``cfg_lane_enable``. While any enabled lane's bit is set, an idle controller takes only an owed lane's report. Without that rule a handoff that lasts between one and two estimates would lock onto every other lane, and a tap that a core reset left frozen in one of the others would never be released. The interface guide, section Estimates, gives the effect on the lanes.
 
 Unit interfaces
 ---------------
 
 All units but the ring node's ring side run on ``core_clk`` through their own clock gate and take the core reset synchronously. The top ANDs ``snap_ready``, ``tap_cmd_valid``, ``tap_sts_ready``, ``ring_in_ready`` and ``ring_out_valid`` with the asynchronously asserted reset of their domain, so each unit drives the register behind the port. Every unit drives ``clock_enable``, which must be high in every cycle in which any of its gated registers should change, including the cycle in which a request from another unit arrives. The gate's enable is ``clock_enable`` ORed with the domain's in-reset signal, so that a unit always sees its reset.
 
-A gate's enable must be set up well ahead of the clock edge, so it is a function of registers only and never of an input port of the block. The capture unit and the handoff controller therefore clock the registers that sample their ports from a second clock input, ``port_clk``, which the top ties to the free-running ``core_clk``, and request their gated clock from those registers. In ``snap_capture`` these are the framing registers, ``DROP_LENGTH``, the bank count, the write bank select, the ``snap_ready`` register and the input registers that carry each accepted beat to the bank ports. In ``tap_handoff`` they are the ``tap_sts_ready`` register and the status registers. Each keeps its synchronous reset. The gate enables are as follows.
+A gate's enable must be set up well ahead of the clock edge, so it is a function of registers only and never of an input port of the block. The capture unit and the handoff controller therefore clock the registers that sample their ports from a second clock input, ``port_clk``, which the top ties to the free-running ``core_clk``, and request their gated clock from those registers. In ``snap_capture`` these are the framing registers, ``DROP_LENGTH``, the bank count, the write bank select, the ``snap_ready`` register and the input registers that carry each accepted beat to the bank ports. In ``tap_handoff`` they are the ``tap_sts_ready`` register and the status registers. Each keeps its synchronous reset. The ``tap_sts_ready`` register resets to 1, so that the AND with the reset synchronizer alone holds the port low during a core reset, and the port rises at the second core edge after ``core_rst_n`` is released, as the interface guide states. The gate enables are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,7 @@ The cross-spectrum pass issues bins 0 to 512 on consecutive cycles, and its prod
 
 The normalizing pass pulls one bin a cycle, with a gap after each of the 204 bins whose two positions share a bank, and takes 717 cycles. A read of bin ``k`` in cycle ``t`` is answered in cycle ``t + 4``. The output registers of the pass sit beside the S banks, and the engine takes the answer into a return register at the datapath edge.
 
-The next window's ``load_start`` pulses when the cross-spectrum pass starts, and the next estimate's first one when the inverse transform ends, provided ``cfg_enable`` is 1. The ``est_*`` copy is taken when the normalizing pass starts, and ``est_exp`` when the inverse transform ends. When ``SPAN - 1`` lies beyond ``M + 1``, the stream carries the single lag ``SPAN - 1`` with ``prof_last``, and no lag is a candidate.
+The next window's ``load_start`` pulses when the cross-spectrum pass starts, and the next estimate's first one when the inverse transform ends, provided ``cfg_enable`` is 1. An idle engine, after a reset or after an inverse transform that ended with ``cfg_enable`` at 0, pulses it in the first cycle in which ``cfg_enable`` is 1. The ``est_*`` copy is taken when the normalizing pass starts, and ``est_exp`` when the inverse transform ends. When ``SPAN - 1`` lies beyond ``M + 1``, the stream carries the single lag ``SPAN - 1`` with ``prof_last``, and no lag is a candidate.
 
 Window budget
 -------------

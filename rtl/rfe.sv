@@ -398,6 +398,7 @@ module rfe #(
         .peaks_exp         (rep_exp),
         .peaks_handoff     (peaks_handoff),
         .cfg_status_limit  (cfg_status_limit),
+        .cfg_lane_enable   (cfg_lane_enable),
         .tap_cmd_valid_reg (tap_cmd_valid_reg),
         .tap_cmd_data      (tap_cmd_data),
         .tap_cmd_ready     (tap_cmd_ready),

@@ -171,13 +171,14 @@ module snap_capture (
     assign collect_target = (collect_count == 11'd0) ? cfg_windows : collect_windows;
     assign collect_done = (collect_count + 11'd1) == collect_target;
 
-    // An abandoned estimate restarts the collection on the loader's next lane.
+    // An estimate abandoned on a time-out restarts the collection on the loader's next lane. The
+    // collection of a disabled lane has already ended, and the lane it went on to keeps its count.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             snap_req_lane <= '0;
             collect_count <= '0;
             collect_windows <= '0;
-        end else if (loader_abandon) begin
+        end else if (loader_abandon && loader_lane_on) begin
             collect_count <= '0;
             snap_req_lane <= loader_next;
         end else if (collect_skip) begin
@@ -242,10 +243,12 @@ module snap_capture (
     logic        stream_end;
 
     // Drop a window of a disabled lane at the head, as for a window of another lane
+    // While the loader's own lane is disabled it moves on first, so that a window of the lane it
+    // moves to is not dropped in the same cycle.
     assign loader_lane_on = lane_enable[loader_lane];
     assign loader_next = next_lane(loader_lane, lane_enable);
     assign head_ready = load_pending & ~stream_active & bank_full[read_select];
-    assign lane_drop = head_ready & ((bank_lane[read_select] != loader_lane) | ~loader_lane_on);
+    assign lane_drop = head_ready & (~lane_enable[bank_lane[read_select]] | (loader_lane_on & (bank_lane[read_select] != loader_lane)));
     assign stream_start = head_ready & (bank_lane[read_select] == loader_lane) & loader_lane_on;
     assign stream_end = stream_active & (stream_index == 8'd255);
     assign bank_release = lane_drop | stream_end;
@@ -287,11 +290,12 @@ module snap_capture (
     assign loader_abandon = loader_waiting & (wait_expired | ~loader_lane_on);
     assign window_timeout = loader_waiting & wait_expired & loader_lane_on;
 
+    // Hold the count while ENABLE is 0, and start it again for every window and after an abandonment
     always_ff @(posedge clk) begin
-        if (!rst_n || !loader_waiting || loader_abandon) begin
+        if (!rst_n || !load_pending || stream_start || loader_abandon) begin
             wait_prescale <= '0;
             wait_count <= '0;
-        end else begin
+        end else if (cfg_enable) begin
             wait_prescale <= wait_prescale + 8'd1;
             if (wait_prescale == 8'hff) begin
                 wait_count <= wait_count + 16'd1;
@@ -303,7 +307,7 @@ module snap_capture (
         if (!rst_n) begin
             wait_expired <= 1'b0;
         end else begin
-            wait_expired <= loader_waiting & ~loader_abandon & (cfg_window_limit != 16'd0) & (wait_count == cfg_window_limit);
+            wait_expired <= loader_waiting & ~loader_abandon & (cfg_window_limit != 16'd0) & (wait_count >= cfg_window_limit);
         end
     end
 

@@ -19,6 +19,7 @@ module tap_handoff (
     input  logic         peaks_handoff,
 
     input  logic [15:0]  cfg_status_limit,
+    input  logic [7:0]   cfg_lane_enable,
 
     output logic         tap_cmd_valid_reg,
     output logic [31:0]  tap_cmd_data,
@@ -58,7 +59,9 @@ module tap_handoff (
     } phase_t;
 
     phase_t      phase;
-    logic        peaks_ready;
+    logic        peaks_take;
+    logic [7:0]  owed;
+    logic        owed_any;
 
     logic [2:0]  report_lane;
     logic [3:0]  report_count;
@@ -129,21 +132,40 @@ module tap_handoff (
     endfunction
 
     // Take a report only while idle, and skip it otherwise
-    // The picker never waits, so a slow lane DSP cannot hold up the accumulation.
-    assign peaks_ready = phase == PHASE_IDLE;
-    assign clock_enable = (phase != PHASE_IDLE) || awaiting || peaks_valid || status_valid;
+    // The picker never waits, so a slow lane DSP cannot hold up the accumulation. A lane whose report
+    // was skipped is owed a handoff, and while any enabled lane is owed, an idle controller takes only
+    // an owed lane's report. Without that, a handoff lasting between one and two estimates locks onto
+    // every other lane and the rest never get one.
+    assign owed_any = |(owed & cfg_lane_enable);
+    assign peaks_take = peaks_valid && (phase == PHASE_IDLE) && (owed[peaks_lane] || !owed_any);
+    assign clock_enable = (phase != PHASE_IDLE) || awaiting || peaks_valid || status_valid || (|(owed & ~cfg_lane_enable));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            owed <= 8'd0;
+        end else begin
+            for (int lane = 0; lane < 8; lane++) begin
+                if (!cfg_lane_enable[lane]) begin
+                    owed[lane] <= 1'b0;
+                end else if (peaks_valid && peaks_lane == 3'(lane)) begin
+                    owed[lane] <= !peaks_take;
+                end
+            end
+        end
+    end
+
+    // Count skipped reports modulo 2^16, so that software can take differences
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             handoff_skips <= 16'd0;
-        end else if (peaks_valid && !peaks_ready) begin
-            handoff_skips <= increment(handoff_skips);
+        end else if (peaks_valid && !peaks_take) begin
+            handoff_skips <= handoff_skips + 16'd1;
         end
     end
 
     // Take the report
     always_ff @(posedge clk) begin
-        if (peaks_valid && peaks_ready) begin
+        if (peaks_take) begin
             report_lane <= peaks_lane;
             report_count <= peaks_count;
             report_guard <= peaks_guard;
@@ -281,7 +303,7 @@ module tap_handoff (
                 phase <= PHASE_IDLE;
             end else case (phase)
                 PHASE_IDLE: begin
-                    if (peaks_valid && peaks_handoff) begin
+                    if (peaks_take && peaks_handoff) begin
                         current_op <= OP_QUERY;
                         current_tap <= 2'd0;
                         issue <= 1'b1;
