@@ -200,6 +200,13 @@ repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_bu
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
+# Add hold buffers where the shift mode at FF comes within 10 ps of a hold miss. Its port budgets
+# count from its own mean clock arrival, which lay 12 ps earlier than the functional one at global
+# route, so the snapshot and tap status inputs missed hold by up to 2.6 ps there in shift mode alone.
+read_constraints $::env(RFE_ROOT)/constraints/rfe_shift.sdc
+repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+
 # Release the sized and the new cells for legalization, and route their nets again
 set timed 0
 foreach inst [$block getInsts] {
