@@ -69,17 +69,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=malformed,wincount",
-      "+test=lanechange",
+      "+test=backpressure,single_lane",
+      "+test=malformed,wincount,status_edge",
+      "+test=lanechange,lane_disable",
       "+test=live_writes",
-      "+test=reset_core",
+      "+test=reset_core,reset_idle",
       "+test=reset_ring,reset_read",
-      "+test=converged,scale",
-      "+test=peaks,guard_chain",
-      "+test=handoff",
-      "+test=handoff_reset",
-      "+test=lane_stall,status_stall"
+      "+test=converged,scale,enable_edge",
+      "+test=peaks,guard_chain,limit_live",
+      "+test=handoff,slow_status",
+      "+test=handoff_reset,lanes_none",
+      "+test=lane_stall,status_stall,disable_edge"
     ]
   },
   "spec": "doc/specification.rst",

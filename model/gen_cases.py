@@ -17,6 +17,24 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 HISTORY = 600
 END = 0xFFFFFFFFFFFF
+STEPS_END = 0xFFFFFFFFFFFFFFFF
+
+# testbench steps
+HOLD = 0x01
+GO = 0x02
+TAKEN = 0x03
+WRITE = 0x04
+RUNNING = 0x05
+REPORTS = 0x06
+POLL = 0x07
+LANE = 0x08
+STAY = 0x09
+UNTIL = 0x0A
+MOVE = 0x0B
+READY = 0x0C
+COMMANDS = 0x0D
+CYCLES = 0x0E
+MARK = 0x0F
 
 
 def log(text):
@@ -81,7 +99,45 @@ class Phase:
     command_limit: int = None
     stale_status: list = field(default_factory=list)
     inject: dict = field(default_factory=dict)
+    actions: dict = field(default_factory=dict)
+    steps: list = None
+    trace: bool = False
     block: object = None
+
+
+class Script:
+    # Windows, the model's view of what happens between them, and the testbench steps that make it
+    # happen. Model actions and steps are placed before the next window.
+
+    def __init__(self):
+        self.windows = []
+        self.actions = {}
+        self.steps = []
+
+    def add(self, windows):
+        self.windows += windows
+
+    def model(self, *action):
+        self.actions.setdefault(len(self.windows), []).append(action)
+
+    def step(self, op, lane=0, address=0, value=0):
+        self.steps.append(op << 56 | (lane & 0xFF) << 48 | (address & 0xFFFF) << 32 | (value & 0xFFFFFFFF))
+
+    def hold(self):
+        self.step(HOLD, value=len(self.windows))
+
+    def taken(self):
+        self.step(TAKEN, value=len(self.windows))
+
+    def write(self, address, data):
+        self.model("write", address, data)
+        self.step(WRITE, address=address, value=data)
+
+    def move(self, source, target, earliest, latest):
+        self.step(MOVE, lane=source << 4 | target, address=earliest, value=latest)
+
+    def phase(self, setup):
+        return Phase(setup, self.windows, actions=self.actions, steps=self.steps, trace=True)
 
 
 def setup_writes(windows=4, max_lag=256, span=12, guard=3, peak_floor=0x00004000,
@@ -126,9 +182,25 @@ def simulate(phase, dsp):
         if phase.live is not None and index == phase.live_after:
             for address, data in phase.live:
                 block.write(address, data)
+        act(block, phase.actions.get(index, []))
         block.send_window(kind, lane, symbols)
+    act(block, phase.actions.get(count, []))
     phase.block = block
     return block
+
+
+def act(block, actions):
+    for action in actions:
+        if action[0] == "write":
+            block.write(action[1], action[2])
+        elif action[0] == "timeout":
+            block.abandon(counted=True)
+        elif action[0] == "defer":
+            block.defer_loads()
+        elif action[0] == "resume":
+            block.resume_loads()
+        else:
+            raise CaseError(f"unknown model action {action}")
 
 
 # file writers
@@ -175,6 +247,10 @@ def write_phase(folder, phase, suffix, taps=None):
     if phase.live is not None:
         write_lines(folder / "live.hex", [f"{a:04x}{d & 0xFFFFFFFF:08x}" for a, d in phase.live]
                     + [f"{END:012x}"])
+    if phase.steps is not None:
+        write_lines(folder / f"steps{suffix}.hex", [f"{w:016x}" for w in phase.steps] + [f"{STEPS_END:016x}"])
+    if phase.trace:
+        write_lines(folder / f"requests{suffix}.hex", [f"{lane:02x}" for lane in block.requests])
 
 
 def describe(name, phase):
@@ -617,6 +693,295 @@ def run_status_stall(rng):
     return [phase], taps
 
 
+def report_lanes(block):
+    return [report.lane for report in block.reports]
+
+
+def run_lane_disable(rng):
+    lane0 = lane_windows(rng, Channel([(41, 2.1), (150, -1.6)]), 8)
+    lane1 = lane_windows(rng, Channel([(63, -2.0)]), 2)
+    lane2 = lane_windows(rng, Channel([(27, 1.9), (96, -1.7), (201, 1.3)]), 4)
+    lane3 = lane_windows(rng, Channel([(110, 2.2)]), 1)
+
+    # Disable lane 1 while its collection holds a window that the loader has not reached.
+    script = Script()
+    script.add(good(0, lane0[:4]))
+    script.model("defer")
+    script.add(good(1, lane1[:1]))
+    script.hold()
+    script.taken()
+    script.write(rm.LANE_ENABLE, 0x0D)
+    script.step(LANE, lane=2, value=32)
+    script.model("resume")
+    script.step(GO)
+    script.add([(rm.WAIT, 2, lane2[0]), (rm.GOOD, 2, lane2[1]), (rm.GOOD, 1, lane1[1]),
+                (rm.GOOD, 2, lane2[2]), (rm.GOOD, 2, lane2[3])])
+
+    # Disable lane 3 once its estimate has loaded its only window.
+    script.add(good(3, lane3))
+    script.hold()
+    script.taken()
+    script.step(RUNNING, lane=3)
+    script.write(rm.LANE_ENABLE, 0x05)
+    script.step(LANE, lane=0, value=32)
+    script.step(GO)
+    script.add(held(0, lane0[4:]))
+
+    phase = script.phase(setup_writes(lane_enable=0x0F, window_limit=64))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [0, 2, 0], f"lane_disable: reports of lanes {report_lanes(block)}")
+    require(block.requests == [0, 1, 2, 3, 0, 2], f"lane_disable: snap_req_lane {block.requests}")
+    require(block.counters.drop_lane == 2 and block.counters.window_timeouts == 0, "lane_disable counters")
+    return [phase], [0] * 32
+
+
+def run_lanes_none(rng):
+    lane1 = lane_windows(rng, Channel([(58, 2.0)]), 3)
+    lane2 = lane_windows(rng, Channel([(35, -2.2), (122, 1.6)]), 5)
+    lane3 = lane_windows(rng, Channel([(74, 1.8), (190, -2.0)]), 5)
+
+    # Clear the whole mask while lane 1's estimate waits for its second window.
+    script = Script()
+    script.add(good(0, lane_windows(rng, Channel([(49, 2.3), (133, -1.4)]), 4)))
+    script.add(good(1, lane1[:1]))
+    script.hold()
+    script.taken()
+    script.step(RUNNING, lane=1)
+    script.write(rm.LANE_ENABLE, 0x00)
+    script.step(STAY, lane=1, value=18000)
+    script.add(good(1, lane1[1:]) + good(2, lane2[:1]))
+    script.hold()
+    script.taken()
+    script.step(POLL, address=rm.DROP_LANE, value=3)
+    script.step(STAY, lane=1, value=1000)
+    script.write(rm.LANE_ENABLE, 0xFC)
+    script.step(LANE, lane=2, value=32)
+    script.step(GO)
+    script.add([(rm.WAIT, 2, lane2[1])] + good(2, lane2[2:]))
+
+    # Clear it again with the collection on lane 3, and send lane 3 a window meanwhile.
+    script.hold()
+    script.step(REPORTS, value=2)
+    script.write(rm.LANE_ENABLE, 0x00)
+    script.step(STAY, lane=3, value=1000)
+    script.add(good(3, lane3[:1]))
+    script.hold()
+    script.taken()
+    script.step(POLL, address=rm.DROP_LANE, value=4)
+    script.write(rm.LANE_ENABLE, 0xFF)
+    script.step(STAY, lane=3, value=200)
+    script.step(GO)
+    script.add(good(3, lane3[1:]))
+
+    phase = script.phase(setup_writes(window_limit=64))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [0, 2, 3], f"lanes_none: reports of lanes {report_lanes(block)}")
+    require(block.requests == [0, 1, 2, 3, 4], f"lanes_none: snap_req_lane {block.requests}")
+    require(block.counters.drop_lane == 4 and block.counters.window_timeouts == 0, "lanes_none counters")
+    return [phase], [0] * 32
+
+
+def run_limit_live(rng):
+    lane0 = lane_windows(rng, Channel([(53, -2.1), (171, 1.7)]), 8)
+    late = lane_windows(rng, Channel([(90, 1.5)]), 1)
+
+    # Raise the limit while lane 1 waits, and lower it while lane 2 waits.
+    script = Script()
+    script.add(good(0, lane0[:4]))
+    script.hold()
+    script.step(REPORTS, value=1)
+    script.step(UNTIL, value=1000)
+    script.write(rm.WINDOW_LIMIT, 64)
+    script.move(1, 2, 12000, 17500)
+    script.model("timeout")
+    script.add(good(1, late))
+    script.hold()
+    script.step(UNTIL, value=2000)
+    script.write(rm.WINDOW_LIMIT, 16)
+    script.move(2, 3, 3300, 5000)
+    script.model("timeout")
+
+    # Clear ENABLE for 10,000 cycles while lane 3 waits; the wait resumes with its count.
+    script.step(UNTIL, value=2000)
+    script.write(rm.CONTROL, 2)
+    script.step(CYCLES, value=16)
+    script.step(READY, lane=0, value=10000)
+    script.write(rm.CONTROL, 3)
+    script.step(MARK)
+    script.move(3, 0, 1200, 3200)
+    script.model("timeout")
+
+    # Turn the limit off while lane 0 waits.
+    script.write(rm.WINDOW_LIMIT, 0)
+    script.step(STAY, lane=0, value=20000)
+    script.step(GO)
+    script.add(held(0, lane0[4:]))
+
+    phase = script.phase(setup_writes(lane_enable=0x0F, window_limit=16))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [0, 0], f"limit_live: reports of lanes {report_lanes(block)}")
+    require(block.requests == [0, 1, 2, 3, 0, 1], f"limit_live: snap_req_lane {block.requests}")
+    require(block.counters.window_timeouts == 3 and block.counters.drop_lane == 1, "limit_live counters")
+    return [phase], [0] * 32
+
+
+def run_single_lane(rng):
+    lane2 = lane_windows(rng, Channel([(44, 2.0), (117, -1.8), (230, 1.2)]), 6)
+
+    # The estimate times out after two windows, and a late window starts the next one.
+    script = Script()
+    script.add(good(2, lane2[:2]))
+    script.hold()
+    script.taken()
+    script.step(POLL, address=rm.WINDOW_TIMEOUTS, value=1)
+    script.model("timeout")
+    script.step(GO)
+    script.add(good(2, lane2[2:]))
+
+    phase = script.phase(setup_writes(lane_enable=0x04, window_limit=32))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [2], f"single_lane: reports of lanes {report_lanes(block)}")
+    require(block.requests == [0, 2], f"single_lane: snap_req_lane {block.requests}")
+    require(block.counters.window_timeouts == 1 and block.counters.drop_lane == 0, "single_lane counters")
+
+    # the report must come from the four windows after the time-out
+    alone = rm.pick_peaks(rm.estimate_profile(lane2[2:], 256, rm.Twiddles()), 2, 12, 256, 3, 0x00004000)
+    require(block.reports[0].words() == alone.words(), "single_lane: the report must use the late windows only")
+    return [phase], [0] * 32
+
+
+def run_disable_edge(rng):
+    sweeps = 13
+    lane1 = lane_windows(rng, Channel([(66, -2.0), (158, 1.7)]), sweeps + 4)
+
+    # The testbench sweeps a lane 1 capture across the write that disables lane 1, then a lane
+    # time-out across it. The model sees the sweep windows dropped and no time-out.
+    script = Script()
+    script.add(good(0, lane_windows(rng, Channel([(38, 2.0), (144, -1.5)]), 4)))
+    script.model("write", rm.LANE_ENABLE, 0x01)
+    script.model("write", rm.LANE_ENABLE, 0x02)
+    for symbols in lane1[:sweeps]:
+        script.model("write", rm.LANE_ENABLE, 0x01)
+        script.add(good(1, [symbols]))
+        script.model("write", rm.LANE_ENABLE, 0x02)
+    for address, data in ((rm.LANE_ENABLE, 0x07), (rm.WINDOW_LIMIT, 1), (rm.WINDOW_LIMIT, 0),
+                          (rm.LANE_ENABLE, 0x02)):
+        script.model("write", address, data)
+    script.add(good(1, lane1[sweeps:]))
+
+    phase = Phase(setup_writes(lane_enable=0x03, window_limit=0), script.windows, actions=script.actions)
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [0, 1], f"disable_edge: reports of lanes {report_lanes(block)}")
+    require(block.counters.drop_lane == sweeps, "disable_edge: every sweep window is dropped in the model")
+    return [phase], [0] * 32
+
+
+def run_enable_edge(rng):
+    lane0 = lane_windows(rng, Channel([(57, 2.2), (99, -1.9)]), 8)
+
+    # The testbench sweeps the clearing of ENABLE across a lane time-out between the estimates.
+    script = Script()
+    script.add(good(0, lane0[:4]))
+    for address, data in ((rm.WINDOW_LIMIT, 1), (rm.WINDOW_LIMIT, 0), (rm.LANE_ENABLE, 0x01)):
+        script.model("write", address, data)
+    script.add(good(0, lane0[4:]))
+
+    phase = Phase(setup_writes(lane_enable=0x03, window_limit=0), script.windows, actions=script.actions)
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(report_lanes(block) == [0, 0], f"enable_edge: reports of lanes {report_lanes(block)}")
+    return [phase], [0] * 32
+
+
+def run_status_edge(rng):
+    channels = [
+        Channel([(46, 2.1), (139, -1.6)]),
+        Channel([(71, -2.0), (180, 1.5)]),
+        Channel([(33, 1.8), (102, -2.2), (215, 1.4)]),
+    ]
+    windows = []
+    for lane, channel in enumerate(channels):
+        windows += good(lane, lane_windows(rng, channel, 4))
+
+    # Lane 0 tap 0 answers at the limit, lane 1 tap 1 one edge after it. Lane 2 tap 2 answers at
+    # the limit read as its QUERY was taken, although the limit is lowered while it waits.
+    taps = [0] * 32
+    taps[0] = tap_word(flags=rm.FLAG_AT_LIMIT)
+    taps[5] = tap_word(flags=rm.FLAG_PAST_LIMIT)
+    taps[10] = tap_word(flags=rm.FLAG_AT_LIMIT)
+    probe = simulate(Phase(setup_writes(status_limit=600), windows), rm.LaneDsp(taps))
+    query = [i for i, w in enumerate(probe.commands) if w >> 29 == rm.OP_QUERY and w >> 24 & 0x1F == 10]
+    require(len(query) == 1, "status_edge: lane 2 tap 2 must be queried once")
+
+    script = Script()
+    script.add(windows)
+    script.step(COMMANDS, value=query[0] + 1)
+    script.write(rm.STATUS_LIMIT, 100)
+    phase = script.phase(setup_writes(status_limit=600))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp(taps))
+
+    reseat = [(op, tap) for tap in range(4) for op in ("FREEZE", "MOVE", "SEED", "RELEASE")]
+    require(lane_ops(block, 0) == queries() + reseat[:8], f"status_edge lane 0 commands {lane_ops(block, 0)}")
+    require(lane_ops(block, 1) == queries()[:2], f"status_edge lane 1 commands {lane_ops(block, 1)}")
+    require(lane_ops(block, 2) == queries() + reseat[:12], f"status_edge lane 2 commands {lane_ops(block, 2)}")
+    counters = block.counters
+    require(counters.status_timeouts == 1 and counters.drop_status == 1, "status_edge counters")
+    return [phase], taps
+
+
+def run_slow_status(rng):
+    channels = [
+        Channel([(40, 2.5), (97, -1.6), (180, 1.4), (233, -1.3)]),
+        Channel([(25, -2.0), (61, 1.8), (133, 1.2), (222, -1.4)]),
+        Channel([(18, 1.5), (75, 2.2), (150, -1.4), (240, 1.3)]),
+        Channel([(55, 1.7), (120, -1.2), (168, 1.6), (201, -1.5)]),
+        Channel([(30, -1.9), (88, 1.5), (143, -1.3), (250, 1.6)]),
+        Channel([(22, 2.0), (69, -1.7), (160, 1.5), (212, -1.2)]),
+        Channel([(36, 1.8), (104, -1.6), (177, 1.4), (245, -1.5)]),
+        Channel([(47, -2.1), (91, 1.7), (155, -1.3), (228, 1.4)]),
+    ]
+    windows = []
+    for lane, channel in enumerate(channels):
+        windows += good(lane, lane_windows(rng, channel, 4))
+    phase = Phase(setup_writes(seed_gain=213, seed_shift=47), windows)
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+
+    # every handoff reseats all four taps, so it sends 20 commands
+    for lane in range(8):
+        require(len(lane_ops(block, lane)) == 20, f"slow_status: lane {lane} sends {len(lane_ops(block, lane))} commands")
+    return [phase], [0] * 32
+
+
+def run_reset_idle(rng):
+    lane0 = lane_windows(rng, Channel([(43, 2.0), (126, -1.8)]), 9)
+    lane2 = lane_windows(rng, Channel([(81, -2.1), (177, 1.6)]), 4)
+
+    # Leave the capture unit with a lane, counters and a loader lane away from their reset values,
+    # and stop the engine before it asks for another window.
+    script = Script()
+    script.add([(rm.SHORT, 0, lane0[0])] + good(0, lane0[1:5]))
+    script.add(good(3, lane_windows(rng, Channel([(60, 1.5)]), 1)))
+    script.hold()
+    script.step(REPORTS, value=1)
+    script.write(rm.CONTROL, 1)
+    script.step(GO)
+    script.add(held(2, lane2))
+    script.taken()
+    script.write(rm.CONTROL, 0)
+    first = script.phase(setup_writes(window_limit=16))
+    dsp = rm.LaneDsp()
+    block = simulate(copy.deepcopy(first), copy.deepcopy(dsp))
+    require(report_lanes(block) == [0, 2], f"reset_idle: reports of lanes {report_lanes(block)}")
+    require(block.requests == [0, 1, 2, 3], f"reset_idle: snap_req_lane {block.requests}")
+    counters = block.counters
+    require((counters.drop_length, counters.drop_lane, counters.window_timeouts) == (1, 1, 1),
+            "reset_idle phase one counters")
+    require(not lane_ops(block, 2), "reset_idle: lane 2 runs with HANDOFF off")
+
+    second = Script()
+    second.add(good(0, lane0[5:]))
+    return [first, second.phase(setup_writes())], [0] * 32
+
+
 RUNS = [
     ("workload", run_workload, 11),
     ("backpressure", run_backpressure, 12),
@@ -634,6 +999,15 @@ RUNS = [
     ("guard_chain", run_guard_chain, 24),
     ("lane_stall", run_lane_stall, 25),
     ("status_stall", run_status_stall, 26),
+    ("lane_disable", run_lane_disable, 27),
+    ("lanes_none", run_lanes_none, 28),
+    ("limit_live", run_limit_live, 29),
+    ("single_lane", run_single_lane, 30),
+    ("disable_edge", run_disable_edge, 31),
+    ("enable_edge", run_enable_edge, 32),
+    ("status_edge", run_status_edge, 33),
+    ("slow_status", run_slow_status, 34),
+    ("reset_idle", run_reset_idle, 35),
 ]
 
 

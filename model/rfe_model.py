@@ -32,6 +32,7 @@ TAP_FAULT = 0x0014
 TAP_SKIP = 0x0015
 WINDOW_TIMEOUTS = 0x0016
 STATUS_TIMEOUTS = 0x0017
+HANDOFF_SKIPS = 0x0018
 PEAK_BASE = 0x0020
 PEAK_INFO = 0x0028
 TAP_TABLE_BASE = 0x0040
@@ -66,6 +67,8 @@ CONVERGED = 2
 FROZEN = 3
 
 # lane DSP behaviour flags
+FLAG_AT_LIMIT = 1 << 20
+FLAG_PAST_LIMIT = 1 << 21
 FLAG_LATE_FIRST_ANSWER = 1 << 23
 FLAG_CONVERGE_AFTER_QUERY = 1 << 24
 FLAG_REJECT_FIRST_MOVE = 1 << 25
@@ -75,7 +78,7 @@ FLAG_HOLD_FIRST_COMMAND = 1 << 28
 FLAG_STATUS_BEFORE_FREEZE = 1 << 29
 FLAG_REJECT_FIRST_RELEASE = 1 << 30
 FLAG_MUTE = 1 << 31
-FLAGS = (FLAG_LATE_FIRST_ANSWER | FLAG_CONVERGE_AFTER_QUERY | FLAG_REJECT_FIRST_MOVE
+FLAGS = (FLAG_AT_LIMIT | FLAG_PAST_LIMIT | FLAG_LATE_FIRST_ANSWER | FLAG_CONVERGE_AFTER_QUERY | FLAG_REJECT_FIRST_MOVE
          | FLAG_WEIGHT_AFTER_QUERY | FLAG_HOLD_FIRST_ANSWER | FLAG_HOLD_FIRST_COMMAND
          | FLAG_STATUS_BEFORE_FREEZE | FLAG_REJECT_FIRST_RELEASE | FLAG_MUTE)
 CONVERGED_WEIGHT = 100
@@ -494,14 +497,16 @@ class Tap:
 
 
 class LaneDsp:
-    # Flag 28 only holds the link, so the model carries it without acting on it. Flags 23 and 27
-    # set the delay of one status, which matters only against STATUS_LIMIT.
+    # Flag 28 only holds the link, so the model carries it without acting on it. Flags 20, 21, 23
+    # and 27 set the delay of one status, which matters only against STATUS_LIMIT. Flags 20 and 21
+    # follow the limit that the controller reads as the command is taken.
 
     def __init__(self, words=None):
         words = words if words is not None else [0] * 32
         self.taps = [Tap.from_word(w) for w in words]
         self.last_status = None
         self.delay = None
+        self.limit = RESET_VALUES[STATUS_LIMIT]
 
     def tap(self, lane, index):
         return self.taps[4 * lane + index]
@@ -555,6 +560,10 @@ class LaneDsp:
             self.delay = HOLD_ANSWER_CYCLES
         if tap.has(FLAG_LATE_FIRST_ANSWER) and not tap.answered:
             self.delay = LATE_ANSWER_CYCLES
+        if tap.has(FLAG_AT_LIMIT) and not tap.answered:
+            self.delay = self.limit
+        if tap.has(FLAG_PAST_LIMIT) and not tap.answered:
+            self.delay = self.limit + 1
         tap.answered = True
         if tap.has(FLAG_MUTE):
             self.delay = None
@@ -633,6 +642,7 @@ class HandoffController:
         for extra in self.inject.pop(len(self.commands), []):
             self.offer_status(extra(word))
 
+        self.dsp.limit = self.status_limit
         answer = self.dsp.execute(word)
         if answer is None or (self.status_limit and self.dsp.delay > self.status_limit):
             self.give_up(answer)
@@ -748,7 +758,9 @@ class Block:
         self.registers = dict(RESET_VALUES)
         self.counters = Counters()
         self.controller = HandoffController(self.dsp, self.counters)
-        self.request_lane = 0
+        self._request_lane = 0
+        self.requests = [0]
+        self.deferred = False
         self.collected = 0
         self.lane_windows = [None] * 8
         self.captured = []
@@ -756,6 +768,17 @@ class Block:
         self.current = None
         self.reports = []
         self.estimates = []
+
+    # snap_req_lane, with every value it takes in turn
+    @property
+    def request_lane(self):
+        return self._request_lane
+
+    @request_lane.setter
+    def request_lane(self, lane):
+        if lane != self._request_lane:
+            self.requests.append(lane)
+        self._request_lane = lane
 
     # register ring
     def write(self, address, data):
@@ -770,7 +793,11 @@ class Block:
         if address == STATUS_LIMIT:
             self.controller.status_limit = value
 
-        # an estimate of a lane that is disabled is given up at once, without a count
+        # A disabled lane's collection ends at once, and its estimate is given up without a count.
+        # With no lane enabled both hold their lane.
+        if address == LANE_ENABLE and not self.enabled(self.request_lane):
+            self.request_lane = self.next_lane(self.request_lane)
+            self.begin_collection()
         if address == LANE_ENABLE and not self.enabled(self.estimate_lane):
             self.abandon(counted=False)
 
@@ -781,6 +808,8 @@ class Block:
             return 0x52464531
         if TWIDDLE_BASE <= address < TWIDDLE_BASE + 768:
             return self.twiddle_words[address - TWIDDLE_BASE]
+        if address == HANDOFF_SKIPS:
+            return 0
         if address == STATUS:
             running = self.current is not None
             lane = self.current.params.lane if running else self.reports[-1].lane if self.reports else 0
@@ -838,7 +867,7 @@ class Block:
             self.counters.count("drop_length")
             return
         self.captured.append((lane, symbols))
-        if lane == self.request_lane:
+        if lane == self.request_lane and self.enabled(lane):
             # the collection takes W with its first good window
             if self.collected == 0:
                 self.lane_windows[lane] = self.registers[WINDOWS]
@@ -846,13 +875,22 @@ class Block:
             if self.collected == self.lane_windows[lane]:
                 self.request_lane = self.next_lane(self.request_lane)
                 self.begin_collection()
-        self.load()
+        if not self.deferred:
+            self.load()
 
     # loader and engine
+    def defer_loads(self):
+        # The loader is busy elsewhere, so captured windows wait in their banks.
+        self.deferred = True
+
+    def resume_loads(self):
+        self.deferred = False
+        self.load()
+
     def load(self):
         while self.captured:
             lane, symbols = self.captured.pop(0)
-            if lane != self.estimate_lane:
+            if lane != self.estimate_lane or not self.enabled(lane):
                 self.counters.count("drop_lane")
                 continue
             if self.current is None:

@@ -581,6 +581,30 @@ def test_handoff_abandoned_at_a_late_tap():
         assert controller.counters.status_timeouts == int(abandoned)
 
 
+def test_status_at_the_limit():
+    taps = [gen_cases.tap_word(flags=rm.FLAG_AT_LIMIT), gen_cases.tap_word(flags=rm.FLAG_PAST_LIMIT), 0, 0]
+    controller = handoff_controller(taps, 600)
+    assert stalled_handoff(controller, [(50, 1000)])
+    ops = [(rm.OP_NAMES[w >> 29], w >> 24 & 3) for w in controller.commands]
+    assert ops == [("QUERY", 0), ("QUERY", 1)]
+    assert (controller.counters.status_timeouts, controller.counters.drop_status) == (1, 1)
+
+    # the delay follows the limit read as each command is taken, for the tap's first command only
+    controller = handoff_controller(taps, 40)
+    assert not controller.send(rm.OP_QUERY, 0, 0)["reject"]
+    assert controller.dsp.delay == 40
+    controller.send(rm.OP_QUERY, 0, 0)
+    assert controller.dsp.delay == rm.ANSWER_CYCLES
+    controller.status_limit = 900
+    try:
+        controller.send(rm.OP_QUERY, 0, 1)
+    except rm.HandoffController.Abandon:
+        pass
+    else:
+        raise AssertionError("a status one edge past the limit must abandon the handoff")
+    assert controller.dsp.delay == 901 and controller.counters.status_timeouts == 1
+
+
 # window handling
 def block_with(writes, taps=None):
     block = rm.Block(rm.LaneDsp(taps))
@@ -764,6 +788,64 @@ def test_lane_disabled_while_collected():
     assert [r.lane for r in block.reports] == [0] and block.request_lane == 2
 
 
+def test_lane_mask_ends_the_collection():
+    rng = np.random.default_rng(21)
+    windows = [random_window(rng) for _ in range(6)]
+
+    # the collection moves on at once while the loader still works on the lane before
+    block = block_with(gen_cases.setup_writes(control=1))
+    for symbols in windows[:4]:
+        block.send_window(rm.GOOD, 0, symbols)
+    block.defer_loads()
+    block.send_window(rm.GOOD, 1, windows[4])
+    block.write(rm.LANE_ENABLE, 0xFD)
+    assert (block.request_lane, block.estimate_lane, block.collected) == (2, 2, 0)
+    block.resume_loads()
+    assert block.counters.drop_lane == 1 and block.counters.window_timeouts == 0
+
+    # a lane disabled ahead of the loader ends its own collection only
+    block = block_with(gen_cases.setup_writes(control=1))
+    block.send_window(rm.GOOD, 0, windows[0])
+    block.write(rm.LANE_ENABLE, 0xFE)
+    assert (block.request_lane, block.estimate_lane) == (1, 1)
+    block = block_with(gen_cases.setup_writes(control=1))
+    for symbols in windows[:4]:
+        block.send_window(rm.GOOD, 0, symbols)
+    block.estimate_lane = 0
+    block.write(rm.LANE_ENABLE, 0xFD)
+    assert (block.request_lane, block.estimate_lane) == (2, 0)
+    assert block.requests == [0, 1, 2]
+
+
+def test_no_lane_enabled():
+    rng = np.random.default_rng(22)
+    windows = [random_window(rng) for _ in range(9)]
+    block = block_with(gen_cases.setup_writes(control=1))
+    for symbols in windows[:4]:
+        block.send_window(rm.GOOD, 0, symbols)
+    block.send_window(rm.GOOD, 1, windows[4])
+
+    # everything holds, and every window is dropped, also one of the lane held
+    block.write(rm.LANE_ENABLE, 0x00)
+    assert (block.request_lane, block.estimate_lane, block.current) == (1, 1, None)
+    block.send_window(rm.GOOD, 1, windows[5])
+    block.send_window(rm.GOOD, 2, windows[6])
+    assert block.counters.drop_lane == 2 and block.collected == 0
+    assert block.counters.window_timeouts == 0
+
+    # the collection goes on from the held lane when it is enabled, else from the next one
+    block.write(rm.LANE_ENABLE, 0xFC)
+    assert (block.request_lane, block.estimate_lane) == (2, 2)
+    block.write(rm.LANE_ENABLE, 0x00)
+    block.write(rm.LANE_ENABLE, 0xFF)
+    assert (block.request_lane, block.estimate_lane) == (2, 2)
+    assert block.requests == [0, 1, 2]
+    for symbols in windows[5:9]:
+        block.send_window(rm.GOOD, 2, symbols)
+    assert [r.lane for r in block.reports] == [0, 2]
+    assert [len(e.windows) for e in block.estimates] == [4, 4]
+
+
 def test_window_time_out():
     rng = np.random.default_rng(19)
     windows = [random_window(rng) for _ in range(4)]
@@ -874,8 +956,11 @@ def test_case_files_replay():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     twiddle = read_hex(cases / "twiddle.hex")
     assert twiddle == rm.twiddle_words()
+    # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 16
+    assert len(folders) == 25
+    folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
+    assert len(folders) == 17
     for folder in folders:
         dsp = rm.LaneDsp(read_hex(folder / "taps.hex"))
         live = read_hex(folder / "live.hex")[:-1] if (folder / "live.hex").exists() else []

@@ -18,9 +18,11 @@ module rfe_tb;
     localparam logic [15:0] STATUS_LIMIT    = 16'h000B;
     localparam logic [15:0] STATUS          = 16'h0010;
     localparam logic [15:0] DROP_LENGTH     = 16'h0011;
+    localparam logic [15:0] DROP_LANE       = 16'h0012;
     localparam logic [15:0] DROP_STATUS     = 16'h0013;
     localparam logic [15:0] WINDOW_TIMEOUTS = 16'h0016;
     localparam logic [15:0] STATUS_TIMEOUTS = 16'h0017;
+    localparam logic [15:0] HANDOFF_SKIPS   = 16'h0018;
     localparam logic [15:0] PEAK0           = 16'h0020;
     localparam logic [15:0] PEAK_INFO       = 16'h0028;
     localparam logic [15:0] TAP_TABLE       = 16'h0040;
@@ -38,8 +40,11 @@ module rfe_tb;
     localparam int PASS_DELAY    = 7850;
     localparam int COUNTER_LEAD  = 800;
     localparam int COUNTERS      = 7;
+    localparam int DROP_LANE_INDEX       = int'(DROP_LANE - DROP_LENGTH);
     localparam int DROP_STATUS_INDEX     = int'(DROP_STATUS - DROP_LENGTH);
+    localparam int WINDOW_TIMEOUTS_INDEX = int'(WINDOW_TIMEOUTS - DROP_LENGTH);
     localparam int STATUS_TIMEOUTS_INDEX = int'(STATUS_TIMEOUTS - DROP_LENGTH);
+    localparam int WINDOW_LIMIT_CYCLES   = 2700;
 
     // run settings
     string test_name = "workload";
@@ -132,6 +137,32 @@ module rfe_tb;
         .scan_in        (16'h0),
         .scan_out       (scan_out)
     );
+
+    // Follow snap_req_lane and snap_ready at every core edge
+    logic [2:0] lane_seen = 3'd0;
+    realtime    lane_time = 0;
+    int         lane_moves = 0;
+    realtime    move_time [$];
+    logic [2:0] move_to [$];
+    logic       ready_seen = 1'b0;
+    realtime    ready_time = 0;
+    bit         trace_on = 1'b0;
+    logic [2:0] lane_trace [$];
+
+    always @(posedge core_clk) begin
+        if (snap_req_lane !== lane_seen) begin
+            lane_seen = snap_req_lane;
+            lane_time = $realtime;
+            lane_moves++;
+            move_time.push_back($realtime);
+            move_to.push_back(snap_req_lane);
+            if (trace_on) lane_trace.push_back(snap_req_lane);
+        end
+        if (snap_ready !== ready_seen) begin
+            ready_seen = snap_ready;
+            ready_time = $realtime;
+        end
+    end
 
     // bench agents
     tb_snap_source u_source (
@@ -430,12 +461,35 @@ module rfe_tb;
         deadline = core_cycle + cycles;
     endtask
 
+    // Print what the ports and the registers show when the run is stuck
+    task automatic diagnose();
+        logic [31:0] value;
+        string       text;
+        $display("[%t] stuck: snap_req_lane %0d, snap_ready %b, %0d windows taken, source %s, %0d tap commands of %0d, lane DSP %s",
+                 $time, snap_req_lane, snap_ready, u_source.windows_taken,
+                 u_source.lane_wait ? "waiting for its lane" : (u_source.next_beat == u_source.hold_beat) ? "held" : "free",
+                 u_dsp.received, u_dsp.expected_count, u_dsp.idle() ? "idle" : "busy");
+        text = "";
+        foreach (lane_trace[i]) text = {text, $sformatf(" %0d", lane_trace[i])};
+        $display("[%t] stuck: snap_req_lane took the values%s", $time, text);
+        if (core_rst_n !== 1'b1 || ring_rst_n !== 1'b1) return;
+        u_ring.timeout_cycles = 200;
+        read_register(STATUS, value);
+        text = $sformatf("STATUS %h", value);
+        for (int i = 0; i <= COUNTERS; i++) begin
+            read_register(DROP_LENGTH + 16'(i), value);
+            text = {text, $sformatf(", %h: %0d", DROP_LENGTH + 16'(i), value)};
+        end
+        $display("[%t] stuck: %s", $time, text);
+    endtask
+
     always @(posedge core_clk) begin
         // pause while a window waits for its lane, which the source bounds itself
         if (deadline > 0 && u_source.lane_wait && u_source.wait_cycles < longint'(u_source.WAIT_LIMIT)) deadline++;
         if ((deadline > 0 && core_cycle > deadline) || $realtime - case_start > time_limit) begin
             $display("BENCH FAIL [%t] watchdog: no progress while waiting for %s", $time, waiting_for);
             errors++;
+            diagnose();
             finish_run();
         end
         if (total_errors() > 40) begin
@@ -530,7 +584,10 @@ module rfe_tb;
 
     // The tap link monitor follows STATUS_LIMIT to know when the block gives up a command.
     function automatic void note_write(input logic [15:0] address, input logic [31:0] value);
-        if (address == STATUS_LIMIT) u_monitor.status_limit = value[15:0];
+        if (address == STATUS_LIMIT) begin
+            u_monitor.status_limit = value[15:0];
+            u_dsp.status_limit = value[15:0];
+        end
     endfunction
 
     task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string name);
@@ -571,22 +628,25 @@ module rfe_tb;
         for (int i = 0; i < COUNTERS; i++) begin
             check_register(DROP_LENGTH + 16'(i), 32'd0, $sformatf("counter %0d", i));
         end
+        check_register(HANDOFF_SKIPS, 32'd0, "HANDOFF_SKIPS");
         for (int i = 0; i < 9; i++) check_register(PEAK0 + 16'(i), 32'h0, $sformatf("report word %0d", i));
         for (int i = 0; i < 32; i++) check_register(TAP_TABLE + 16'(i), 32'h0, $sformatf("TAP_TABLE entry %0d", i));
         if (!clamps) return;
 
         // try unmapped and read-only addresses
         check_error_response(READ_REQUEST, 16'h000C, "(unmapped)");
-        check_error_response(READ_REQUEST, 16'h0018, "(unmapped)");
+        check_error_response(READ_REQUEST, 16'h0019, "(unmapped)");
         check_error_response(READ_REQUEST, 16'h0030, "(unmapped)");
         check_error_response(READ_REQUEST, 16'h1300, "(unmapped)");
-        check_error_response(WRITE_REQUEST, 16'h0018, "(unmapped)");
+        check_error_response(WRITE_REQUEST, 16'h0019, "(unmapped)");
         write_register(ID, 32'h0);
         check_register(ID, ID_VALUE, "ID after a write");
         write_register(STATUS, 32'hffff_ffff);
         check_register(STATUS, 32'h0, "STATUS after a write");
         write_register(STATUS_TIMEOUTS, 32'hffff_ffff);
         check_register(STATUS_TIMEOUTS, 32'h0, "STATUS_TIMEOUTS after a write");
+        write_register(HANDOFF_SKIPS, 32'hffff_ffff);
+        check_register(HANDOFF_SKIPS, 32'h0, "HANDOFF_SKIPS after a write");
 
         // write values out of range
         write_register(WINDOWS, 32'd2);
@@ -761,15 +821,28 @@ module rfe_tb;
     endtask
 
     // Poll STATUS until every expected estimate has reported
+    // Each report is bracketed by the start of the last poll that did not count it and the end of the first that did.
+    realtime report_after [MAX_ESTIMATES];
+    realtime report_seen  [MAX_ESTIMATES];
+
     task automatic collect_estimates(input string suffix);
         logic [31:0] status;
         int          seen;
+        realtime     poll_start;
+        realtime     last_below;
         seen = 0;
         held_reads = 0;
+        last_below = $realtime;
         $display("[%t] phase: estimates%s, %0d expected", $time, suffix, estimate_count);
         expect_within($sformatf("estimate 1 of %0d (STATUS polled)", estimate_count), 120000);
         while (seen < estimate_count) begin
+            poll_start = $realtime;
             read_register(STATUS, status);
+            if (int'(status[31:16]) <= seen) last_below = poll_start;
+            if (int'(status[31:16]) == seen + 1) begin
+                report_after[seen] = last_below;
+                report_seen[seen] = $realtime;
+            end
             if (int'(status[31:16]) > seen + 1) begin
                 fail($sformatf("STATUS jumped to %0d estimates with %0d read out", status[31:16], seen));
                 seen = int'(status[31:16]) - 1;
@@ -800,24 +873,130 @@ module rfe_tb;
         $display("[%t] tap commands: %0d received, %0d expected", $time, u_dsp.received, u_dsp.expected_count);
     endtask
 
+    // Wait until the handoffs that started have ended and the link stays quiet
+    task automatic await_handoffs();
+        int quiet;
+        quiet = 0;
+        expect_within("the last handoff to end", 100000);
+        while (quiet < 2000) begin
+            @(posedge core_clk);
+            if (u_dsp.handoff_complete() && u_dsp.idle() && tap_cmd_valid !== 1'b1) quiet++;
+            else quiet = 0;
+        end
+        $display("[%t] tap commands: %0d received in %0d handoffs, %0d handoffs left out before the last", $time,
+                 u_dsp.received, u_dsp.handoffs_started, u_dsp.handoffs_left_out);
+    endtask
+
+    // Check that every handoff started on an idle controller, at once after its report
+    localparam int HANDOFF_START_CYCLES = 300;
+
+    task automatic check_handoff_starts();
+        int report;
+        for (int h = 0; h < u_dsp.handoffs_started; h++) begin
+            report = u_dsp.started_handoff[h];
+            if (report >= estimate_count) begin
+                fail($sformatf("handoff %0d belongs to report %0d, but only %0d were made", h + 1, report + 1, estimate_count));
+            end else if (u_dsp.started_time[h] < report_after[report]) begin
+                fail($sformatf("handoff %0d for report %0d started at %0.1f ns, before the report (not counted by STATUS at %0.1f ns)",
+                               h + 1, report + 1, u_dsp.started_time[h], report_after[report]));
+            end else if (u_dsp.started_time[h] > report_seen[report] + real'(HANDOFF_START_CYCLES) * core_period) begin
+                fail($sformatf("handoff %0d for report %0d started %0d cycles after STATUS counted the report, so it waited for a busy controller",
+                               h + 1, report + 1, cycles_between(report_seen[report], u_dsp.started_time[h])));
+            end else begin
+                $display("[%t] handoff %0d for report %0d started %0d cycles after STATUS was seen counting it", $time, h + 1,
+                         report + 1, cycles_between(report_seen[report], u_dsp.started_time[h]));
+            end
+        end
+
+        // Follow the lanes owed a handoff. A report that finds the controller idle must be handed off, unless
+        // another lane is owed one and its own lane is not. Reports near the end of a handoff may go either way.
+        begin
+            bit      owed [8];
+            bit      started;
+            bit      idle;
+            bit      busy;
+            bit      others;
+            int      last;
+            int      lane;
+            realtime free_at;
+            foreach (owed[i]) owed[i] = 1'b0;
+            for (int r = 0; r < estimate_count; r++) begin
+                lane = int'(expect_lines[r * 9][6:4]);
+                started = 1'b0;
+                last = -1;
+                for (int h = 0; h < u_dsp.handoffs_started; h++) begin
+                    if (u_dsp.started_handoff[h] == r) started = 1'b1;
+                    if (u_dsp.started_handoff[h] < r) last = h;
+                end
+                free_at = (last >= 0 && last < u_dsp.ended_time.size()) ? u_dsp.ended_time[last] + 2.0 * core_period : 0;
+                idle = last < 0 || (last < u_dsp.ended_time.size() && free_at < report_after[r]);
+                busy = last >= 0 && (last >= u_dsp.ended_time.size() || free_at > report_seen[r]);
+                others = 1'b0;
+                foreach (owed[i]) if (owed[i] && i != lane) others = 1'b1;
+                if (started && idle && others && !owed[lane]) begin
+                    fail($sformatf("report %0d of lane %0d was handed off while another lane was owed a handoff", r + 1, lane));
+                end else if (!started && idle && (!others || owed[lane])) begin
+                    fail($sformatf("report %0d of lane %0d came %0d cycles after the last handoff ended, with %s, and got no handoff",
+                                   r + 1, lane, cycles_between(free_at, report_after[r]),
+                                   owed[lane] ? "its own lane owed one" : "no lane owed one"));
+                end else if (!started && !busy && !idle) begin
+                    $display("[%t] report %0d came as the last handoff ended, so it may go either way", $time, r + 1);
+                end
+                owed[lane] = !started;
+            end
+        end
+        if (estimate_count != u_dsp.handoffs_started + int'(handoff_skips)) begin
+            fail($sformatf("%0d reports, but %0d handoffs started and HANDOFF_SKIPS reads %0d", estimate_count,
+                           u_dsp.handoffs_started, handoff_skips));
+        end else begin
+            $display("[%t] %0d reports: %0d handoffs started and %0d skipped", $time, estimate_count,
+                     u_dsp.handoffs_started, handoff_skips);
+        end
+        if (handoff_skips == 32'h0) fail("HANDOFF_SKIPS reads 0, although every handoff outlasts two estimates");
+    endtask
+
     // Check the counters and the tap table
+    // Counts that the model cannot know, such as the outcome of a sweep whose order the guide leaves free,
+    // are tallied by the testbench and added to the model's value.
+    int          counter_adjust [COUNTERS];
+    logic [31:0] handoff_skips = 32'h0;
+
     task automatic check_counters(input string suffix);
         string       names [COUNTERS];
         logic [31:0] values [COUNTERS];
         logic [31:0] value;
+        logic [31:0] expected;
         names = '{"DROP_LENGTH", "DROP_LANE", "DROP_STATUS", "TAP_FAULT", "TAP_SKIP", "WINDOW_TIMEOUTS", "STATUS_TIMEOUTS"};
         $display("[%t] phase: counters%s", $time, suffix);
         expect_within("the counter reads", 20000);
+        check_lane_trace(suffix);
         for (int i = 0; i < COUNTERS; i++) begin
             read_register(DROP_LENGTH + 16'(i), value);
             values[i] = value;
         end
         for (int i = 0; i < COUNTERS; i++) begin
-            if (values[i] !== expected_counters[i]) begin
+            expected = expected_counters[i] + 32'(counter_adjust[i]);
+            if (values[i] !== expected && counter_adjust[i] != 0) begin
+                fail($sformatf("%s reads %0d, the model has %0d and the testbench tallied %0d more", names[i], values[i],
+                               expected_counters[i], counter_adjust[i]));
+            end else if (values[i] !== expected) begin
                 fail($sformatf("%s reads %0d, the model has %0d", names[i], values[i], expected_counters[i]));
+            end else if (counter_adjust[i] != 0) begin
+                $display("[%t]   %-15s %0d, the model's %0d and %0d tallied by the testbench", $time, names[i], values[i],
+                         expected_counters[i], counter_adjust[i]);
             end else begin
                 $display("[%t]   %-15s %0d, equal to the model", $time, names[i], values[i]);
             end
+        end
+
+        // A lane DSP that answers within a few cycles never finds the handoff controller busy.
+        read_register(HANDOFF_SKIPS, value);
+        handoff_skips = value;
+        if (u_dsp.answer_edge < 100 && value !== 32'h0) begin
+            fail($sformatf("HANDOFF_SKIPS reads %0d, 0 expected with a lane DSP that answers in %0d cycles", value,
+                           u_dsp.answer_edge));
+        end else begin
+            $display("[%t]   %-15s %0d", $time, "HANDOFF_SKIPS", value);
         end
 
         // compare with what the tap link monitor saw
@@ -828,6 +1007,30 @@ module rfe_tb;
         if (values[STATUS_TIMEOUTS_INDEX] !== 32'(u_monitor.timeouts)) begin
             fail($sformatf("STATUS_TIMEOUTS reads %0d, %0d expected from the commands that the tap link monitor saw go unanswered",
                            values[STATUS_TIMEOUTS_INDEX], u_monitor.timeouts));
+        end
+    endtask
+
+    // Compare the values that snap_req_lane took with the model's
+    task automatic check_lane_trace(input string suffix);
+        string       file;
+        logic [11:0] lines [65];
+        int          count;
+        string       seen;
+        string       model;
+        file = {case_dir, "/requests", suffix, ".hex"};
+        if (!file_exists(file)) return;
+        foreach (lines[i]) lines[i] = 12'hf00;
+        $readmemh(file, lines);
+        count = 0;
+        while (count < 64 && lines[count][11:8] == 4'h0) count++;
+        seen = "";
+        model = "";
+        foreach (lane_trace[i]) seen = {seen, $sformatf(" %0d", lane_trace[i])};
+        for (int i = 0; i < count; i++) model = {model, $sformatf(" %0d", lines[i][2:0])};
+        if (seen != model) begin
+            fail($sformatf("snap_req_lane took the values%s, the model has%s", seen, model));
+        end else begin
+            $display("[%t] snap_req_lane took the values%s, equal to the model", $time, seen);
         end
     endtask
 
@@ -849,8 +1052,8 @@ module rfe_tb;
         $display("[%t] tap table: %0d entries queried, all 32 read back as expected", $time, queried);
     endtask
 
-    // Measure the sustained window rate
-    task automatic report_rate();
+    // Measure the sustained window rate from the first beat of estimate first to that of estimate last
+    task automatic report_rate(input string figure, input int first, input int last, input int limit);
         int     starts [8];
         int     count;
         longint cycles;
@@ -862,17 +1065,27 @@ module rfe_tb;
                 count++;
             end
         end
-        if (count < 4 || u_source.window_start_cycle[starts[3]] < 0) begin
-            fail("the window rate could not be measured: no first beat of a fourth lane was taken");
+        if (count <= last || u_source.window_start_cycle[starts[last]] < 0) begin
+            fail($sformatf("the window rate could not be measured: no first beat of estimate %0d was taken", last + 1));
             return;
         end
-        cycles = u_source.window_start_cycle[starts[3]] - u_source.window_start_cycle[starts[1]];
-        per_window = int'((cycles + 2 * windows_value - 1) / (2 * windows_value));
+        for (int e = first; e < last; e++) begin
+            $display("[%t] rate: %0d cycles from the first beat of lane %0d to that of lane %0d", $time,
+                     u_source.window_start_cycle[starts[e + 1]] - u_source.window_start_cycle[starts[e]],
+                     u_source.window_lane[starts[e]], u_source.window_lane[starts[e + 1]]);
+        end
+        cycles = u_source.window_start_cycle[starts[last]] - u_source.window_start_cycle[starts[first]];
+        per_window = int'((cycles + (last - first) * windows_value - 1) / ((last - first) * windows_value));
         $display("[%t] rate: %0d cycles from the first beat of lane %0d to that of lane %0d at W = %0d",
-                 $time, cycles, u_source.window_lane[starts[1]], u_source.window_lane[starts[3]], windows_value);
-        $display("FIGURE window_cycles %0d", per_window);
-        $display("FIGURE steady_start_ns %0d", longint'(u_source.window_start_time[starts[1]]));
-        $display("FIGURE steady_end_ns %0d", longint'(u_source.window_start_time[starts[3]]));
+                 $time, cycles, u_source.window_lane[starts[first]], u_source.window_lane[starts[last]], windows_value);
+        $display("FIGURE %s %0d", figure, per_window);
+        if (figure == "window_cycles") begin
+            $display("FIGURE steady_start_ns %0d", longint'(u_source.window_start_time[starts[first]]));
+            $display("FIGURE steady_end_ns %0d", longint'(u_source.window_start_time[starts[last]]));
+        end
+        if (limit > 0 && per_window > limit) begin
+            fail($sformatf("%0d cycles a window at W = %0d, the limit is %0d", per_window, windows_value, limit));
+        end
     endtask
 
     // Check the control outputs as the core leaves reset (R1)
@@ -1199,9 +1412,714 @@ module rfe_tb;
         side_done = 1'b1;
     endtask
 
+
+
+    // Edges that the interface guide states under Where requests meet
+    localparam int SWEEP_OFFSETS = 13;
+    localparam int SETTLE_CYCLES = 3000;
+
+    // Write a register with the ring already granted, taken at the first ring edge at or after take_at
+    // The master drives a flit at the ring edge after it is queued and the node takes it at the next, so a
+    // flit queued in the middle of a ring cycle is taken two ring edges later.
+    task automatic timed_write(input logic [15:0] address, input logic [31:0] value, input realtime take_at,
+                               output realtime taken);
+        int          id;
+        logic [3:0]  kind;
+        logic [31:0] unused;
+        @(posedge ring_clk);
+        while ($realtime + 2.0 * ring_period < take_at - 0.01) @(posedge ring_clk);
+        #(0.5 * ring_period);
+        u_ring.issue(WRITE_REQUEST, address, value, id);
+        while (!u_ring.was_accepted(id)) @(posedge ring_clk);
+        taken = u_ring.taken_at(id);
+        u_ring.await_result(id, kind, unused);
+        if (kind != WRITE_ACK) fail($sformatf("timed write of %h to %h got %s", value, address, u_ring.kind_name(kind)));
+    endtask
+
+    // Wait for the move of snap_req_lane after the given number of moves
+    task automatic await_change(input int after, input realtime limit_time, output bit moved);
+        while (lane_moves <= after && $realtime < limit_time) @(posedge core_clk);
+        moved = lane_moves > after;
+    endtask
+
+    function automatic int cycles_between(input realtime first, input realtime second);
+        return int'($floor((second - first) / core_period + 0.5));
+    endfunction
+
+    task automatic await_reports(input int count);
+        logic [31:0] value;
+        read_register(STATUS, value);
+        while (int'(value[31:16]) < count) begin
+            repeat (POLL_CYCLES) @(posedge core_clk);
+            read_register(STATUS, value);
+        end
+    endtask
+
+    // Measure the period of the lane time-outs with WINDOW_LIMIT at 1
+    task automatic timeout_period(input int moves, output int period);
+        bit moved;
+        int first;
+        first = lane_moves;
+        period = 0;
+        for (int i = 0; i < moves; i++) begin
+            await_change(first + i, $realtime + 2000.0 * core_period, moved);
+            if (!moved) begin
+                fail($sformatf("no lane time-out within 2,000 cycles with WINDOW_LIMIT 1, snap_req_lane stays %0d", lane_seen));
+                return;
+            end
+            if (i == 0) continue;
+            if (period > 0 && cycles_between(move_time[first + i - 1], move_time[first + i]) != period) begin
+                fail($sformatf("lane time-outs %0d and %0d cycles apart with WINDOW_LIMIT 1", period,
+                               cycles_between(move_time[first + i - 1], move_time[first + i])));
+            end
+            period = cycles_between(move_time[first + i - 1], move_time[first + i]);
+        end
+        $display("[%t] lane time-outs every %0d cycles with WINDOW_LIMIT 1", $time, period);
+    endtask
+
+    // Let one to five time-outs pass and return the last
+    // Time-outs come every period cycles and ring edges every five, so the number passed sets the phase
+    // of the next expiry against the ring edges at which a write can be taken.
+    task automatic pass_timeouts(input int count, input int period, output int moves, output bit moved);
+        int prior;
+        moves = 0;
+        moved = 1'b1;
+        expect_within("the lane time-outs of a sweep", 20 * period);
+        for (int i = 0; i < count && moved; i++) begin
+            prior = lane_moves;
+            await_change(prior, $realtime + 2.0 * real'(period) * core_period, moved);
+            if (moved) moves++;
+        end
+        if (!moved) fail($sformatf("no lane time-out within %0d cycles on lane %0d", 2 * period, lane_seen));
+    endtask
+
+    // Time a write of LANE_ENABLE from its take to the move of snap_req_lane
+    task automatic lane_write_delay(input logic [31:0] mask, output real delay);
+        realtime taken;
+        bit      moved;
+        int      prior;
+        prior = lane_moves;
+        u_ring.acquire();
+        timed_write(LANE_ENABLE, mask, 0, taken);
+        u_ring.release_bus();
+        await_change(prior, $realtime + 300.0 * core_period, moved);
+        delay = moved ? (move_time[prior] - taken) / core_period : 0.0;
+        if (!moved) fail($sformatf("snap_req_lane stays %0d after LANE_ENABLE was written with %h", lane_seen, mask));
+        $display("[%t] a write of LANE_ENABLE moves snap_req_lane %0.2f cycles after the ring takes it", $time, delay);
+    endtask
+
+    // Write LANE_ENABLE and expect snap_req_lane to name a lane at once
+    task automatic write_lanes(input logic [31:0] mask, input logic [2:0] lane);
+        write_register(LANE_ENABLE, mask);
+        repeat (8) @(posedge core_clk);
+        if (lane_seen !== lane) begin
+            fail($sformatf("snap_req_lane is %0d after LANE_ENABLE was written with %h, %0d expected", lane_seen, mask, lane));
+        end
+    endtask
+
+    // A lane disabled in the cycle in which its collection captures a window
+    task automatic capture_sweep(input int first_window, input int sweeps, output real delay);
+        int          first_id;
+        int          prior;
+        int          window;
+        int          offset;
+        bit          moved;
+        realtime     taken;
+        realtime     target;
+        int          offsets [$];
+        bit          dropped [$];
+        logic [31:0] drops [2];
+        logic [31:0] timeouts [2];
+        logic [31:0] status [2];
+        string       tally;
+
+        lane_write_delay(32'h01, delay);
+        write_lanes(32'h02, 3'd1);
+        for (int k = 0; k < sweeps; k++) begin
+            offset = k - sweeps / 2;
+            window = first_window + k;
+
+            // send all but the last beat
+            u_source.hold_beat = u_source.window_first_beat[window] + 31;
+            expect_within($sformatf("31 beats of window %0d", window + 1), 20000);
+            while (u_source.next_beat < u_source.hold_beat) @(posedge core_clk);
+            read_register(DROP_LANE, drops[0]);
+            read_register(WINDOW_TIMEOUTS, timeouts[0]);
+            read_register(STATUS, status[0]);
+
+            // disable lane 1 and let the last beat in at the chosen offset from the move of snap_req_lane
+            prior = lane_moves;
+            u_ring.acquire();
+            first_id = u_ring.next_id;
+            fork
+                timed_write(LANE_ENABLE, 32'h01, 0, taken);
+                begin
+                    while (u_ring.next_id == first_id || !u_ring.was_accepted(first_id)) @(posedge core_clk);
+                    target = u_ring.taken_at(first_id) + (delay + real'(offset)) * core_period;
+                    @(posedge core_clk);
+                    while ($realtime < target - 2.0 * core_period - 0.01) @(posedge core_clk);
+                    #(0.3 * core_period);
+                    u_source.hold_beat = u_source.window_first_beat[window + 1];
+                end
+            join
+            u_ring.release_bus();
+            await_change(prior, $realtime + 300.0 * core_period, moved);
+            if (!moved || move_to[prior] !== 3'd0) begin
+                fail($sformatf("sweep %0d: snap_req_lane is %0d after lane 1 was disabled, 0 expected", k + 1, lane_seen));
+                continue;
+            end
+            while (u_source.windows_taken <= window && cycles_since(move_time[prior]) < 100) @(posedge core_clk);
+            offsets.push_back(cycles_between(move_time[prior], u_source.window_end_time[window]));
+
+            // let a loaded window's estimate reach its next wait, and judge
+            expect_within($sformatf("capture sweep %0d", k + 1), SETTLE_CYCLES + 20000);
+            repeat (SETTLE_CYCLES) @(posedge core_clk);
+            read_register(DROP_LANE, drops[1]);
+            read_register(WINDOW_TIMEOUTS, timeouts[1]);
+            read_register(STATUS, status[1]);
+            dropped.push_back(drops[1] == drops[0] + 32'd1);
+            $display("[%t] sweep %0d: last beat taken %0d cycles from the move of snap_req_lane (%0d planned), window %s",
+                     $time, k + 1, offsets[$], offset, dropped[$] ? "dropped at load" : "loaded before the lane was disabled");
+            if (drops[1] != drops[0] && drops[1] != drops[0] + 32'd1) begin
+                fail($sformatf("sweep %0d: DROP_LANE went from %0d to %0d for one window", k + 1, drops[0], drops[1]));
+            end
+            if (offsets[$] >= 0 && !dropped[$]) begin
+                fail($sformatf("sweep %0d: a lane 1 window taken %0d cycles after snap_req_lane left lane 1 was loaded, not dropped",
+                               k + 1, offsets[$]));
+            end
+            if (timeouts[1] != timeouts[0]) begin
+                fail($sformatf("sweep %0d: WINDOW_TIMEOUTS went from %0d to %0d, a disabled lane's estimate is given up without a count",
+                               k + 1, timeouts[0], timeouts[1]));
+            end
+            if (status[1][31:16] != status[0][31:16]) begin
+                fail($sformatf("sweep %0d: STATUS counts %0d estimates after %0d, no report expected", k + 1,
+                               status[1][31:16], status[0][31:16]));
+            end
+            if (!dropped[$]) counter_adjust[DROP_LANE_INDEX]--;
+
+            // enable lane 1 again, with lane 0 off so that the collection returns to lane 1
+            write_lanes(32'h02, 3'd1);
+        end
+
+        // the outcome may change once along the sweep, from loaded to dropped
+        tally = "";
+        foreach (offsets[i]) begin
+            tally = {tally, $sformatf(" %0d:%s", offsets[i], dropped[i] ? "dropped" : "loaded")};
+            for (int j = 0; j < i; j++) begin
+                if (offsets[j] < offsets[i] && dropped[j] && !dropped[i]) begin
+                    fail($sformatf("capture sweep: window dropped at offset %0d but loaded at %0d", offsets[j], offsets[i]));
+                end
+            end
+        end
+        $display("[%t] capture sweep, last beat from the move of snap_req_lane:%s", $time, tally);
+    endtask
+
+    // A lane disabled in the cycle in which its window time-out expires
+    task automatic expiry_disable_sweep(input int sweeps, input real delay, output int counted);
+        int          moves;
+        int          period;
+        int          offset;
+        int          prior;
+        int          moved_late;
+        bit          moved;
+        realtime     taken;
+        realtime     expiry;
+        realtime     visible;
+        logic [2:0]  lane;
+        logic [2:0]  next;
+        logic [31:0] value;
+        logic [31:0] seen;
+        string       tally;
+
+        // let lanes 0, 1 and 2 time out in turn
+        write_lanes(32'h07, 3'd1);
+        write_register(WINDOW_LIMIT, 32'd1);
+        timeout_period(3, period);
+        read_register(WINDOW_TIMEOUTS, seen);
+        counted = 0;
+        tally = "";
+
+        for (int k = 0; k < sweeps; k++) begin
+            offset = k - sweeps / 2;
+
+            // start from a fresh time-out
+            pass_timeouts(1 + k % 5, period, moves, moved);
+            counted += moves;
+            if (!moved) return;
+            lane = move_to[lane_moves - 1];
+            next = (lane == 3'd2) ? 3'd0 : lane + 3'd1;
+            expiry = move_time[lane_moves - 1] + real'(period) * core_period;
+
+            // disable the waiting lane as its time-out expires, give or take the offset
+            prior = lane_moves;
+            u_ring.acquire();
+            timed_write(LANE_ENABLE, 32'h07 & ~(32'h1 << lane), expiry + (real'(offset) - delay) * core_period, taken);
+            visible = taken + delay * core_period;
+            await_change(prior, expiry + 200.0 * core_period, moved);
+            timed_write(CONTROL, 32'h2, 0, taken);
+            u_ring.release_bus();
+            read_register(WINDOW_TIMEOUTS, value);
+            if (!moved || move_to[prior] !== next || lane_moves != prior + 1) begin
+                fail($sformatf("sweep %0d: snap_req_lane moved %0d times and is %0d after lane %0d was disabled at its time-out, one move to %0d expected",
+                               k + 1, lane_moves - prior, lane_seen, lane, next));
+                return;
+            end
+
+            // judge the order against the counter
+            offset = cycles_between(expiry, visible);
+            moved_late = cycles_between(expiry, move_time[prior]);
+            if (value == seen + 32'(counted) + 32'd1) begin
+                counted++;
+                tally = {tally, $sformatf(" %0d:counted", offset)};
+                if (offset <= -2) fail($sformatf("sweep %0d: lane %0d disabled %0d cycles before its time-out, yet the time-out was counted",
+                                                 k + 1, lane, -offset));
+                if (moved_late < -1 || moved_late > 1) begin
+                    fail($sformatf("sweep %0d: counted time-out moved snap_req_lane %0d cycles from the expected expiry", k + 1, moved_late));
+                end
+            end else if (value == seen + 32'(counted)) begin
+                tally = {tally, $sformatf(" %0d:uncounted", offset)};
+                if (offset >= 2) fail($sformatf("sweep %0d: lane %0d disabled %0d cycles after its time-out, yet no time-out was counted",
+                                                k + 1, lane, offset));
+            end else begin
+                fail($sformatf("sweep %0d: WINDOW_TIMEOUTS reads %0d, %0d or %0d expected", k + 1, value,
+                               seen + 32'(counted), seen + 32'(counted) + 32'd1));
+                counted = int'(value - seen);
+            end
+
+            // enable the lane again and let the time-outs run on
+            write_lanes(32'h07, next);
+            write_register(CONTROL, 32'h3);
+        end
+        $display("[%t] expiry sweep, disable from the time-out:%s", $time, tally);
+
+        // stop the time-outs and return to lane 1
+        prior = lane_moves;
+        await_change(prior, $realtime + 2.0 * real'(period) * core_period, moved);
+        counted++;
+        write_register(CONTROL, 32'h2);
+        write_register(WINDOW_LIMIT, 32'd0);
+        write_register(CONTROL, 32'h3);
+        read_register(WINDOW_TIMEOUTS, value);
+        if (value != seen + 32'(counted)) begin
+            fail($sformatf("WINDOW_TIMEOUTS reads %0d after the sweep, %0d time-outs were seen", value, seen + 32'(counted)));
+        end
+        counted = int'(value);
+    endtask
+
+    task automatic disable_edge_sweeps();
+        int  counted;
+        real delay;
+        expect_within("the first report", 120000);
+        await_reports(1);
+        repeat (1000) @(posedge core_clk);
+        $display("[%t] phase: lane 1 disabled as its window is captured", $time);
+        capture_sweep(4, u_source.window_count - 8, delay);
+        $display("[%t] phase: lane disabled as its window time-out expires", $time);
+        expiry_disable_sweep(SWEEP_OFFSETS, delay, counted);
+        counter_adjust[WINDOW_TIMEOUTS_INDEX] += counted;
+        write_lanes(32'h02, 3'd1);
+        u_source.hold_beat = -1;
+        expect_within("estimate 2 after the sweeps", 120000);
+        side_done = 1'b1;
+    endtask
+
+    // ENABLE cleared in the cycle in which the window time-out expires
+    task automatic enable_edge_sweep();
+        int          moves;
+        int          period;
+        int          counted;
+        int          offset;
+        int          late;
+        int          prior;
+        real         delay;
+        realtime     taken;
+        realtime     expiry;
+        realtime     cleared;
+        realtime     resumed;
+        realtime     due;
+        realtime     expired_at;
+        bit          moved;
+        bit          expired;
+        logic [2:0]  lane;
+        logic [31:0] value;
+        logic [31:0] seen;
+        string       tally;
+
+        expect_within("the first report", 120000);
+        await_reports(1);
+        repeat (1000) @(posedge core_clk);
+        $display("[%t] phase: ENABLE cleared as a window time-out expires", $time);
+
+        // time the CONTROL write from its take to the fall of snap_ready
+        u_ring.acquire();
+        timed_write(CONTROL, 32'h2, 0, taken);
+        u_ring.release_bus();
+        while (ready_seen !== 1'b0 && cycles_since(taken) < 300) @(posedge core_clk);
+        if (ready_seen !== 1'b0) begin
+            fail("snap_ready still high 300 cycles after ENABLE was cleared");
+            return;
+        end
+        delay = (ready_time - taken) / core_period;
+        $display("[%t] a write of CONTROL moves snap_ready %0.2f cycles after the ring takes it", $time, delay);
+        write_register(CONTROL, 32'h3);
+        write_register(WINDOW_LIMIT, 32'd1);
+        timeout_period(3, period);
+        read_register(WINDOW_TIMEOUTS, seen);
+        counted = 0;
+        tally = "";
+
+        for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+            offset = k - SWEEP_OFFSETS / 2;
+            pass_timeouts(1 + k % 5, period, moves, moved);
+            counted += moves;
+            if (!moved) return;
+            lane = move_to[lane_moves - 1];
+            expiry = move_time[lane_moves - 1] + real'(period) * core_period;
+
+            // clear ENABLE as the time-out expires, give or take the offset
+            prior = lane_moves;
+            u_ring.acquire();
+            timed_write(CONTROL, 32'h2, expiry + (real'(offset) - delay) * core_period, taken);
+            u_ring.release_bus();
+            while (ready_seen !== 1'b0 && cycles_since(taken) < 300) @(posedge core_clk);
+            cleared = ready_time;
+            offset = cycles_between(expiry, cleared);
+
+            // A move at most a cycle after snap_ready fell is the time-out winning. Nothing may move after that.
+            await_change(prior, cleared + 3.0 * real'(period) * core_period, moved);
+            expired = moved && cycles_between(cleared, move_time[prior]) <= 1;
+            if (moved && !expired) begin
+                fail($sformatf("sweep %0d: snap_req_lane moved to %0d %0d cycles after snap_ready fell with ENABLE cleared", k + 1,
+                               move_to[prior], cycles_between(cleared, move_time[prior])));
+            end
+            if (lane_moves > prior + 1) fail($sformatf("sweep %0d: snap_req_lane moved %0d times with ENABLE 0", k + 1, lane_moves - prior));
+            expired_at = expired ? move_time[prior] : 0;
+            read_register(WINDOW_TIMEOUTS, value);
+            if (value != seen + 32'(counted) + (expired ? 32'd1 : 32'd0)) begin
+                fail($sformatf("sweep %0d: WINDOW_TIMEOUTS reads %0d, %0d expected with the time-out %s", k + 1, value,
+                               seen + 32'(counted) + (expired ? 32'd1 : 32'd0), expired ? "taken" : "waiting for ENABLE"));
+            end
+            if (expired) counted++;
+            if (expired && offset <= -2) fail($sformatf("sweep %0d: ENABLE cleared %0d cycles before the time-out, yet it expired", k + 1, -offset));
+            if (!expired && offset >= 2) fail($sformatf("sweep %0d: ENABLE cleared %0d cycles after the time-out, yet it did not expire", k + 1, offset));
+
+            // Set ENABLE again. The wait goes on with the count it held, so its time-out comes when that count runs out.
+            prior = lane_moves;
+            write_register(CONTROL, 32'h3);
+            while (ready_seen !== 1'b1) @(posedge core_clk);
+            resumed = ready_time;
+            if (expired) due = resumed + (real'(period) * core_period - (cleared - expired_at));
+            else due = resumed + (expiry - cleared);
+            await_change(prior, due + (real'(period) + 50.0) * core_period, moved);
+            if (!moved) begin
+                fail($sformatf("sweep %0d: no time-out within %0d cycles of ENABLE being set again", k + 1, period + 50));
+                return;
+            end
+            late = cycles_between(due, move_time[prior]);
+            tally = {tally, $sformatf(" %0d:%s:%0d", offset, expired ? "expired" : "waited", late)};
+            counted++;
+            if (late < -2 || late > 2) begin
+                fail($sformatf("sweep %0d: with ENABLE set again the time-out came %0d cycles later, %0d expected from the count held (%s, cleared %0d cycles from the time-out)",
+                               k + 1, cycles_between(resumed, move_time[prior]), cycles_between(resumed, due),
+                               expired ? "a new wait" : "the same wait", offset));
+            end
+        end
+        $display("[%t] enable sweep, clear from the time-out, outcome, and error of the time-out after ENABLE is set again:%s",
+                 $time, tally);
+
+        // stop the time-outs and collect lane 0
+        prior = lane_moves;
+        await_change(prior, $realtime + 2.0 * real'(period) * core_period, moved);
+        counted++;
+        write_register(CONTROL, 32'h2);
+        write_register(WINDOW_LIMIT, 32'd0);
+        write_register(CONTROL, 32'h3);
+        read_register(WINDOW_TIMEOUTS, value);
+        if (value != seen + 32'(counted)) begin
+            fail($sformatf("WINDOW_TIMEOUTS reads %0d after the sweep, %0d time-outs were seen", value, seen + 32'(counted)));
+        end
+        counter_adjust[WINDOW_TIMEOUTS_INDEX] += int'(value);
+        write_lanes(32'h01, 3'd0);
+        u_source.hold_beat = -1;
+        expect_within("estimate 2 after the sweep", 120000);
+        side_done = 1'b1;
+    endtask
+
+    // Scripted steps beside the estimates
+    localparam logic [7:0] STEP_HOLD     = 8'h01;
+    localparam logic [7:0] STEP_GO       = 8'h02;
+    localparam logic [7:0] STEP_TAKEN    = 8'h03;
+    localparam logic [7:0] STEP_WRITE    = 8'h04;
+    localparam logic [7:0] STEP_RUNNING  = 8'h05;
+    localparam logic [7:0] STEP_REPORTS  = 8'h06;
+    localparam logic [7:0] STEP_POLL     = 8'h07;
+    localparam logic [7:0] STEP_LANE     = 8'h08;
+    localparam logic [7:0] STEP_STAY     = 8'h09;
+    localparam logic [7:0] STEP_UNTIL    = 8'h0A;
+    localparam logic [7:0] STEP_MOVE     = 8'h0B;
+    localparam logic [7:0] STEP_READY    = 8'h0C;
+    localparam logic [7:0] STEP_COMMANDS = 8'h0D;
+    localparam logic [7:0] STEP_CYCLES   = 8'h0E;
+    localparam logic [7:0] STEP_MARK     = 8'h0F;
+    localparam int         MAX_STEPS     = 128;
+    localparam longint     STEP_LIMIT    = 400000;
+
+    logic [67:0] step_lines [MAX_STEPS + 1];
+    int          step_count = 0;
+    int          step_first = 0;
+    int          window_base = 0;
+    int          taken_base = 0;
+    bit          setup_done = 1'b0;
+    realtime     mark_time = 0;
+
+    function automatic longint cycles_since(input realtime then);
+        return longint'(($realtime - then) / core_period + 0.5);
+    endfunction
+
+    task automatic wait_time(input realtime limit_time);
+        while ($realtime < limit_time) @(posedge core_clk);
+    endtask
+
+    // Read the steps of a phase, and hold the source at once where they begin with a hold
+    task automatic read_steps(input string suffix);
+        string file;
+        step_count = 0;
+        step_first = 0;
+        file = {case_dir, "/steps", suffix, ".hex"};
+        if (!file_exists(file)) return;
+        foreach (step_lines[i]) step_lines[i] = {4'hf, 64'h0};
+        $readmemh(file, step_lines);
+        while (step_count < MAX_STEPS && step_lines[step_count][67:64] == 4'h0
+               && step_lines[step_count][63:0] != 64'hffff_ffff_ffff_ffff) step_count++;
+        if (step_lines[step_count][63:0] != 64'hffff_ffff_ffff_ffff) begin
+            fail($sformatf("%s does not end with FFFFFFFFFFFFFFFF", file));
+            step_count = 0;
+        end
+        while (step_first < step_count && step_lines[step_first][63:56] == STEP_HOLD) begin
+            u_source.hold_beat = u_source.window_first_beat[window_base + int'(step_lines[step_first][31:0])];
+            step_first++;
+        end
+    endtask
+
+    // Poll a register until it holds a value
+    task automatic poll_register(input logic [15:0] address, input logic [31:0] expected, input string what,
+                                 output logic [31:0] value);
+        realtime start;
+        start = $realtime;
+        read_register(address, value);
+        while (value !== expected && cycles_since(start) < STEP_LIMIT) begin
+            repeat (POLL_CYCLES) @(posedge core_clk);
+            read_register(address, value);
+        end
+        if (value !== expected) fail($sformatf("step: %s: %h reads %h after %0d cycles, %h expected", what, address,
+                                               value, cycles_since(start), expected));
+    endtask
+
+    task automatic run_steps();
+        logic [63:0] line;
+        logic [7:0]  op;
+        logic [7:0]  lane;
+        logic [15:0] address;
+        logic [31:0] value;
+        logic [31:0] read;
+        logic [2:0]  source;
+        logic [2:0]  target;
+        realtime     start;
+        int          moves;
+        string       what;
+
+        wait (setup_done);
+        for (int i = step_first; i < step_count; i++) begin
+            line = step_lines[i][63:0];
+            op = line[63:56];
+            lane = line[55:48];
+            address = line[47:32];
+            value = line[31:0];
+            start = $realtime;
+            case (op)
+                STEP_HOLD: begin
+                    u_source.hold_beat = u_source.window_first_beat[window_base + int'(value)];
+                    $display("[%t] step %0d: hold the source before window %0d", $time, i + 1, value + 1);
+                end
+                STEP_GO: begin
+                    u_source.hold_beat = -1;
+                    $display("[%t] step %0d: release the source", $time, i + 1);
+                end
+                STEP_TAKEN: begin
+                    while (u_source.windows_taken - taken_base < int'(value) && cycles_since(start) < STEP_LIMIT) @(posedge core_clk);
+                    if (u_source.windows_taken - taken_base < int'(value)) begin
+                        fail($sformatf("step %0d: %0d windows taken after %0d cycles, %0d expected", i + 1,
+                                       u_source.windows_taken - taken_base, cycles_since(start), value));
+                    end
+                    $display("[%t] step %0d: %0d windows taken", $time, i + 1, value);
+                end
+                STEP_WRITE: begin
+                    if (address == CONTROL && value[0]) u_source.allowed = 1'b1;
+                    moves = u_dsp.received;
+                    write_register(address, value);
+                    $display("[%t] step %0d: %h written with %h", $time, i + 1, address, value);
+                    if (address == STATUS_LIMIT && !(u_monitor.outstanding && u_dsp.received == moves)) begin
+                        fail($sformatf("step %0d: STATUS_LIMIT was written after tap command %0d had its status, so the write tests nothing",
+                                       i + 1, moves));
+                    end else if (address == STATUS_LIMIT) begin
+                        $display("[%t] step %0d: STATUS_LIMIT written %0d cycles after tap command %0d was taken, with its status still due",
+                                 $time, i + 1, u_monitor.cycle - u_monitor.command_cycle, moves);
+                    end
+                    if (address == CONTROL && !value[0]) begin
+                        repeat (8) @(posedge core_clk);
+                        u_source.allowed = 1'b0;
+                    end
+                end
+                STEP_RUNNING: begin
+                    read_register(STATUS, read);
+                    while (!(read[0] && read[3:1] == lane[2:0]) && cycles_since(start) < STEP_LIMIT) begin
+                        repeat (POLL_CYCLES) @(posedge core_clk);
+                        read_register(STATUS, read);
+                    end
+                    if (!(read[0] && read[3:1] == lane[2:0])) begin
+                        fail($sformatf("step %0d: STATUS reads %h after %0d cycles, an estimate of lane %0d running expected",
+                                       i + 1, read, cycles_since(start), lane));
+                    end
+                    $display("[%t] step %0d: STATUS shows an estimate of lane %0d running", $time, i + 1, lane);
+                end
+                STEP_REPORTS: begin
+                    read_register(STATUS, read);
+                    while (int'(read[31:16]) < int'(value) && cycles_since(start) < STEP_LIMIT) begin
+                        repeat (POLL_CYCLES) @(posedge core_clk);
+                        read_register(STATUS, read);
+                    end
+                    mark_time = $realtime;
+                    if (int'(read[31:16]) < int'(value)) begin
+                        fail($sformatf("step %0d: STATUS counts %0d estimates after %0d cycles, %0d expected", i + 1,
+                                       read[31:16], cycles_since(start), value));
+                    end
+                    $display("[%t] step %0d: STATUS counts %0d estimates", $time, i + 1, read[31:16]);
+                end
+                STEP_POLL: begin
+                    poll_register(address, value, $sformatf("step %0d", i + 1), read);
+                    mark_time = $realtime;
+                    $display("[%t] step %0d: %h reads %h", $time, i + 1, address, read);
+                end
+                STEP_LANE: begin
+                    while (lane_seen !== lane[2:0] && cycles_since(start) < longint'(value)) @(posedge core_clk);
+                    if (lane_seen !== lane[2:0]) begin
+                        fail($sformatf("step %0d: snap_req_lane is %0d %0d cycles after the step began, %0d expected",
+                                       i + 1, lane_seen, cycles_since(start), lane));
+                    end else begin
+                        mark_time = lane_time;
+                        $display("[%t] step %0d: snap_req_lane is %0d", $time, i + 1, lane);
+                    end
+                end
+                STEP_STAY: begin
+                    moves = lane_moves;
+                    if (lane_seen !== lane[2:0]) begin
+                        fail($sformatf("step %0d: snap_req_lane is %0d, %0d expected to hold", i + 1, lane_seen, lane));
+                    end
+                    while (cycles_since(start) < longint'(value) && lane_moves == moves) @(posedge core_clk);
+                    if (lane_moves != moves) begin
+                        fail($sformatf("step %0d: snap_req_lane moved from %0d to %0d at %0.1f ns, %0d cycles into the %0d that it must hold",
+                                       i + 1, lane, lane_seen, lane_time, cycles_since(start), value));
+                    end else begin
+                        $display("[%t] step %0d: snap_req_lane held %0d for %0d cycles", $time, i + 1, lane, value);
+                    end
+                end
+                STEP_UNTIL: begin
+                    if ($realtime > mark_time + real'(value) * core_period) begin
+                        $display("[%t] step %0d: note: %0d cycles after the mark already, %0d were planned", $time, i + 1,
+                                 cycles_since(mark_time), value);
+                    end
+                    wait_time(mark_time + real'(value) * core_period);
+                end
+                STEP_MOVE: begin
+                    source = lane[6:4];
+                    target = lane[2:0];
+                    what = $sformatf("step %0d: snap_req_lane from %0d to %0d between %0d and %0d cycles after the mark at %0.1f ns",
+                                     i + 1, source, target, address, value, mark_time);
+                    moves = lane_moves;
+                    if (lane_seen !== source) fail($sformatf("%s: it is %0d at the start", what, lane_seen));
+                    while (cycles_since(mark_time) < longint'(address) && lane_moves == moves) @(posedge core_clk);
+                    if (lane_moves != moves) begin
+                        fail($sformatf("%s: it moved to %0d %0d cycles after the mark", what, lane_seen,
+                                       longint'((lane_time - mark_time) / core_period + 0.5)));
+                    end else begin
+                        while (cycles_since(mark_time) < longint'(value) && lane_moves == moves) @(posedge core_clk);
+                        if (lane_moves == moves) begin
+                            fail($sformatf("%s: still %0d at %0d cycles", what, lane_seen, value));
+                            while (cycles_since(mark_time) < 4 * longint'(value) && lane_moves == moves) @(posedge core_clk);
+                        end
+                        if (lane_moves != moves && lane_seen !== target) begin
+                            fail($sformatf("%s: it moved to %0d", what, lane_seen));
+                        end
+                        if (lane_moves != moves) begin
+                            $display("[%t] step %0d: snap_req_lane moved from %0d to %0d %0d cycles after the mark", $time,
+                                     i + 1, source, lane_seen, longint'((lane_time - mark_time) / core_period + 0.5));
+                        end
+                    end
+                    mark_time = lane_time;
+                end
+                STEP_READY: begin
+                    while (cycles_since(start) < longint'(value) && snap_ready === lane[0]) @(posedge core_clk);
+                    if (snap_ready !== lane[0]) begin
+                        fail($sformatf("step %0d: snap_ready is %b %0d cycles into the %0d that it must stay %b", i + 1,
+                                       snap_ready, cycles_since(start), value, lane[0]));
+                    end else begin
+                        $display("[%t] step %0d: snap_ready stayed %b for %0d cycles", $time, i + 1, lane[0], value);
+                    end
+                end
+                STEP_COMMANDS: begin
+                    while (u_dsp.received < int'(value) && cycles_since(start) < STEP_LIMIT) @(posedge core_clk);
+                    if (u_dsp.received < int'(value)) begin
+                        fail($sformatf("step %0d: %0d tap commands after %0d cycles, %0d expected", i + 1, u_dsp.received,
+                                       cycles_since(start), value));
+                    end
+                    $display("[%t] step %0d: %0d tap commands taken", $time, i + 1, value);
+                end
+                STEP_CYCLES: repeat (value) @(posedge core_clk);
+                STEP_MARK: mark_time = $realtime;
+                default: fail($sformatf("step %0d has the unknown code %h", i + 1, op));
+            endcase
+        end
+        side_done = 1'b1;
+    endtask
+
     // Run one phase from setup to counters
+    bit idle_reset = 1'b0;
+
     task automatic run_phase(input string suffix, input int first_write);
+        foreach (counter_adjust[i]) counter_adjust[i] = 0;
+        lane_trace.delete();
+        lane_trace.push_back(lane_seen);
+        trace_on = 1'b1;
+
+        // start the scripted steps and the sweeps, which wait for the setup
+        setup_done = 1'b0;
+        read_steps(suffix);
+        if (step_count > 0) begin
+            side_done = 1'b0;
+            fork
+                run_steps();
+            join_none
+        end
+        if (test_name == "disable_edge") begin
+            side_done = 1'b0;
+            fork
+                begin
+                    wait (setup_done);
+                    disable_edge_sweeps();
+                end
+            join_none
+        end
+        if (test_name == "enable_edge") begin
+            side_done = 1'b0;
+            fork
+                begin
+                    wait (setup_done);
+                    enable_edge_sweep();
+                end
+            join_none
+        end
         perform_setup(suffix, first_write);
+        setup_done = 1'b1;
 
         // offer a stale status before the first window
         if (test_name == "handoff") begin
@@ -1214,7 +2132,7 @@ module rfe_tb;
 
         // Stop the source in the middle of the last window once the last command is withheld.
         // A case that fails before the hold leaves this process waiting, so it acts only within its own case.
-        if (two_phase && suffix == "") begin
+        if (two_phase && !idle_reset && suffix == "") begin
             fork
                 begin
                     automatic int owner = case_index;
@@ -1239,10 +2157,13 @@ module rfe_tb;
         end
 
         collect_estimates(suffix);
-        await_commands();
         expect_within("the writes beside the estimates", 400000);
         wait (side_done);
-        if (!two_phase || suffix != "") check_counters(suffix);
+        if (u_dsp.handoff_mode) await_handoffs();
+        else await_commands();
+        expect_within("the counters and the tap table", 100000);
+        if (!two_phase || idle_reset || suffix != "") check_counters(suffix);
+        trace_on = 1'b0;
         check_tap_table();
         if (u_monitor.contradictions != u_dsp.contradictions_sent) begin
             fail($sformatf("the tap link monitor flagged %0d statuses, the lane DSP sent %0d that contradict their commands",
@@ -1311,6 +2232,27 @@ module rfe_tb;
         end else begin
             $display("[%t] withheld status taken %0d cycles after the core reset's end", $time, u_dsp.status_cycle - release_cycle);
         end
+    endtask
+
+    // Reset the core while every unit is idle, then run phase two
+    task automatic idle_reset_sequence();
+        int count;
+        expect_within("a quiet block before the core reset", 20000);
+        repeat (1000) @(posedge core_clk);
+        if (snap_ready !== 1'b0 || !u_dsp.idle() || tap_cmd_valid !== 1'b0) begin
+            fail($sformatf("the block is not idle before the core reset: snap_ready %b, tap_cmd_valid %b, lane DSP %s",
+                           snap_ready, tap_cmd_valid, u_dsp.idle() ? "idle" : "busy"));
+        end
+        window_base = u_source.window_count;
+        taken_base = u_source.windows_taken;
+        read_phase_files("_2");
+        u_source.load(case_dir, "_2", count);
+        $display("[%t] %0d windows queued for phase two", $time, count);
+        @(posedge core_clk);
+        #(0.3 * core_period);
+        pulse_core_reset($sformatf("while idle, with snap_req_lane %0d", snap_req_lane), 1'b0, 48'h0);
+        check_registers(1'b0);
+        check_twiddles("after a core reset");
     endtask
 
     // Ring reads cut by a core reset
@@ -1574,6 +2516,16 @@ module rfe_tb;
         live_count = 0;
         side_done = 1'b1;
         loaded = 0;
+        idle_reset = 1'b0;
+        step_count = 0;
+        step_first = 0;
+        window_base = 0;
+        taken_base = 0;
+        setup_done = 1'b0;
+        trace_on = 1'b0;
+        lane_trace.delete();
+        handoff_skips = 32'h0;
+        foreach (counter_adjust[i]) counter_adjust[i] = 0;
     endtask
 
     // Run one case from its reset to its verdict
@@ -1602,6 +2554,13 @@ module rfe_tb;
             u_ring.pass_period = 8;
         end
         if (test_name == "handoff") u_dsp.stray_before = 8;
+        if (test_name == "slow_status") begin
+            u_dsp.answer_edge = 1000;
+            u_dsp.handoff_mode = 1'b1;
+        end
+
+        // The sweeps time their writes to the core cycle, so no passing flit may go ahead of them.
+        if (test_name == "disable_edge" || test_name == "enable_edge") u_ring.pass_period = 0;
 
         // read the case files of phase one
         if (test_name != "reset_read") begin
@@ -1617,8 +2576,12 @@ module rfe_tb;
                 for (int i = 0; i < live_count; i++) live_lines[i] = setup_lines[i];
                 read_setup({case_dir, "/setup.hex"}, setup_count);
             end
+            if (test_name == "disable_edge" || test_name == "enable_edge") begin
+                u_source.hold_beat = u_source.window_first_beat[4];
+            end
             two_phase = file_exists({case_dir, "/setup_2.hex"});
-            if (two_phase) u_dsp.hold_command = command_count;
+            idle_reset = two_phase && test_name == "reset_idle";
+            if (two_phase && !idle_reset) u_dsp.hold_command = command_count;
         end
         if (total_errors() > 0) begin
             $display("BENCH FAIL case files of run %s unusable", test_name);
@@ -1651,18 +2614,28 @@ module rfe_tb;
         check_register(ID, ID_VALUE, "ID");
         if (test_name == "reset_read") begin
             reset_read();
+            check_register(HANDOFF_SKIPS, 32'd0, "HANDOFF_SKIPS at the end");
         end else begin
             if (test_name == "wincount") check_registers(1'b1);
             if (twiddles_loaded) check_twiddles("after the reset between cases");
             else load_twiddles();
+            window_base = 0;
+            taken_base = 0;
             run_phase("", 0);
-            if (two_phase) begin
+            if (idle_reset) begin
+                idle_reset_sequence();
+                run_phase("_2", 0);
+            end else if (two_phase) begin
                 core_reset_sequence();
                 run_phase("_2", 1);
             end
         end
 
-        if (test_name == "workload") report_rate();
+        if (test_name == "workload") report_rate("window_cycles", 1, 3, 0);
+        if (test_name == "slow_status") begin
+            report_rate("slow_status_window_cycles", 4, 7, WINDOW_LIMIT_CYCLES);
+            check_handoff_starts();
+        end
         u_ring.drain();
         $display("[%t] ring: %0d accesses, %0d passing flits, register accesses answered in %0d ring cycles or more",
                  $time, u_ring.accesses, u_ring.passed, u_ring.shortest_answer);

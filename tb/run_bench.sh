@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 models=$build/models
 logs=$build/logs
-jobs=4
+jobs=3
 period_ns=1.0
 
 # check the tools
@@ -102,7 +102,7 @@ run_one() {
 export -f run_one
 export build logs period_ns
 
-# run the cases, four at a time
+# run the cases, three at a time
 if ! printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$1"' _ {}; then
     echo "run_bench: some runs failed, logs in $logs"
     exit 1

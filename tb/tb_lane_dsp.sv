@@ -22,11 +22,16 @@ module tb_lane_dsp (
     localparam logic [1:0] FROZEN     = 2'd3;
     localparam int MAX_COMMANDS = 1024;
     localparam int LATE_CYCLES  = 3000;
+    localparam logic [15:0] STATUS_LIMIT_RESET = 16'h0800;
 
     real drive_delay  = 0.1;
     bit  random_ready = 1'b0;
     bit  random_delay = 1'b0;
     int  errors       = 0;
+
+    // edge after the command at which its status is taken, and STATUS_LIMIT as written
+    int          answer_edge  = 6;
+    logic [15:0] status_limit = STATUS_LIMIT_RESET;
 
     // tap table: status bits 19:0, behaviour flags 23 to 31
     logic [31:0] taps        [32];
@@ -46,6 +51,16 @@ module tb_lane_dsp (
     int          received = 0;
     int          tag_count = 0;
     longint      last_command_cycle = 0;
+
+    // In handoff mode the expected commands are one handoff for each report, each opening with a QUERY
+    // to tap 0, and the block may leave out whole handoffs.
+    bit          handoff_mode = 1'b0;
+    int          next_expected = 0;
+    int          handoffs_started = 0;
+    int          handoffs_left_out = 0;
+    int          started_handoff [$];
+    realtime     started_time [$];
+    realtime     ended_time [$];
 
     // statuses to offer, oldest first
     logic [31:0] pending_word   [$];
@@ -137,12 +152,74 @@ module tb_lane_dsp (
         end
         expected_count = count;
         received = 0;
+        next_expected = 0;
+        handoffs_started = 0;
+        handoffs_left_out = 0;
+        started_handoff.delete();
+        started_time.delete();
+        ended_time.delete();
     endtask
 
-    // Tags count from 0 again after every core reset
+    // Tags and STATUS_LIMIT return to their reset values in every core reset
     always @(negedge rst_n) begin
         tag_count = 0;
+        status_limit = STATUS_LIMIT_RESET;
     end
+
+    function automatic bit opens_handoff(input logic [31:0] word);
+        return word[31:29] == QUERY && word[25:24] == 2'd0;
+    endfunction
+
+    // Number of the handoff that an expected command belongs to
+    function automatic int handoff_of(input int index);
+        int count;
+        count = -1;
+        for (int i = 0; i <= index && i < expected_count; i++) begin
+            if (opens_handoff(expected[i][31:0])) count++;
+        end
+        return count;
+    endfunction
+
+    // Follow the expected handoffs, letting whole handoffs be left out
+    task automatic match_handoff(input logic [31:0] word);
+        int found;
+        logic [31:0] bare;
+        bare = word & 32'hff1f_ffff;
+        if (opens_handoff(word) && (next_expected >= expected_count || opens_handoff(expected[next_expected][31:0]))) begin
+            found = -1;
+            for (int i = next_expected; i < expected_count && found < 0; i++) begin
+                if (opens_handoff(expected[i][31:0]) && expected[i][31:0] == bare) found = i;
+            end
+            if (found < 0) begin
+                fail($sformatf("command %0d opens a handoff that the model has for no later report: %s",
+                               received, command_text(word)));
+                return;
+            end
+            for (int i = next_expected; i < found; i++) begin
+                if (opens_handoff(expected[i][31:0])) handoffs_left_out++;
+            end
+            next_expected = found;
+            handoffs_started++;
+            started_handoff.push_back(handoff_of(found));
+            started_time.push_back($realtime);
+            $display("[%t] lane DSP: handoff %0d starts, for report %0d on lane %0d", $time, handoffs_started,
+                     handoff_of(found) + 1, word[28:26]);
+        end
+        if (next_expected >= expected_count) begin
+            fail($sformatf("unexpected command %0d after the last handoff: %s", received, command_text(word)));
+        end else if (bare != expected[next_expected][31:0]) begin
+            fail($sformatf("command %0d is %s, the model's handoff has %s", received, command_text(word),
+                           command_text(expected[next_expected][31:0])));
+        end else begin
+            $display("[%t] tap command %0d (handoff %0d): %s", $time, received, handoffs_started, command_text(word));
+        end
+        next_expected++;
+    endtask
+
+    // True between handoffs
+    function automatic bit handoff_complete();
+        return next_expected >= expected_count || opens_handoff(expected[next_expected][31:0]);
+    endfunction
 
     // Carry out a command and queue its status
     task automatic take_command(input logic [31:0] word);
@@ -164,7 +241,9 @@ module tb_lane_dsp (
             fail($sformatf("command %0d has tag %0d, %0d expected", received, word[23:21], tag_count));
         end
         tag_count = (tag_count + 1) % 8;
-        if (received > expected_count) begin
+        if (handoff_mode) begin
+            match_handoff(word);
+        end else if (received > expected_count) begin
             fail($sformatf("unexpected command %0d: %s (the model has %0d)", received, command_text(word), expected_count));
         end else if ((word & 32'hff1f_ffff) != expected[received - 1][31:0]) begin
             fail($sformatf("command %0d is %s, the model has %s", received, command_text(word),
@@ -181,11 +260,18 @@ module tb_lane_dsp (
         end
 
         // apply the tap link rules and the fault flags
-        due = cycle + (random_delay ? 3 + longint'($urandom % 38) : 5);
+        due = cycle + (random_delay ? 3 + longint'($urandom % 38) : longint'(answer_edge - 1));
         if (taps[entry][23] && !commanded[entry]) begin
             due = cycle + longint'(LATE_CYCLES);
             $display("[%t] lane DSP: lane %0d tap %0d answers command %0d after %0d cycles", $time, entry / 4, entry % 4,
                      received, LATE_CYCLES);
+        end
+
+        // answer at the STATUS_LIMIT-th edge after the command, or at the edge after it
+        if ((taps[entry][20] || taps[entry][21]) && !commanded[entry]) begin
+            due = cycle + longint'(status_limit) - (taps[entry][20] ? 64'd1 : 64'd0);
+            $display("[%t] lane DSP: lane %0d tap %0d answers command %0d at edge %0d, with STATUS_LIMIT %0d", $time,
+                     entry / 4, entry % 4, received, status_limit + (taps[entry][20] ? 16'd0 : 16'd1), status_limit);
         end
         commanded[entry] = 1'b1;
         case (op)
@@ -259,6 +345,7 @@ module tb_lane_dsp (
             return;
         end
         busy = 1'b0;
+        if (handoff_mode && handoff_complete() && handoffs_started > ended_time.size()) ended_time.push_back($realtime);
         if (word[31:29] == QUERY) begin
             if (!queried[entry]) begin
                 queried[entry] = 1'b1;
@@ -322,6 +409,15 @@ module tb_lane_dsp (
         ready_q = 1'b0;
         random_ready = 1'b0;
         random_delay = 1'b0;
+        answer_edge = 6;
+        status_limit = STATUS_LIMIT_RESET;
+        handoff_mode = 1'b0;
+        next_expected = 0;
+        handoffs_started = 0;
+        handoffs_left_out = 0;
+        started_handoff.delete();
+        started_time.delete();
+        ended_time.delete();
         errors = 0;
         contradictions_sent = 0;
         expected_count = 0;

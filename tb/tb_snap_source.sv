@@ -38,6 +38,7 @@ module tb_snap_source (
     int           window_first_beat [MAX_WINDOWS];
     longint       window_start_cycle [MAX_WINDOWS];
     realtime      window_start_time  [MAX_WINDOWS];
+    realtime      window_end_time    [MAX_WINDOWS];
 
     int           next_beat = 0;
     int           hold_beat = -1;
@@ -184,7 +185,10 @@ module tb_snap_source (
                     window_start_cycle[beat_window[next_beat]] = cycle;
                     window_start_time[beat_window[next_beat]] = $realtime;
                 end
-                if (beat_last[next_beat]) windows_taken++;
+                if (beat_last[next_beat]) begin
+                    windows_taken++;
+                    window_end_time[beat_window[next_beat]] = $realtime;
+                end
                 next_beat++;
                 if (random_gaps && ($urandom % 4) == 0) begin
                     gap = 1 + ($urandom % ((next_beat < beat_count && beat_first[next_beat]) ? 24 : 5));

@@ -76,6 +76,18 @@ module tb_tap_monitor (
         end
     endtask
 
+    // Check a command word against the command format
+    function automatic string malformed(input logic [31:0] word);
+        logic [2:0] op;
+        op = word[31:29];
+        if (op == 3'd0 || op > QUERY) return $sformatf("opcode %0d is never sent", op);
+        if (word[20:16] != 5'd0) return $sformatf("bits 20:16 are %b, not zero", word[20:16]);
+        if (op == MOVE && word[15:10] != 6'd0) return $sformatf("MOVE argument %h has bits above the lag", word[15:0]);
+        if (op == SEED && word[15:8] != {8{word[7]}}) return $sformatf("SEED argument %h is not a sign-extended weight", word[15:0]);
+        if (op != MOVE && op != SEED && word[15:0] != 16'd0) return $sformatf("argument %h is not zero", word[15:0]);
+        return "";
+    endfunction
+
     // Check a status against the command it answers
     function automatic string contradiction(input logic [31:0] word, input logic [31:0] request);
         logic [1:0] state;
@@ -143,6 +155,8 @@ module tb_tap_monitor (
 
             // note commands
             if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+                problem = malformed(cmd_data);
+                if (problem != "") fail($sformatf("command %h is malformed: %s", cmd_data, problem));
                 outstanding = 1'b1;
                 expired = 1'b0;
                 command = cmd_data;
