@@ -4,9 +4,10 @@ Tap handoff protocol model
 The tap link between the handoff controller (``tap_handoff``) and the lane
 DSP is checked with an explicit-state Murphi model, ``formal/tap_link.m``,
 before the RTL of the controller is written. The model contains the
-controller, the lane DSP and the two valid/ready channels of the link, and
-rumur explores every interleaving of commands, statuses, tap adaptation and
-core resets at the smallest size at which requests collide.
+controller, the lane DSP, the two valid/ready channels of the link and the
+peak reports that start handoffs. rumur explores every interleaving of
+commands, statuses, tap adaptation, peak reports and core resets at the
+smallest size at which requests collide.
 
 
 Running the checks
@@ -17,12 +18,12 @@ You need rumur and a C compiler. On a Debian machine, install rumur with
 
    bash formal/run_models.sh
 
-The script generates C with rumur (four threads), compiles it with
-``cc -O2 -mcx16``, runs the verifier under a 300 s limit and prints progress
-and the states explored. Scratch files and the full verifier log go to
-``build/formal/``. The script exits non-zero if a model reports an error, a
-deadlock or a liveness violation, if it reaches the time limit, or if rumur or
-cc is missing.
+The script generates C with rumur (four threads, unpacked states), compiles
+it with ``cc -O2 -mcx16``, runs the verifier under a 300 s limit and prints
+progress and the states explored. The verifier needs about 0.7 GB of
+memory. Scratch files and the full verifier log go to ``build/formal/``. The
+script exits non-zero if a model reports an error, a deadlock or a liveness
+violation, if it reaches the time limit, or if rumur or cc is missing.
 
 To see that the checks bite, build the model with a planted fault::
 
@@ -39,7 +40,7 @@ breaks, use::
 
    bash formal/run_models.sh --check-faults
 
-It closes with a line such as ``14 passed, 0 failed`` and exits non-zero if a
+It closes with a line such as ``15 passed, 0 failed`` and exits non-zero if a
 fault went undetected.
 
 
@@ -67,6 +68,32 @@ taken command and no unread status. This is how the model represents the
 interface timing bound (answers within 1,000 cycles, first command no earlier
 than the end of the first estimate at 9,000 cycles).
 
+Peak reports come in lane rotation, one lane after the other, from the end of
+the first estimate on. A report can come at any point of a handoff or while
+the controller is idle. An idle controller takes a report when its lane is
+owed a handoff or when no lane is owed one, and starts the handoff on that
+lane. Every other report is skipped (it is counted in ``HANDOFF_SKIPS``) and
+makes its lane owed, and a report that is taken clears its lane's bit. The
+core reset clears the owed bits and restarts the rotation, and the first
+report after it may come from either lane.
+
+The model assumes that every handoff ends within three report intervals, so
+that at most two reports (``BUSY_REPORTS``) find it running. It holds back a
+third report until the handoff has ended. The Penstemon-RFE interface guide,
+section Estimates, gives about 20,300 cycles for the longest handoff at the
+1,000-cycle status delay and about 9,870 cycles for an estimate at ``W = 4``,
+so the assumption holds with a lane DSP that meets its bound.
+
+``LANE_ENABLE`` is not part of the state. A lane that reports twice in a row
+stands for the other lane being disabled for its turn, which clears the other
+lane's owed bit. A shorter disable, which does not cost the lane its turn, is
+drawn together with the next report: that report can clear its own lane's bit
+first, and a report that finds the controller idle can clear the other lane's.
+Nothing reads the owed bits between reports, so this gives the same choices
+as a disable at any time. A report of a lane that is disabled during its own
+estimate is not drawn separately. It acts like a report that first clears its
+own bit and is followed by a disable of its lane at the next report.
+
 .. list-table:: Model size
    :header-rows: 1
 
@@ -89,24 +116,35 @@ than the end of the first estimate at 9,000 cycles).
      - 2 values, below the keep floor and at or above it
    * - Core resets
      - any number, at any point
+   * - Peak reports
+     - lane rotation, at any point, at most 2 while one handoff runs
    * - State vector
-     - 154 bits
+     - 174 bits
 
-Three choices keep the state space small without hiding behaviour. The peak
+Four choices keep the state space small without hiding behaviour. The peak
 list is drawn when the queries are done, because nothing before planning reads
 it. Fields that carry no information are undefined so that equivalent states
 merge (an empty channel, a finished tap's bookkeeping, the weight of a
-converging tap). A tap that is neither frozen nor part of the running handoff
-is forgotten, and the lane DSP picks any unfrozen state and lag for it when
-the next command reaches it. Such a tap may change state at any time anyway,
-so the only thing this loosens is its lag.
+converging tap, the report count of an idle controller). A tap that is neither
+frozen nor part of the running handoff is forgotten, and the lane DSP picks
+any unfrozen state and lag for it when the next command reaches it. Such a
+tap may change state at any time anyway, so the only thing this loosens is
+its lag. The sequence tag restarts at 0 when a handoff ends with the link
+empty. Tags are only compared with each other, so this merges idle states
+that differ in the tag alone. The tags in a counterexample can therefore
+differ from those that the RTL would send after the first handoff.
 
 The model also carries observer fields that the controller never reads. Every
 command and status has a ``live`` flag that is cleared by a core reset, and
 each tap of the running handoff records what the lane DSP really did with its
 QUERY and FREEZE and which commands were sent to it. A ``calm`` flag can be set
 at any point and stops further resets, so the liveness property cannot be met
-by simply resetting the block.
+by simply resetting the block. Two counters for each lane watch the reports.
+One counts the lane's reports skipped in a row, and the other counts the
+lane's reports made while one of its taps is frozen. The second starts again
+at every core reset and at the end of each handoff on the lane. Both start
+again when the lane is disabled, because a disabled lane is not owed a
+handoff and its frozen taps stay frozen.
 
 
 What it checks
@@ -156,10 +194,53 @@ What it checks
        a peak list.
      - ``no_drain``, and ``no_drain`` with ``--no-deadlock-check`` for the
        liveness property
+   * - Skip bound
+     - No lane is skipped more than ``SKIP_BOUND`` (3) reports in a row while
+       it is enabled.
+     - ``no_owed``
+   * - Release bound
+     - A lane makes at most ``WAIT_BOUND`` (6) reports while one of its taps
+       is frozen before its next handoff ends and releases the tap.
+     - ``no_owed``
 
 The ``stale_match`` fault removes the tag comparison from the status match.
 It is expected to pass, and it does, because under the timing bound no stale
 status is ever present while a command is outstanding (see rule 4).
+
+The ``no_owed`` fault lets an idle controller take every report. The skip
+bound catches it first. With the skip check turned into a plain count, the
+release bound catches it as well.
+
+
+Fairness bounds
+---------------
+
+Both bounds follow from the limit of two reports per handoff. The first skip
+in a run can come from a running handoff or from an idle controller that owes
+the other lane. After it the lane is owed, so an idle controller takes its
+next report, and only one more handoff can skip it. That is a handoff of the
+other lane, started on the report just before the lane's own, and it sees at
+most two reports, both of this lane if the other lane is disabled meanwhile.
+When it ends, the other lane is owed only if it has just reported, so this
+lane reports next and is taken. A lane is therefore skipped at most
+``SKIP_BOUND = 1 + BUSY_REPORTS = 3`` times in a row.
+
+A frozen tap is released at the end of its lane's next handoff (the release
+property). Until then the lane makes at most three skipped reports, the
+report that is taken and two reports while its handoff runs, which gives
+``WAIT_BOUND = SKIP_BOUND + 1 + BUSY_REPORTS = 6``.
+
+Both bounds are reached. With ``SKIP_BOUND`` set to 2 the model reports a
+lane skipped three times in a row: once by an idle controller, then twice
+while the other lane's handoff runs and the other lane is disabled. With
+``WAIT_BOUND`` set to 5 it reports the sixth report of a lane with a frozen
+tap. The third skip needs a disable. A run in which the lanes report in
+strict turn and neither is ever disabled passes with bounds of 2 and 4.
+
+The bounds hold only while every handoff ends within three report intervals.
+With ``BUSY_REPORTS`` set to 3 and the bounds raised to 12 and 30, the model
+finds a lane skipped 13 times in a row. The controller has locked onto the
+other lane (scenario 14).
 
 
 Results
@@ -180,82 +261,91 @@ race to it.
      - Time
      - Result
    * - ``tap_link``
-     - 2,486,210
-     - 10,455,740
-     - 58 s
+     - 9,249,740
+     - 42,555,750
+     - 148 s
      - no error
    * - ``stale_match``
-     - 2,486,210
-     - 10,455,740
-     - 59 s
+     - 9,249,740
+     - 42,555,750
+     - 134 s
      - no error, as expected
    * - ``no_keep_check``
-     - 1,734
-     - 6,322
+     - 761
+     - 1,877
      - below 1 s
      - keep
    * - ``no_settle``
-     - 1,291
-     - 4,240
+     - 809
+     - 1,663
      - below 1 s
      - stale status
    * - ``no_settle``, ``tag_kept``
-     - 213,423
-     - 796,861
-     - 1 s
+     - 1,916,486
+     - 8,459,394
+     - 10 s
      - stale status
    * - ``no_drain``
-     - 318
-     - 742
+     - 356
+     - 673
      - below 1 s
      - deadlock
    * - ``no_drain`` without deadlock detection
-     - 2,486,210
-     - 10,426,108
-     - 66 s
+     - 9,249,740
+     - 42,541,150
+     - 146 s
      - liveness
    * - ``no_release``
-     - 19,575
-     - 65,679
-     - below 1 s
+     - 163,094
+     - 753,513
+     - 1 s
      - release
    * - ``no_skip``
-     - 852
-     - 2,400
+     - 4,334
+     - 15,557
      - below 1 s
      - ownership (MOVE)
    * - ``wrong_seed``
-     - 6,037
-     - 21,903
+     - 63,009
+     - 293,277
      - below 1 s
      - data
    * - ``seed_first``
-     - 2,430
-     - 9,278
+     - 1,141
+     - 2,868
      - below 1 s
      - order (SEED)
    * - ``no_wait``
-     - 11
-     - 20
+     - 39
+     - 80
      - below 1 s
      - order (second command)
    * - ``drop_valid``
-     - 8
-     - 17
+     - 20
+     - 35
      - below 1 s
      - order (waiting without a command)
    * - ``keep_by_state``
-     - 832
-     - 1,831
+     - 3,788
+     - 9,853
      - below 1 s
      - ownership (FREEZE)
    * - ``status_before``
-     - 2,258
-     - 7,887
+     - 1,141
+     - 2,778
      - below 1 s
      - status content
+   * - ``no_owed``
+     - 760
+     - 1,378
+     - below 1 s
+     - skip bound
 
-The full ``--check-faults`` run takes about 3.5 minutes of wall time.
+The full ``--check-faults`` run takes about 7 minutes of wall time. Before the
+peak reports were added, the model had 2,486,210 states and took 59 s. The
+reports, the owed bits and the two counters multiply the states by about 3.7,
+and the verifier now keeps its states unpacked, which saves about a quarter
+of the time.
 
 
 Rules the specification must state
@@ -306,14 +396,24 @@ link, must state it.
    RELEASE sent to a tap that the query found FROZEN is rejected, the
    controller counts it in ``TAP_FAULT`` and goes on.
 
-6. **Every peak report is followed by a handoff on its lane,** also a report
-   with no peaks. A tap left frozen by a core reset is released only by its
-   lane's next handoff, so a lane without peaks would otherwise keep it
-   frozen. The model draws peak lists of 0, 1 or 2 peaks.
+6. **Every report that the controller takes is followed by a handoff on its
+   lane,** also a report with no peaks. A tap left frozen by a core reset is
+   released only by its lane's next handoff, so a lane without peaks would
+   otherwise keep it frozen. The model draws peak lists of 0, 1 or 2 peaks.
 
 7. **Frozen taps are released after the assigned taps,** in tap index order,
    within the same handoff. The model follows this order, and the release
    property holds at the end of the handoff.
+
+8. **While any enabled lane is owed a handoff, an idle controller takes only
+   an owed lane's report.** A skipped report sets its lane's owed bit, a
+   report that is taken clears it, and so does disabling the lane. Without
+   the rule a lane whose reports keep meeting a running handoff gets none
+   (scenario 13).
+
+9. **Every handoff must end within three report intervals.** The skip and
+   release bounds rest on it. A handoff that sees three reports can lock the
+   controller onto one lane (scenario 14).
 
 
 Counterexample scenarios
@@ -328,7 +428,8 @@ tap after the command.
 
 The first four come from the specification itself. Scenario 1 is a hole in
 it, and scenarios 2 to 4 show what the timing bound and the ready rule protect
-against. The others are planted faults that show the checks bite.
+against. Scenario 14 shows what rule 9 protects against. The others are
+planted faults that show the checks bite.
 
 Scenario 1, tap converges between QUERY and FREEZE (``no_keep_check``)
    1. Start a handoff on lane 1 with one peak at lag B.
@@ -438,6 +539,29 @@ Scenario 12, status reports the tap before the command (``status_before``)
       CONVERGED, which no accepted FREEZE can produce, and the link monitor
       in the testbench must flag it.
 
+Scenario 13, owed lane passed over (``no_owed``)
+   1. Disable lane 0. Lane 1 reports, and the block starts a handoff on
+      lane 1 with an empty peak list.
+   2. Lane 1 reports twice more while the handoff runs. Both reports are
+      skipped, and lane 1 is owed a handoff.
+   3. Enable lane 0. Lane 0 reports after the handoff has ended.
+   4. Expected: the report of lane 0 is skipped because lane 1 is owed, and
+      the next report of lane 1 is taken. With the fault the block starts a
+      handoff on lane 0 instead. Lane 1 reports, lane 0 is disabled again,
+      and lane 1 reports once more. Both reports are skipped while the
+      handoff runs, four in a row.
+
+Scenario 14, a handoff that outlasts three reports (``BUSY_REPORTS`` set to 3)
+   1. Lane 1 reports and is owed a handoff. The block takes the report and
+      starts a handoff that lasts between three and four report intervals.
+   2. Lane 0, lane 1 and lane 0 report while it runs. All three are skipped,
+      and both lanes are owed.
+   3. The handoff ends before lane 1 reports again. That report finds the
+      block idle, and lane 1 is owed, so it is taken.
+   4. Steps 2 and 3 repeat. Lane 0 reports only while a handoff of lane 1
+      runs and never gets a handoff of its own, and a tap that a core reset
+      left frozen on lane 0 stays frozen.
+
 
 What the model leaves out
 -------------------------
@@ -446,20 +570,77 @@ The model has no clock. The 1,000-cycle and 9,000-cycle bounds are replaced
 by the rule that the controller waits for the lane DSP to hold nothing after
 a core reset, and the core reset is a single step. The valid/ready handshake
 is modelled at the level of transfers, and a command on the link at a core
-reset is lost.
+reset is lost. The durations of handoffs and estimates are replaced by the
+limit of two reports per handoff. A report made at the edge at which a
+handoff ends can come before or after the end in the model, which covers both
+outcomes of the interface guide's rule for that edge.
 
-The ``DROP_STATUS``, ``TAP_SKIP`` and ``TAP_FAULT`` counters are not
-modelled. The lane
+The ``DROP_STATUS``, ``TAP_SKIP``, ``TAP_FAULT`` and ``HANDOFF_SKIPS``
+counters are not modelled. A report made while ``CONTROL.HANDOFF`` is 0 is not
+modelled either, and every report that is taken starts a handoff. The lane
 DSP in the model follows its own specification, so MOVE, SEED and RELEASE are
 never rejected after an accepted FREEZE (a frozen tap changes only by
 command). The controller's handling of those rejects is in the model but is
 never reached, and a faulty lane DSP is outside what the model checks.
+
+The lane DSP always answers, so ``STATUS_LIMIT`` never expires. A handoff
+abandoned after a time-out leaves frozen taps as a core reset does, and the
+model covers those through the reset. No estimate is abandoned after
+``WINDOW_LIMIT`` either. An abandoned estimate takes away its lane's turn
+without clearing the lane's owed bit, and then the bounds above do not hold
+even at two lanes. For example, a handoff of lane 1 runs while lane 0
+reports, so lane 0 is skipped and owed. The handoff ends, and lane 1's next
+report is skipped because lane 0 is owed. Lane 0's next estimate is
+abandoned, and lane 1 reports again, is owed and is taken. While every other
+estimate of lane 0 times out, this repeats and lane 0 gets no handoff.
 
 The model has two lanes, two taps per lane and at most two peaks. It does not
 model the estimate that produces the peak list, the peak magnitudes beyond
 their order, the bit widths of lags and weights, the reserved opcodes, or the
 lane DSP's own resets. Lags of taps outside the running handoff are loosened
 as described above, which can only add behaviour.
+
+The fairness bounds are bounds for two lanes, and they do not carry over to
+eight. With eight lanes the owed rule does not bound the skips, even when
+every handoff ends within three estimates. Take estimates of equal length
+``T`` in lane order from lane 0 after a core reset, handoffs of lanes 0 to 5
+that last ``0.45 T`` (four queries near the 1,000-cycle status delay), of
+lane 6 that last ``2.05 T`` (twenty commands) and of lane 7 that last
+``1.05 T``. After the first rotation the schedule repeats every 16 reports:
+
+.. list-table:: Eight-lane schedule, one period
+   :header-rows: 1
+
+   * - Reports
+     - Lanes
+     - Controller
+     - Result
+   * - 1
+     - 7
+     - idle, lane 7 owed
+     - taken
+   * - 2
+     - 0
+     - lane 7 handoff runs
+     - skipped
+   * - 3 to 8
+     - 1 to 6
+     - idle, each lane owed
+     - taken
+   * - 9 and 10
+     - 7 and 0
+     - lane 6 handoff runs
+     - skipped
+   * - 11 to 16
+     - 1 to 6
+     - idle, only lanes 0 and 7 owed
+     - skipped
+
+Lane 0 is owed from its second report on, but it always reports while a
+handoff of lane 6 or lane 7 runs, and a tap that a core reset left frozen on
+lane 0 is never released. You can check the schedule by hand. It needs a lane
+DSP near its status bound and lanes whose handoffs differ in length, which
+holds for lanes with different numbers of peaks to move.
 
 The liveness property asks that the controller can reach the end of the
 handoff from every state, not that it does so under every schedule. Progress

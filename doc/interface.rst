@@ -193,7 +193,7 @@ A lane that stops sending windows must not hold up the other lanes. The loader c
 
 Accumulation never waits for a handoff. A report that gets no handoff is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it. A report gets no handoff when it is made while the handoff of an earlier report still runs. Its lane is then owed a handoff, and while any enabled lane is owed one, an idle controller takes only the report of an owed lane and skips the others, which become owed in turn. A handoff clears its lane's claim, and so does clearing the lane's bit in ``LANE_ENABLE``. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0.
 
-A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 490 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, so about two reports in three are skipped. While every handoff ends within three estimates, which holds at every status delay allowed here, every enabled lane gets a handoff at least once in every four of its reports. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
+A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 490 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, so about two reports in three are skipped. When the lane DSP answers with a constant status delay, so that every handoff takes about the same time and ends within three estimates, which holds at every delay allowed here, every enabled lane gets a handoff at least once in every four of its reports. Handoffs of very different lengths on different lanes, or window time-outs, can still leave one lane without a handoff for many rotations (specification, section Tap handoff protocol check). No report is skipped while every handoff ends within one estimate. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
 
 The sustained rate at ``W = 4``, from the first accepted beat of one estimate to that of the next, is at most 2,700 core cycles per window when the lane DSP offers windows whenever ``snap_ready`` is high.
 
@@ -261,7 +261,7 @@ A handoff on lane ``L`` runs in this order.
 
 A lane DSP that stops answering must not hold up the other lanes. The controller counts the core cycles from the cycle in which a command is taken on the tap link until its matching status is taken. A status taken at the ``STATUS_LIMIT``-th rising edge after the edge at which the command was taken, or earlier, is matched as usual. When none has come by then (a limit of 0 never expires, and the limit is read as the command is taken), the handoff on that lane is abandoned: no further command is sent for that report, ``STATUS_TIMEOUTS`` counts it, and the controller takes the next report. A status that arrives after its handoff was abandoned finds no command outstanding, so it is dropped and counted in ``DROP_STATUS``. A tap that the abandoned handoff left ``FROZEN`` is released at that lane's next handoff, as after a core reset, and stays frozen while its lane is disabled. The limit covers only the wait for a status. A command that the lane DSP never takes holds the link, as the valid and ready rules require.
 
-Every peak report is followed by a handoff on its lane while the estimate's copy of ``HANDOFF`` is set, even a report with no peaks, so that a tap left frozen by a core reset is released at the lane's next estimate. The only exception is a report that finds the previous handoff still running, which is skipped as stated under Estimates. A tap left frozen then waits for the lane's next handoff.
+Every peak report is followed by a handoff on its lane while the estimate's copy of ``HANDOFF`` is set, even a report with no peaks, so that a tap left frozen by a core reset is released at the lane's next estimate. The exception is a report that gets no handoff under the rules stated under Estimates. A tap left frozen then waits for the lane's next handoff.
 
 Status words are matched to the outstanding command by opcode, lane, tap and sequence tag. A status that arrives while no command is outstanding, or that does not match, is taken, dropped and counted in ``DROP_STATUS``. ``tap_sts_ready`` is high whenever the core is out of reset, so a stale status never blocks the link. A status reports the tap after the command, and its values unchanged on a reject.
 

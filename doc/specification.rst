@@ -598,4 +598,8 @@ The plan for the placed block takes these stages as ratios. Placement keeps 0.96
 Tap handoff protocol check
 --------------------------
 
-The tap link was model-checked with Murphi before the handoff controller was written, at two lanes of two taps, with core resets at any point, stale status and taps that converge in the middle of a handoff. The model, its properties, its results and the twelve scenarios that the bench replays are described in the Penstemon-RFE tap handoff model. Its findings are the keep test on the ``FREEZE`` status, the handoff after every report, ``tap_sts_ready`` held high, and the timing bound that keeps stale status away from new commands, all stated in the interface guide's section Tap link. The controller reads its tap table only after the four queries of a handoff have written it, and nothing else writes it, so no cycle-level model of a table pipeline is needed.
+The tap link was model-checked with Murphi before the handoff controller was written, at two lanes of two taps, with core resets at any point, stale status and taps that converge in the middle of a handoff. Because accumulation never waits for the controller, the model also makes peak reports in lane rotation at any point of a handoff, and it follows the skip and owed rules of section Estimate sequence, including disables through ``LANE_ENABLE``. The model, its properties, its results and its scenarios are described in the Penstemon-RFE tap handoff model, and the bench replays the first twelve scenarios. Its findings are the keep test on the ``FREEZE`` status, the handoff after every report that is taken, ``tap_sts_ready`` held high, and the timing bound that keeps stale status away from new commands, all stated in the interface guide's section Tap link. The controller reads its tap table only after the four queries of a handoff have written it, and nothing else writes it, so no cycle-level model of a table pipeline is needed.
+
+The model assumes that every handoff ends within three estimates, so that at most two reports find it running. Under that assumption no lane is skipped more than three times in a row while it is enabled, and a lane makes at most six reports while one of its taps is frozen before its next handoff releases the tap. The run explores 9,249,740 states in 148 s with no error, and a planted fault that lets an idle controller take every report breaks the skip bound. A handoff that sees three reports lets the controller lock onto one of the two lanes.
+
+These bounds hold for two lanes only. At eight lanes the owed rule does not bound the skips, even when every handoff ends within three estimates. With short handoffs on lanes 0 to 5, handoffs of about two estimates on lane 6 and of about one on lane 7, lane 0 always reports while a handoff of lane 6 or lane 7 runs and never gets one. An estimate abandoned after ``WINDOW_LIMIT`` takes away its lane's turn without clearing the owed bit, and a lane whose every other estimate times out can miss its handoffs in the same way, even at two lanes. The tap handoff model, section What the model leaves out, gives both schedules.

@@ -11,7 +11,7 @@ models=(tap_link)
 # Each planted fault names one constant in tap_link.m.
 known_faults=(stale_match no_settle tag_kept no_drain no_release no_keep_check
               no_skip wrong_seed seed_first no_wait drop_valid keep_by_state
-              status_before)
+              status_before no_owed)
 
 usage() {
   cat <<'EOF'
@@ -65,7 +65,7 @@ check() {
   done
 
   say "$name: generating C with rumur"
-  rumur --quiet --threads "$threads" --deadlock-detection "$deadlock" \
+  rumur --quiet --threads "$threads" --pack-state off --deadlock-detection "$deadlock" \
     --output "$build/$name.c" "$model"
 
   say "$name: compiling"
@@ -163,6 +163,7 @@ if $check_faults; then
     "drop_valid|stuttering|order: controller waits only"
     "keep_by_state|stuttering|ownership: FREEZE"
     "status_before|stuttering|accepted FREEZE"
+    "no_owed|stuttering|fairness:"
   )
   passed=0
   failed=0

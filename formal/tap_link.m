@@ -4,6 +4,16 @@ const
   TAPS: 2;
   TAG_COUNT: 8;
 
+  -- A handoff ends within three report intervals, so at most two reports
+  -- find it running.
+  BUSY_REPORTS: 2;
+
+  -- one skip by an idle controller, then the reports of one handoff
+  SKIP_BOUND: BUSY_REPORTS + 1;
+
+  -- the skips, the report taken and the reports during its handoff
+  WAIT_BOUND: SKIP_BOUND + 1 + BUSY_REPORTS;
+
   -- planted faults (run_models.sh --fault)
   FAULT_STALE_MATCH: false;
   FAULT_NO_SETTLE: false;
@@ -18,6 +28,7 @@ const
   FAULT_DROP_VALID: false;
   FAULT_KEEP_BY_STATE: false;
   FAULT_STATUS_BEFORE: false;
+  FAULT_NO_OWED: false;
 
 type
   Lane: scalarset(2);
@@ -33,6 +44,9 @@ type
   Phase: enum { Settle, Waiting, Querying, Planning, Moving, Unfreezing };
   Job: enum { Leave, Reseat, Unfreeze };
   Progress: enum { Untouched, Froze, Moved, Seeded, Released, Done };
+  BusyCount: 0..BUSY_REPORTS;
+  SkipCount: 0..SKIP_BOUND;
+  WaitCount: 0..WAIT_BOUND;
 
   TapRegs: record
     state: TapState;
@@ -67,6 +81,7 @@ type
     tag: Tag;
     waiting: boolean;
     lane: Lane;
+    reports: BusyCount;
     cur: Tap;
     op: Opcode;
     table: array [Tap] of record kept: boolean; frozen: boolean; lag: Lag; end;
@@ -93,10 +108,16 @@ var
 
   -- tap_handoff
   ctl: Controller;
+  owed: array [Lane] of boolean;
+
+  -- estimates
+  last: Lane;
 
   -- observers
   ghost: array [Tap] of Ghost;
   calm: boolean;
+  skips: array [Lane] of SkipCount;
+  waits: array [Lane] of WaitCount;
 
 function is_kept(state: TapState; weight: Weight): boolean;
 begin
@@ -106,6 +127,27 @@ end;
 function is_known(l: Lane; t: Tap): boolean;
 begin
   return !isundefined(dsp[l][t].state);
+end;
+
+function has_frozen(l: Lane): boolean;
+begin
+  return exists t: Tap do
+    is_known(l, t) & dsp[l][t].state = Frozen
+  end;
+end;
+
+function owed_other(l: Lane): boolean;
+begin
+  return exists m: Lane do m != l & owed[m] end;
+end;
+
+-- Clearing a lane's bit in LANE_ENABLE clears its owed bit and suspends
+-- both fairness checks for it.
+procedure disable(l: Lane);
+begin
+  owed[l] := false;
+  skips[l] := 0;
+  waits[l] := 0;
 end;
 
 -- Forget a tap that is not frozen and not in the running handoff. The lane
@@ -158,7 +200,14 @@ begin
     end;
   end;
 
+  waits[ctl.lane] := 0;
+
+  -- Restart the tag while the link is empty. Only tag differences are
+  -- compared, and this merges idle states that differ only in the tag.
   tag := ctl.tag;
+  if !cmd.valid & !held.valid & (!sts.valid | sts.live) then
+    tag := 0;
+  end;
   undefine ctl;
   ctl.phase := Waiting;
   ctl.tag := tag;
@@ -372,6 +421,10 @@ begin
   ctl.waiting := false;
   undefine ghost;
   calm := false;
+  for l: Lane do
+    disable(l);
+  end;
+  undefine last;
 end;
 
 -- Reset the core
@@ -408,6 +461,12 @@ begin
       forget(l, t);
     end;
   end;
+
+  -- restart the estimates and clear the owed bits
+  undefine last;
+  for l: Lane do
+    disable(l);
+  end;
 end;
 
 -- Stop resets from here on, so the liveness check cannot lean on a reset.
@@ -426,17 +485,57 @@ begin
   ctl.phase := Waiting;
 end;
 
--- Start a handoff
-ruleset l: Lane do
-  rule "handoff starts"
-    ctl.phase = Waiting
+-- Make a peak report. Reports come at any time and in any controller state,
+-- but a handoff ends before the report after BUSY_REPORTS. LANE_ENABLE is not
+-- held as state. A lane that reports twice in a row stands for the other lane
+-- being disabled for its turn. A shorter disable only clears owed bits and
+-- counters, which nothing reads until the next report, so it is drawn with
+-- that report, and for the other lane only where an idle controller reads it.
+ruleset l: Lane; drop_self: boolean; drop_other: boolean do
+  rule "peak report"
+    ctl.phase != Settle
+    & (ctl.phase = Waiting | ctl.reports < BUSY_REPORTS)
+    & (drop_self -> (owed[l] | waits[l] != 0))
+    & (drop_other -> (ctl.phase = Waiting
+                      & exists m: Lane do m != l & (owed[m] | waits[m] != 0) end))
   ==>
   begin
-    ctl.lane := l;
-    ctl.phase := Querying;
-    ctl.cur := 0;
-    ctl.op := Query;
-    clear_ghosts();
+    -- apply lane disables since the last report
+    if drop_self then
+      disable(l);
+    end;
+    for m: Lane do
+      if m != l & (drop_other | (!isundefined(last) & l = last)) then
+        disable(m);
+      end;
+    end;
+    last := l;
+
+    -- count the lane's reports while one of its taps is frozen
+    if has_frozen(l) then
+      assert waits[l] < WAIT_BOUND "fairness: frozen tap not released within WAIT_BOUND reports of its lane";
+      waits[l] := waits[l] + 1;
+    end;
+
+    if ctl.phase = Waiting & (owed[l] | !owed_other(l) | FAULT_NO_OWED) then
+      -- take the report and start its handoff
+      owed[l] := false;
+      skips[l] := 0;
+      ctl.lane := l;
+      ctl.reports := 0;
+      ctl.phase := Querying;
+      ctl.cur := 0;
+      ctl.op := Query;
+      clear_ghosts();
+    else
+      -- skip it, HANDOFF_SKIPS counts it
+      owed[l] := true;
+      assert skips[l] < SKIP_BOUND "fairness: lane skipped more than SKIP_BOUND reports in a row";
+      skips[l] := skips[l] + 1;
+      if ctl.phase != Waiting then
+        ctl.reports := ctl.reports + 1;
+      end;
+    end;
   end;
 end;
 
@@ -636,5 +735,7 @@ end;
 invariant "order: controller waits only for a live command"
   ctl.waiting -> ((cmd.valid & cmd.live) | (held.valid & held.live) | (sts.valid & sts.live))
 
+-- Every state before the last reset can set calm and go on from there, so
+-- asking this only of calm states is the same property and halves the proof.
 liveness "deadlock: every handoff ends"
-  calm & ctl.phase = Waiting
+  !calm | ctl.phase = Waiting
