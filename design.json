@@ -72,7 +72,7 @@
       "+test=backpressure,single_lane",
       "+test=malformed,wincount,status_edge",
       "+test=lanechange,lane_disable",
-      "+test=live_writes",
+      "+test=live_writes,owed_rotation",
       "+test=reset_core,reset_idle",
       "+test=reset_ring,reset_read",
       "+test=converged,scale,enable_edge",

@@ -169,7 +169,7 @@ A second reading of the plan against the requirements raised four more cases. Ea
 Review of the lane time-outs and the seed
 -----------------------------------------
 
-The fixes for S1 and S2 changed the plan, so the changed specification and interface guide were reviewed again against the requirements alone, in the same way as the first plan. The findings and their fixes are below. Where the last column says no run, the rule stands in the interface guide and no bench run forces the case yet.
+The fixes for S1 and S2 changed the plan, so the changed specification and interface guide were reviewed again against the requirements alone, in the same way as the first plan. The findings and their fixes are below, with the bench run that forces each case.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +184,12 @@ The fixes for S1 and S2 changed the plan, so the changed specification and inter
      - A lane disabled while its collection holds a window kept ``snap_req_lane`` on it, while the next estimate skipped to the lane after it, so a healthy lane waited out the whole window limit and lost its turn.
      - high
      - Disabling a lane ends its collection at once, whatever it holds. A window of a disabled lane is never loaded, and an estimate of a disabled lane is abandoned without a count when it next waits for a window.
-     - no run
+     - bench run ``test=lane_disable``, which found two faults in the RTL: the loader dropped the next lane's window in the cycle in which it left a disabled lane, and that move restarted the next lane's collection. Both are fixed.
    * - V2
      - With ``LANE_ENABLE`` at 0 the next enabled lane does not exist, and the outcome for ``snap_req_lane``, the loader and the restart was not stated.
      - medium
      - ``snap_req_lane`` and the loader hold their lane, every window is dropped at load, and the collection goes on from that lane, or the next enabled one, when a lane is enabled again.
-     - no run
+     - bench run ``test=lanes_none``
    * - V3
      - The window wait was not restarted after an abandonment, so with a limit of 256 cycles every lane after a silent one timed out in the next cycle.
      - medium
@@ -199,12 +199,12 @@ The fixes for S1 and S2 changed the plan, so the changed specification and inter
      - The time at which ``WINDOW_LIMIT`` is read, and the count while ``ENABLE`` is 0, were not stated.
      - low
      - The limit is compared with the register's current value every cycle, and the count holds while ``ENABLE`` is 0.
-     - no run
+     - bench runs ``test=limit_live`` and ``test=enable_edge``, which found that the RTL started the count again when ``ENABLE`` was set. It now holds, and a lowered limit expires at once.
    * - V5
      - With a single enabled lane, a late window of an abandoned estimate matches the new estimate's lane, although the guide said it was dropped.
      - medium
      - The guide now says that the new estimate takes it when the rotation has come back to that lane.
-     - no run
+     - bench run ``test=single_lane``
    * - V6
      - A lane DSP that follows the rule of taking no command before it has answered the last holds the link for ever after a lost status, so the status time-out frees nothing.
      - high
@@ -223,15 +223,66 @@ The fixes for S1 and S2 changed the plan, so the changed specification and inter
    * - V9
      - With ``HANDOFF`` on, a handoff of 20 commands at the allowed 1,000-cycle status delay takes about 20,000 cycles, twice an estimate at ``W = 4``, so the window rate falls to about 5,000 cycles. This was true before the change.
      - medium
-     - None in the design. The interface guide states that the rate assumes each handoff ends within one estimate, a mean status delay below about 490 cycles for 20 commands.
-     - no run (``test=workload`` answers in 5 cycles)
+     - Accumulation no longer waits for a handoff. A report that finds the handoff controller busy is published but gets no handoff, and ``HANDOFF_SKIPS`` counts it, so the window figure holds at every status delay that the interface guide allows.
+     - bench run ``test=slow_status``: every status at the 1,000-cycle limit, 2,468 cycles a window (5,052 before the change)
    * - V10
      - A lane disabled, or ``ENABLE`` cleared, in the cycle in which a time-out expires, and a lane disabled as its collection captures a window, had no stated outcome.
      - low
      - Each outcome, or the freedom of order, is stated under Where requests meet.
-     - no run
+     - bench runs ``test=disable_edge`` and ``test=enable_edge`` (sweeps across the expiry and across a capture)
    * - V11
      - The cycle of a window time-out cannot be seen at the ports, and the last status edge matched under ``STATUS_LIMIT`` was open by one cycle.
      - low
      - The guide says that only the effect of a window time-out can be checked, and that a status taken at the ``STATUS_LIMIT``-th edge after the command is still matched.
-     - no run
+     - bench run ``test=status_edge`` (a status at the ``STATUS_LIMIT``-th edge and at the next one, and a limit lowered while a command waits)
+
+Review of the handoff skip and the port registers
+-------------------------------------------------
+
+The fix for V9 and the move of the snapshot and tap status port registers to the free-running clock changed the plan again, so the changed specification and interface guide were reviewed once more against the requirements alone. The reviewer recomputed the window budget (about 2,466 cycles a window at ``W = 4``, 2,533 at ``M = 512``), the bank maps and the handoff duration, and found the gate enables, the port registers' resets, scan shift, back-pressure and the stale-status bound sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - X1
+     - With a constant status delay of 700 cycles a handoff lasts about 1.4 estimates at ``W = 4``. Skipping by timing alone then takes lanes 0, 2, 4 and 6 in every rotation and never 1, 3, 5 and 7, and a tap that a core reset leaves ``FROZEN`` on lane 5 is never released.
+     - high
+     - Each lane has an owed bit. A skipped report sets it, a handoff or a disabled lane clears it, and while any enabled lane is owed an idle controller takes only an owed lane's report. While every handoff ends within three estimates, every enabled lane gets a handoff at least once in every four of its reports.
+     - bench run ``test=owed_rotation``
+   * - X2
+     - At the 1,000-cycle limit a handoff takes more than two estimates, so two reports in three are skipped, not every other one, and the advice to raise ``WINDOWS`` gave no figure.
+     - low
+     - The interface guide gives the skip share and says that ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the limit.
+     - bench run ``test=slow_status`` (skip share printed)
+   * - X3
+     - The tap link model's finding that a frozen tap is released at its lane's next handoff assumed a handoff after every report. With skips, a two-lane model whose handoff lasts between one and two report intervals never serves lane 1.
+     - medium
+     - The model takes reports in any controller state with the owed rule and bounds the reports until a frozen tap is released (section Tap handoff protocol check of the specification).
+     - ``make model``
+   * - X4
+     - A saturating ``HANDOFF_SKIPS`` reaches 65,535 in about one second at the status limit and then tells software nothing more.
+     - low
+     - The counter counts modulo 65,536, so software compares two readings.
+     - no run: 65,536 skipped reports take about 650 million cycles
+   * - X5
+     - The reset value of the ``tap_sts_ready`` register was not stated, and with 0 the port would rise one edge later than the interface guide says.
+     - low
+     - The specification states a reset value of 1, so the AND with the reset synchronizer alone holds the port low.
+     - every bench run checks the release edge of ``tap_sts_ready`` (edge 2)
+   * - X6
+     - The specification gave no ``load_start`` for an idle engine, so an estimate seemed never to start after reset or after ``ENABLE`` is set again from idle.
+     - medium
+     - The specification now states that an idle engine pulses ``load_start`` in the first cycle in which ``cfg_enable`` is 1. The RTL already did.
+     - bench runs ``test=limit_live`` and ``test=enable_edge`` (``ENABLE`` cleared and set again), every run after reset
+   * - X7
+     - Found by the tap link model after the X1 fix, by enumeration at eight lanes. With handoffs of about 0.45 estimates on lanes 0 to 5, 2.05 on lane 6 and 1.05 on lane 7, lane 0 always reports while a handoff of lane 6 or 7 runs, so the owed rule never serves it. A lane whose every other estimate times out can miss its handoffs in the same way.
+     - medium
+     - None in this release. The window rate does not depend on it, and no report is skipped while every handoff ends within one estimate, which ``WINDOWS`` of 10 or more gives at every status delay that the interface guide allows. The interface guide states the limit of the bound. Taking owed lanes in turn from the lane after the last one handed off bounded the skips at eight in the same enumeration, and is the candidate fix for the next change of the RTL.
+     - no run; the counterexample schedules are written out in the tap handoff model
+

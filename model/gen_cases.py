@@ -928,6 +928,62 @@ def run_status_edge(rng):
     return [phase], taps
 
 
+# handoff schedule
+ESTIMATE_CYCLES = 9870
+
+
+def handoff_cycles(delay):
+    return 20 * delay + 230
+
+
+def handoff_schedule(reports, delay, owed_rule=True):
+    # Reports taken by an idle controller when every handoff sends 20 commands, with the estimate
+    # and handoff times of the interface guide. Without the owed rule, only timing decides.
+    owed = [False] * 8
+    free = None
+    taken = []
+    for index in range(reports):
+        lane = index % 8
+        now = index * ESTIMATE_CYCLES
+        idle = free is None or now >= free + 2
+        take = idle and (not owed_rule or owed[lane] or not any(owed))
+        owed[lane] = not take
+        if take:
+            free = now + handoff_cycles(delay)
+        taken.append(take)
+    return taken
+
+
+def rotation_windows(rng, channels, *reports):
+    # Each lane's windows come from one stream, four for every report of the lane. Every phase
+    # starts its rotation at lane 0 and goes on with the streams where the last one stopped.
+    turns = [sum(len(range(lane, count, 8)) for count in reports) for lane in range(8)]
+    streams = [iter(lane_windows(rng, channel, 4 * turns[lane])) for lane, channel in enumerate(channels)]
+    phases = []
+    for count in reports:
+        windows = []
+        for index in range(count):
+            lane = index % 8
+            windows += good(lane, [next(streams[lane]) for _ in range(4)])
+        phases.append(windows)
+    return phases
+
+
+def require_reseats(name, block):
+    # every handoff reseats all four taps, so it sends 20 commands
+    reseat = [(op, tap) for tap in range(4) for op in ("FREEZE", "MOVE", "SEED", "RELEASE")]
+    for index, report in enumerate(block.reports):
+        words = block.commands[20 * index:20 * index + 20]
+        ops = [(rm.OP_NAMES[w >> 29], w >> 24 & 3) for w in words]
+        lanes = {w >> 26 & 7 for w in words}
+        if index < len(block.reports) - 1 or len(block.commands) >= 20 * len(block.reports):
+            require(ops == queries() + reseat and lanes == {report.lane},
+                    f"{name}: report {index + 1} of lane {report.lane} sends {ops}")
+
+
+SLOW_ROTATIONS = 4
+
+
 def run_slow_status(rng):
     channels = [
         Channel([(40, 2.5), (97, -1.6), (180, 1.4), (233, -1.3)]),
@@ -939,16 +995,76 @@ def run_slow_status(rng):
         Channel([(36, 1.8), (104, -1.6), (177, 1.4), (245, -1.5)]),
         Channel([(47, -2.1), (91, 1.7), (155, -1.3), (228, 1.4)]),
     ]
-    windows = []
-    for lane, channel in enumerate(channels):
-        windows += good(lane, lane_windows(rng, channel, 4))
-    phase = Phase(setup_writes(seed_gain=213, seed_shift=47), windows)
-    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    reports = 8 * SLOW_ROTATIONS
+    windows, = rotation_windows(rng, channels, reports)
 
-    # every handoff reseats all four taps, so it sends 20 commands
-    for lane in range(8):
-        require(len(lane_ops(block, lane)) == 20, f"slow_status: lane {lane} sends {len(lane_ops(block, lane))} commands")
-    return [phase], [0] * 32
+    # Released taps go idle, so every report's handoff is the same whichever of them were skipped.
+    taps = [tap_word(flags=rm.FLAG_IDLE_AFTER_RELEASE)] * 32
+    phase = Phase(setup_writes(seed_gain=213, seed_shift=47), windows)
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp(taps))
+    require(len(block.reports) == reports, f"slow_status makes {len(block.reports)} reports")
+    require_reseats("slow_status", block)
+
+    # two reports in three skipped after the first rotation
+    taken = handoff_schedule(reports, 1000)
+    skipped = taken[8:].count(False)
+    require(3 * skipped == 2 * (reports - 8), f"slow_status: {skipped} of {reports - 8} reports skipped")
+    log(f"  slow_status schedule {''.join('H' if t else '.' for t in taken)}")
+    return [phase], taps
+
+
+OWED_REPORTS = (30, 14)
+OWED_LANE = 5
+
+
+def run_owed_rotation(rng):
+    channels = [
+        Channel([(34, 2.2), (86, -1.7), (141, 1.5), (219, -1.4)]),
+        Channel([(27, -2.1), (73, 1.6), (158, 1.4), (236, -1.5)]),
+        Channel([(42, 1.9), (95, -2.0), (172, 1.3), (247, 1.5)]),
+        Channel([(19, 2.3), (64, -1.5), (129, 1.6), (205, -1.3)]),
+        Channel([(51, -1.8), (108, 1.7), (183, -1.4), (229, 1.4)]),
+        Channel([(38, 2.0), (81, -1.9), (146, 1.5), (214, -1.6)]),
+        Channel([(24, -2.2), (99, 1.5), (165, -1.6), (241, 1.3)]),
+        Channel([(45, 1.7), (117, -1.8), (190, 1.5), (252, -1.4)]),
+    ]
+    first, second = OWED_REPORTS
+    one, two = rotation_windows(rng, channels, first + 1, second)
+    taps = [tap_word(flags=rm.FLAG_IDLE_AFTER_RELEASE)] * 32
+    cut = first - 1
+
+    # The owed rule hands off the last report of phase one, on a lane that timing alone never serves.
+    taken = handoff_schedule(first, 700)
+    alone = handoff_schedule(first, 700, owed_rule=False)
+    require(taken[cut] and cut % 8 == OWED_LANE, f"owed_rotation: report {cut + 1} must be handed off")
+    require(not any(alone[r] for r in range(OWED_LANE, first, 8)), f"owed_rotation: timing alone must starve lane {OWED_LANE}")
+    after = handoff_schedule(second, 700)
+    require([r for r in range(OWED_LANE, second, 8) if after[r]][:1] == [8 + OWED_LANE],
+            "owed_rotation: lane 5 must be handed off at its second report in phase two")
+    log(f"  owed_rotation schedule {''.join('H' if t else '.' for t in taken)} then "
+        f"{''.join('H' if t else '.' for t in after)}, timing alone {''.join('H' if t else '.' for t in alone)}")
+
+    # Stop the last handoff after the MOVE that follows its first FREEZE. The withheld status must not
+    # expire before the reset, so phase one turns STATUS_LIMIT off.
+    setup = setup_writes(seed_gain=213, seed_shift=47, status_limit=0)
+    probe = Phase(setup, one[:4 * first])
+    trial = simulate(copy.deepcopy(probe), rm.LaneDsp(taps))
+    require_reseats("owed_rotation", trial)
+    freeze, move = trial.commands[20 * cut + 4:20 * cut + 6]
+    require(freeze >> 29 == rm.OP_FREEZE and move >> 29 == rm.OP_MOVE and freeze >> 24 & 0x1F == 4 * OWED_LANE,
+            "owed_rotation: the cut handoff must freeze and move lane 5 tap 0")
+    phase_one = Phase(setup, one, model_windows=4 * first, command_limit=20 * cut + 6)
+    dsp = rm.LaneDsp(taps)
+    simulate(copy.deepcopy(phase_one), dsp)
+    require(dsp.tap(OWED_LANE, 0).state == rm.FROZEN, "owed_rotation: phase one must leave lane 5 tap 0 frozen")
+
+    # the next handoff of lane 5 releases the tap in its reseat
+    phase_two = Phase(setup_writes(seed_gain=213, seed_shift=47), two, stale_status=[dsp.last_status])
+    block = simulate(copy.deepcopy(phase_two), dsp)
+    require_reseats("owed_rotation phase two", block)
+    require(block.counters.drop_status == 1, "owed_rotation: the stale status must be counted")
+    require(dsp.tap(OWED_LANE, 0).state == rm.IDLE, "owed_rotation: phase two must release lane 5 tap 0")
+    return [phase_one, phase_two], taps
 
 
 def run_reset_idle(rng):
@@ -1008,6 +1124,7 @@ RUNS = [
     ("status_edge", run_status_edge, 33),
     ("slow_status", run_slow_status, 34),
     ("reset_idle", run_reset_idle, 35),
+    ("owed_rotation", run_owed_rotation, 36),
 ]
 
 

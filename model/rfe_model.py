@@ -69,6 +69,7 @@ FROZEN = 3
 # lane DSP behaviour flags
 FLAG_AT_LIMIT = 1 << 20
 FLAG_PAST_LIMIT = 1 << 21
+FLAG_IDLE_AFTER_RELEASE = 1 << 22
 FLAG_LATE_FIRST_ANSWER = 1 << 23
 FLAG_CONVERGE_AFTER_QUERY = 1 << 24
 FLAG_REJECT_FIRST_MOVE = 1 << 25
@@ -78,8 +79,8 @@ FLAG_HOLD_FIRST_COMMAND = 1 << 28
 FLAG_STATUS_BEFORE_FREEZE = 1 << 29
 FLAG_REJECT_FIRST_RELEASE = 1 << 30
 FLAG_MUTE = 1 << 31
-FLAGS = (FLAG_AT_LIMIT | FLAG_PAST_LIMIT | FLAG_LATE_FIRST_ANSWER | FLAG_CONVERGE_AFTER_QUERY | FLAG_REJECT_FIRST_MOVE
-         | FLAG_WEIGHT_AFTER_QUERY | FLAG_HOLD_FIRST_ANSWER | FLAG_HOLD_FIRST_COMMAND
+FLAGS = (FLAG_AT_LIMIT | FLAG_PAST_LIMIT | FLAG_IDLE_AFTER_RELEASE | FLAG_LATE_FIRST_ANSWER | FLAG_CONVERGE_AFTER_QUERY
+         | FLAG_REJECT_FIRST_MOVE | FLAG_WEIGHT_AFTER_QUERY | FLAG_HOLD_FIRST_ANSWER | FLAG_HOLD_FIRST_COMMAND
          | FLAG_STATUS_BEFORE_FREEZE | FLAG_REJECT_FIRST_RELEASE | FLAG_MUTE)
 CONVERGED_WEIGHT = 100
 
@@ -553,6 +554,11 @@ class LaneDsp:
         if op == OP_FREEZE and accepted:
             tap.froze = True
         status = status_word(op, lane, index, tag, not accepted, *reported)
+
+        # let a released tap go once its status is out
+        if op == OP_RELEASE and accepted and tap.has(FLAG_IDLE_AFTER_RELEASE):
+            tap.state = IDLE
+            tap.weight = 0
 
         # time the answer
         self.delay = ANSWER_CYCLES

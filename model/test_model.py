@@ -428,6 +428,33 @@ def test_lane_dsp_flags():
         assert dsp.execute(word) == plain.execute(word)
 
 
+def test_lane_dsp_idle_after_release():
+    dsp = rm.LaneDsp([gen_cases.tap_word(flags=rm.FLAG_IDLE_AFTER_RELEASE)] + [0] * 31)
+    for tag, (op, argument) in enumerate(((rm.OP_FREEZE, 0), (rm.OP_MOVE, 77), (rm.OP_SEED, -3))):
+        dsp.execute(rm.command_word(op, 0, 0, tag, argument))
+    release = rm.decode_status(dsp.execute(rm.command_word(rm.OP_RELEASE, 0, 0, 3)))
+    assert not release["reject"] and (release["state"], release["weight"]) == (rm.CONVERGING, -3)
+    assert (dsp.tap(0, 0).state, dsp.tap(0, 0).weight, dsp.tap(0, 0).lag) == (rm.IDLE, 0, 77)
+
+    # a rejected RELEASE leaves the tap alone
+    assert rm.decode_status(dsp.execute(rm.command_word(rm.OP_RELEASE, 0, 0, 4)))["reject"]
+    assert dsp.tap(0, 0).state == rm.IDLE
+
+
+def test_handoff_schedule():
+    # at 700 cycles timing alone serves only even lanes, and the owed rule serves every lane
+    alone = gen_cases.handoff_schedule(48, 700, owed_rule=False)
+    assert not any(alone[r] for r in range(48) if r % 2)
+    owed = gen_cases.handoff_schedule(48, 700)
+    for lane in range(8):
+        turns = owed[lane::8]
+        assert all(any(turns[i:i + 4]) for i in range(len(turns) - 3)), lane
+
+    # at the 1,000-cycle limit two reports in three are skipped after the first rotation
+    limit = gen_cases.handoff_schedule(32, 1000)
+    assert limit[8:].count(False) == 16
+
+
 def run_handoff(taps, peaks, keep_floor=16, guard=3, seed_shift=39, inject=None):
     counters = rm.Counters()
     controller = rm.HandoffController(rm.LaneDsp(taps + [0] * (32 - len(taps))), counters)
@@ -958,9 +985,9 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 25
+    assert len(folders) == 26
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
-    assert len(folders) == 17
+    assert len(folders) == 18
     for folder in folders:
         dsp = rm.LaneDsp(read_hex(folder / "taps.hex"))
         live = read_hex(folder / "live.hex")[:-1] if (folder / "live.hex").exists() else []

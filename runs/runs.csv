@@ -31,3 +31,4 @@ route-cm3-02,2026-12-22,f6a19fc,detail_route,,,,0,0,,,make detail-route on grt-c
 eco-cm3-02,2026-12-22,7613d56,eco,25.8,0.0,3.0,0,0,,,two ECO attempts on route-cm3-02: 12 port buffers 1 driver 51 clock delay buffers; attempt 1 left func hold -8.0 ps at FF on 6 scan-in pins; attempt 2 added a hold repair (342 buffers) and routed to 0 violations; shift setup 149.8 hold 10.2
 signoff-04,2026-12-22,7613d56,signoff,26.1,0.0,2.8,0,0,12233,85025,sign-off of the changed RTL on eco-cm3-02 from a clean checkout; SIGNOFF OPEN with 27 checks passed and mutants open (25 of 30); project checks 5 passed 1 open (cell count); views pass; 40 min on 8 jobs
 bank-eco-cm3-02,2026-12-22,7613d56,bank_paths,,,,,,,,bank path table on the final database of eco-cm3-02: 5 stages at every work and twiddle bank; farthest bank B0 at +338.7 ps setup at SS; worst macro input hold +26.4 ps at FF
+mutants-03,2026-12-22,563ec8c,mutants,,,,,,,,mutant check on the RTL with port registers on the free clock and owed handoffs and the bench with the review cases: 25 of 30 caught in the draw over all modules and 17 of 20 in control logic; the same five survivors as mutants-02 (clock gate enables and B2 read registers); 826 s on 3 jobs

@@ -35,7 +35,7 @@ module rfe_tb;
     localparam logic [3:0] WRITE_ACK      = 4'd10;
     localparam logic [3:0] ERROR_RESPONSE = 4'd11;
 
-    localparam int MAX_ESTIMATES = 16;
+    localparam int MAX_ESTIMATES = 40;
     localparam int POLL_CYCLES   = 20;
     localparam int PASS_DELAY    = 7850;
     localparam int COUNTER_LEAD  = 800;
@@ -825,8 +825,13 @@ module rfe_tb;
     realtime report_after [MAX_ESTIMATES];
     realtime report_seen  [MAX_ESTIMATES];
 
+    // HANDOFF_SKIPS is read once more as soon as skip_mark reports are seen, when skip_mark is above 0
+    int          skip_mark = 0;
+    logic [31:0] skips_at_mark = 32'h0;
+
     task automatic collect_estimates(input string suffix);
         logic [31:0] status;
+        logic [31:0] skips;
         int          seen;
         realtime     poll_start;
         realtime     last_below;
@@ -838,6 +843,7 @@ module rfe_tb;
         while (seen < estimate_count) begin
             poll_start = $realtime;
             read_register(STATUS, status);
+            u_dsp.reports_known = int'(status[31:16]);
             if (int'(status[31:16]) <= seen) last_below = poll_start;
             if (int'(status[31:16]) == seen + 1) begin
                 report_after[seen] = last_below;
@@ -850,6 +856,11 @@ module rfe_tb;
             if (int'(status[31:16]) == seen + 1) begin
                 check_report(seen, seen * 9);
                 seen++;
+                if (seen == skip_mark) begin
+                    read_register(HANDOFF_SKIPS, skips);
+                    skips_at_mark = skips;
+                    $display("[%t] HANDOFF_SKIPS reads %0d after report %0d", $time, skips, seen);
+                end
                 expect_within($sformatf("estimate %0d of %0d (STATUS polled)", seen + 1, estimate_count), 120000);
             end else begin
                 check_report_held(seen);
@@ -880,18 +891,58 @@ module rfe_tb;
         expect_within("the last handoff to end", 100000);
         while (quiet < 2000) begin
             @(posedge core_clk);
-            if (u_dsp.handoff_complete() && u_dsp.idle() && tap_cmd_valid !== 1'b1) quiet++;
+            if (u_dsp.idle() && tap_cmd_valid !== 1'b1) quiet++;
             else quiet = 0;
+        end
+        if (!u_dsp.handoff_complete()) begin
+            fail($sformatf("the tap link has been quiet for 2,000 cycles with %0d commands of the model's handoff still to come",
+                           u_dsp.handoff_missing()));
         end
         $display("[%t] tap commands: %0d received in %0d handoffs, %0d handoffs left out before the last", $time,
                  u_dsp.received, u_dsp.handoffs_started, u_dsp.handoffs_left_out);
     endtask
 
-    // Check that every handoff started on an idle controller, at once after its report
-    localparam int HANDOFF_START_CYCLES = 300;
+    // Wait for the last command of phase one, whose answer the lane DSP withholds
+    localparam int HELD_COMMAND_CYCLES = 30000;
 
-    task automatic check_handoff_starts();
-        int report;
+    task automatic await_held_command();
+        longint start;
+        start = core_cycle;
+        expect_within("the last command of the phase", HELD_COMMAND_CYCLES + 1000);
+        while (!u_dsp.holding && core_cycle - start < HELD_COMMAND_CYCLES) @(posedge core_clk);
+        if (!u_dsp.holding) begin
+            fail($sformatf("no handoff reached the last command of the phase in %0d cycles after the last report, %0d tap commands taken",
+                           HELD_COMMAND_CYCLES, u_dsp.received));
+        end else begin
+            $display("[%t] tap command %0d taken and its status withheld, lane %0d tap %0d", $time, u_dsp.received,
+                     u_dsp.held_entry / 4, u_dsp.held_entry % 4);
+        end
+        u_dsp.hold_last = 1'b0;
+    endtask
+
+    // Check that every handoff started at once after its report, and follow the lanes owed a handoff
+    localparam int HANDOFF_START_CYCLES = 300;
+    localparam int OWED_BOUND           = 4;
+
+    // In strict_owed a report too close to the end of a handoff to judge fails, because the run is built without one.
+    bit strict_owed = 1'b0;
+
+    task automatic check_handoffs(input string suffix);
+        int    report;
+        bit    owed [8];
+        int    unserved [8];
+        bit    started;
+        bit    idle;
+        bit    busy;
+        bit    others;
+        int    last;
+        int    lane;
+        int    marked;
+        int    percent;
+        string pattern;
+        string phase_name;
+        realtime free_at;
+
         for (int h = 0; h < u_dsp.handoffs_started; h++) begin
             report = u_dsp.started_handoff[h];
             if (report >= estimate_count) begin
@@ -908,43 +959,52 @@ module rfe_tb;
             end
         end
 
-        // Follow the lanes owed a handoff. A report that finds the controller idle must be handed off, unless
-        // another lane is owed one and its own lane is not. Reports near the end of a handoff may go either way.
-        begin
-            bit      owed [8];
-            bit      started;
-            bit      idle;
-            bit      busy;
-            bit      others;
-            int      last;
-            int      lane;
-            realtime free_at;
-            foreach (owed[i]) owed[i] = 1'b0;
-            for (int r = 0; r < estimate_count; r++) begin
-                lane = int'(expect_lines[r * 9][6:4]);
-                started = 1'b0;
-                last = -1;
-                for (int h = 0; h < u_dsp.handoffs_started; h++) begin
-                    if (u_dsp.started_handoff[h] == r) started = 1'b1;
-                    if (u_dsp.started_handoff[h] < r) last = h;
-                end
-                free_at = (last >= 0 && last < u_dsp.ended_time.size()) ? u_dsp.ended_time[last] + 2.0 * core_period : 0;
-                idle = last < 0 || (last < u_dsp.ended_time.size() && free_at < report_after[r]);
-                busy = last >= 0 && (last >= u_dsp.ended_time.size() || free_at > report_seen[r]);
-                others = 1'b0;
-                foreach (owed[i]) if (owed[i] && i != lane) others = 1'b1;
-                if (started && idle && others && !owed[lane]) begin
-                    fail($sformatf("report %0d of lane %0d was handed off while another lane was owed a handoff", r + 1, lane));
-                end else if (!started && idle && (!others || owed[lane])) begin
-                    fail($sformatf("report %0d of lane %0d came %0d cycles after the last handoff ended, with %s, and got no handoff",
-                                   r + 1, lane, cycles_between(free_at, report_after[r]),
-                                   owed[lane] ? "its own lane owed one" : "no lane owed one"));
-                end else if (!started && !busy && !idle) begin
-                    $display("[%t] report %0d came as the last handoff ended, so it may go either way", $time, r + 1);
-                end
-                owed[lane] = !started;
+        // A report that finds the controller idle must be handed off, unless another lane is owed one and its own
+        // lane is not, and one that finds it busy must not be.
+        foreach (owed[i]) owed[i] = 1'b0;
+        foreach (unserved[i]) unserved[i] = 0;
+        pattern = "";
+        for (int r = 0; r < estimate_count; r++) begin
+            lane = int'(expect_lines[r * 9][6:4]);
+            started = 1'b0;
+            last = -1;
+            for (int h = 0; h < u_dsp.handoffs_started; h++) begin
+                if (u_dsp.started_handoff[h] == r) started = 1'b1;
+                if (u_dsp.started_handoff[h] < r) last = h;
+            end
+            free_at = (last >= 0 && last < u_dsp.ended_time.size()) ? u_dsp.ended_time[last] + 2.0 * core_period : 0;
+            idle = last < 0 || (last < u_dsp.ended_time.size() && free_at < report_after[r]);
+            busy = last >= 0 && (last >= u_dsp.ended_time.size() || free_at > report_seen[r]);
+            others = 1'b0;
+            foreach (owed[i]) if (owed[i] && i != lane) others = 1'b1;
+            if (started && idle && others && !owed[lane]) begin
+                fail($sformatf("report %0d of lane %0d was handed off while another lane was owed a handoff", r + 1, lane));
+            end else if (started && busy) begin
+                fail($sformatf("report %0d of lane %0d was handed off although it came %0d cycles before the last handoff ended",
+                               r + 1, lane, cycles_between(report_seen[r], free_at)));
+            end else if (!started && idle && (!others || owed[lane])) begin
+                fail($sformatf("report %0d of lane %0d came %0d cycles after the last handoff ended, with %s, and got no handoff",
+                               r + 1, lane, cycles_between(free_at, report_after[r]),
+                               owed[lane] ? "its own lane owed one" : "no lane owed one"));
+            end else if (!busy && !idle && strict_owed) begin
+                fail($sformatf("report %0d of lane %0d came as the last handoff ended, so the owed rule cannot be judged", r + 1, lane));
+            end else if (!busy && !idle) begin
+                $display("[%t] report %0d came as the last handoff ended, so it may go either way", $time, r + 1);
+            end
+            owed[lane] = !started;
+            pattern = {pattern, started ? "H" : "."};
+
+            // every lane gets a handoff at least once in every four of its reports
+            unserved[lane] = started ? 0 : unserved[lane] + 1;
+            if (unserved[lane] == OWED_BOUND) begin
+                fail($sformatf("report %0d is the %0dth report of lane %0d in a row without a handoff", r + 1, OWED_BOUND, lane));
             end
         end
+        if (suffix == "") phase_name = "";
+        else phase_name = " of phase two";
+        $display("[%t] reports%s handed off (H) or skipped (.): %s", $time, phase_name, pattern);
+
+        // compare with the skip counter
         if (estimate_count != u_dsp.handoffs_started + int'(handoff_skips)) begin
             fail($sformatf("%0d reports, but %0d handoffs started and HANDOFF_SKIPS reads %0d", estimate_count,
                            u_dsp.handoffs_started, handoff_skips));
@@ -952,7 +1012,63 @@ module rfe_tb;
             $display("[%t] %0d reports: %0d handoffs started and %0d skipped", $time, estimate_count,
                      u_dsp.handoffs_started, handoff_skips);
         end
-        if (handoff_skips == 32'h0) fail("HANDOFF_SKIPS reads 0, although every handoff outlasts two estimates");
+        if (handoff_skips == 32'h0) fail("HANDOFF_SKIPS reads 0, although every handoff outlasts an estimate");
+
+        // share of the reports skipped after the first rotation
+        if (skip_mark > 0 && estimate_count > skip_mark) begin
+            marked = 0;
+            for (int r = skip_mark; r < estimate_count; r++) if (pattern[r] == ".") marked++;
+            percent = int'(100.0 * real'(handoff_skips - skips_at_mark) / real'(estimate_count - skip_mark) + 0.5);
+            $display("[%t] %0d of the %0d reports after report %0d skipped", $time, handoff_skips - skips_at_mark,
+                     estimate_count - skip_mark, skip_mark);
+            $display("FIGURE %s_skip_ratio_pct %0d", test_name, percent);
+            if (int'(handoff_skips - skips_at_mark) != marked) begin
+                fail($sformatf("HANDOFF_SKIPS grew by %0d after report %0d, but %0d of those reports got no handoff",
+                               handoff_skips - skips_at_mark, skip_mark, marked));
+            end
+            if (percent < 55 || percent > 80) begin
+                fail($sformatf("%0d%% of the reports after report %0d skipped, 55%% to 80%% expected", percent, skip_mark));
+            end
+        end
+    endtask
+
+    // Check that the tap left FROZEN by the core reset is released at its lane's next handoff
+    int frozen_entry = -1;
+
+    task automatic check_frozen_release();
+        int lane;
+        int reports;
+        int handoff;
+        int report;
+        if (frozen_entry < 0) return;
+        lane = frozen_entry / 4;
+        reports = 0;
+        handoff = -1;
+        report = -1;
+        for (int r = 0; r < estimate_count && handoff < 0; r++) begin
+            if (int'(expect_lines[r * 9][6:4]) == lane) begin
+                reports++;
+                for (int h = 0; h < u_dsp.handoffs_started; h++) begin
+                    if (u_dsp.started_handoff[h] == r) begin
+                        handoff = h;
+                        report = r;
+                    end
+                end
+            end
+        end
+        if (handoff < 0) begin
+            fail($sformatf("lane %0d tap %0d, left FROZEN by the core reset, got no handoff in the %0d reports of its lane after the reset",
+                           lane, frozen_entry % 4, reports));
+        end else if (u_dsp.released_in[frozen_entry] != handoff + 1) begin
+            fail($sformatf("lane %0d tap %0d, left FROZEN by the core reset, was not released by its lane's next handoff (handoff %0d, report %0d)",
+                           lane, frozen_entry % 4, handoff + 1, report + 1));
+        end else if (reports > OWED_BOUND) begin
+            fail($sformatf("lane %0d tap %0d, left FROZEN by the core reset, was released only at report %0d of its lane after the reset",
+                           lane, frozen_entry % 4, reports));
+        end else begin
+            $display("[%t] lane %0d tap %0d, left FROZEN by the core reset, released by handoff %0d for report %0d, the lane's report %0d after the reset",
+                     $time, lane, frozen_entry % 4, handoff + 1, report + 1, reports);
+        end
     endtask
 
     // Check the counters and the tap table
@@ -2132,7 +2248,7 @@ module rfe_tb;
 
         // Stop the source in the middle of the last window once the last command is withheld.
         // A case that fails before the hold leaves this process waiting, so it acts only within its own case.
-        if (two_phase && !idle_reset && suffix == "") begin
+        if (two_phase && !idle_reset && !u_dsp.handoff_mode && suffix == "") begin
             fork
                 begin
                     automatic int owner = case_index;
@@ -2159,12 +2275,14 @@ module rfe_tb;
         collect_estimates(suffix);
         expect_within("the writes beside the estimates", 400000);
         wait (side_done);
-        if (u_dsp.handoff_mode) await_handoffs();
+        if (two_phase && u_dsp.handoff_mode && suffix == "") await_held_command();
+        else if (u_dsp.handoff_mode) await_handoffs();
         else await_commands();
         expect_within("the counters and the tap table", 100000);
-        if (!two_phase || idle_reset || suffix != "") check_counters(suffix);
+        if (!two_phase || idle_reset || u_dsp.handoff_mode || suffix != "") check_counters(suffix);
         trace_on = 1'b0;
         check_tap_table();
+        if (u_dsp.handoff_mode) check_handoffs(suffix);
         if (u_monitor.contradictions != u_dsp.contradictions_sent) begin
             fail($sformatf("the tap link monitor flagged %0d statuses, the lane DSP sent %0d that contradict their commands",
                            u_monitor.contradictions, u_dsp.contradictions_sent));
@@ -2230,6 +2348,41 @@ module rfe_tb;
         if (!u_dsp.idle() || u_dsp.status_cycle > release_cycle + 8) begin
             fail("the withheld status was not taken within 8 cycles of the core reset's end");
         end else begin
+            $display("[%t] withheld status taken %0d cycles after the core reset's end", $time, u_dsp.status_cycle - release_cycle);
+        end
+    endtask
+
+    // Reset the core in the middle of a handoff with a tap left FROZEN, and offer the withheld status after it
+    task automatic handoff_cut_sequence();
+        int      count;
+        longint  start;
+        bit      held;
+        frozen_entry = -1;
+        held = u_dsp.holding;
+        if (u_dsp.holding && u_dsp.taps[u_dsp.held_entry][19:18] == 2'd3) begin
+            frozen_entry = u_dsp.held_entry;
+        end else if (u_dsp.holding) begin
+            fail($sformatf("lane %0d tap %0d is not FROZEN when its withheld command is cut by the core reset",
+                           u_dsp.held_entry / 4, u_dsp.held_entry % 4));
+        end
+        @(posedge core_clk);
+        #(0.3 * core_period);
+        pulse_core_reset($sformatf("in the middle of a handoff, with lane %0d tap %0d FROZEN", u_dsp.held_entry / 4,
+                                   u_dsp.held_entry % 4), 1'b0, 48'h0);
+        u_source.give_up();
+        check_registers(1'b0);
+        check_twiddles("after a core reset");
+        read_phase_files("_2");
+        u_source.load(case_dir, "_2", count);
+        $display("[%t] %0d windows queued for phase two", $time, count);
+
+        // the withheld status finds no command outstanding
+        start = core_cycle;
+        u_dsp.release_answer();
+        while (!u_dsp.idle() && core_cycle - start < 8) @(posedge core_clk);
+        if (!u_dsp.idle()) begin
+            fail("the withheld status was not taken within 8 cycles of its offer after the core reset");
+        end else if (held) begin
             $display("[%t] withheld status taken %0d cycles after the core reset's end", $time, u_dsp.status_cycle - release_cycle);
         end
     endtask
@@ -2525,6 +2678,10 @@ module rfe_tb;
         trace_on = 1'b0;
         lane_trace.delete();
         handoff_skips = 32'h0;
+        skip_mark = 0;
+        skips_at_mark = 32'h0;
+        strict_owed = 1'b0;
+        frozen_entry = -1;
         foreach (counter_adjust[i]) counter_adjust[i] = 0;
     endtask
 
@@ -2557,6 +2714,12 @@ module rfe_tb;
         if (test_name == "slow_status") begin
             u_dsp.answer_edge = 1000;
             u_dsp.handoff_mode = 1'b1;
+            skip_mark = 8;
+        end
+        if (test_name == "owed_rotation") begin
+            u_dsp.answer_edge = 700;
+            u_dsp.handoff_mode = 1'b1;
+            strict_owed = 1'b1;
         end
 
         // The sweeps time their writes to the core cycle, so no passing flit may go ahead of them.
@@ -2581,7 +2744,8 @@ module rfe_tb;
             end
             two_phase = file_exists({case_dir, "/setup_2.hex"});
             idle_reset = two_phase && test_name == "reset_idle";
-            if (two_phase && !idle_reset) u_dsp.hold_command = command_count;
+            if (two_phase && !idle_reset && u_dsp.handoff_mode) u_dsp.hold_last = 1'b1;
+            else if (two_phase && !idle_reset) u_dsp.hold_command = command_count;
         end
         if (total_errors() > 0) begin
             $display("BENCH FAIL case files of run %s unusable", test_name);
@@ -2625,6 +2789,10 @@ module rfe_tb;
             if (idle_reset) begin
                 idle_reset_sequence();
                 run_phase("_2", 0);
+            end else if (two_phase && u_dsp.handoff_mode) begin
+                handoff_cut_sequence();
+                run_phase("_2", 0);
+                check_frozen_release();
             end else if (two_phase) begin
                 core_reset_sequence();
                 run_phase("_2", 1);
@@ -2632,10 +2800,7 @@ module rfe_tb;
         end
 
         if (test_name == "workload") report_rate("window_cycles", 1, 3, 0);
-        if (test_name == "slow_status") begin
-            report_rate("slow_status_window_cycles", 4, 7, WINDOW_LIMIT_CYCLES);
-            check_handoff_starts();
-        end
+        if (test_name == "slow_status") report_rate("slow_status_window_cycles", 4, 7, WINDOW_LIMIT_CYCLES);
         u_ring.drain();
         $display("[%t] ring: %0d accesses, %0d passing flits, register accesses answered in %0d ring cycles or more",
                  $time, u_ring.accesses, u_ring.passed, u_ring.shortest_answer);

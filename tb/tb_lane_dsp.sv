@@ -17,6 +17,7 @@ module tb_lane_dsp (
     localparam logic [2:0] SEED    = 3'd3;
     localparam logic [2:0] RELEASE = 3'd4;
     localparam logic [2:0] QUERY   = 3'd5;
+    localparam logic [1:0] IDLE       = 2'd0;
     localparam logic [1:0] CONVERGING = 2'd1;
     localparam logic [1:0] CONVERGED  = 2'd2;
     localparam logic [1:0] FROZEN     = 2'd3;
@@ -33,7 +34,7 @@ module tb_lane_dsp (
     int          answer_edge  = 6;
     logic [15:0] status_limit = STATUS_LIMIT_RESET;
 
-    // tap table: status bits 19:0, behaviour flags 23 to 31
+    // tap table: status bits 19:0, behaviour flags 20 to 31
     logic [31:0] taps        [32];
     bit          queried     [32];
     bit          query_taken [32];
@@ -62,6 +63,13 @@ module tb_lane_dsp (
     realtime     started_time [$];
     realtime     ended_time [$];
 
+    // Reports that the testbench has seen counted. A handoff belongs to the last report made before it
+    // opens, so its model handoff is searched from the report before the last one seen.
+    int          reports_known = 0;
+
+    // handoff of the phase, counted from 1, that first released each tap
+    int          released_in [32];
+
     // statuses to offer, oldest first
     logic [31:0] pending_word   [$];
     longint      pending_due    [$];
@@ -77,7 +85,10 @@ module tb_lane_dsp (
 
     // planned disturbances
     int          hold_command = 0;
+    bit          hold_last = 1'b0;
+    bit          last_matched = 1'b0;
     bit          holding = 1'b0;
+    int          held_entry = -1;
     int          stray_before = 0;
     int          stale_taken = 0;
     int          stray_sent = 0;
@@ -158,6 +169,9 @@ module tb_lane_dsp (
         started_handoff.delete();
         started_time.delete();
         ended_time.delete();
+        reports_known = 0;
+        last_matched = 1'b0;
+        foreach (released_in[i]) released_in[i] = 0;
     endtask
 
     // Tags and STATUS_LIMIT return to their reset values in every core reset
@@ -180,14 +194,30 @@ module tb_lane_dsp (
         return count;
     endfunction
 
+    // First expected command of the handoff of a report
+    function automatic int handoff_start(input int report);
+        int count;
+        count = -1;
+        for (int i = 0; i < expected_count; i++) begin
+            if (opens_handoff(expected[i][31:0])) count++;
+            if (count == report) return i;
+        end
+        return expected_count;
+    endfunction
+
     // Follow the expected handoffs, letting whole handoffs be left out
     task automatic match_handoff(input logic [31:0] word);
         int found;
+        int first;
         logic [31:0] bare;
         bare = word & 32'hff1f_ffff;
+        last_matched = 1'b0;
         if (opens_handoff(word) && (next_expected >= expected_count || opens_handoff(expected[next_expected][31:0]))) begin
+            // Reports of one lane open with the same QUERY, so skip the model's handoffs of earlier reports.
+            first = next_expected;
+            if (reports_known > 1 && handoff_start(reports_known - 1) > first) first = handoff_start(reports_known - 1);
             found = -1;
-            for (int i = next_expected; i < expected_count && found < 0; i++) begin
+            for (int i = first; i < expected_count && found < 0; i++) begin
                 if (opens_handoff(expected[i][31:0]) && expected[i][31:0] == bare) found = i;
             end
             if (found < 0) begin
@@ -212,6 +242,7 @@ module tb_lane_dsp (
                            command_text(expected[next_expected][31:0])));
         end else begin
             $display("[%t] tap command %0d (handoff %0d): %s", $time, received, handoffs_started, command_text(word));
+            last_matched = next_expected == expected_count - 1;
         end
         next_expected++;
     endtask
@@ -219,6 +250,14 @@ module tb_lane_dsp (
     // True between handoffs
     function automatic bit handoff_complete();
         return next_expected >= expected_count || opens_handoff(expected[next_expected][31:0]);
+    endfunction
+
+    // Commands still missing from the handoff that has started
+    function automatic int handoff_missing();
+        int count;
+        count = 0;
+        for (int i = next_expected; i < expected_count && !opens_handoff(expected[i][31:0]); i++) count++;
+        return count;
     endfunction
 
     // Carry out a command and queue its status
@@ -297,6 +336,7 @@ module tb_lane_dsp (
                 reject = (state != FROZEN) || (taps[entry][30] && !released[entry]);
                 released[entry] = 1'b1;
                 if (!reject) taps[entry][19:18] = CONVERGING;
+                if (!reject && released_in[entry] == 0) released_in[entry] = handoffs_started;
             end
             default: begin
                 reject = 1'b1;
@@ -310,6 +350,12 @@ module tb_lane_dsp (
         end
         if (op == FREEZE && !reject) froze[entry] = 1'b1;
 
+        // let a released tap go under flag 22
+        if (op == RELEASE && !reject && taps[entry][22]) begin
+            taps[entry][19:18] = IDLE;
+            taps[entry][17:10] = 8'd0;
+        end
+
         // offer a stray status ahead of the answer
         if (received == stray_before) begin
             pending_word.push_back({word[31:24], word[23:21] + 3'd4, 21'h0});
@@ -318,9 +364,12 @@ module tb_lane_dsp (
             pending_entry.push_back(entry);
         end
 
-        if (received == hold_command) begin
+        // withhold the answer to a chosen command, or to the last of the expected handoffs
+        if (received == hold_command || (hold_last && handoff_mode && last_matched)) begin
             due = 64'h7fff_ffff_ffff_ffff;
             holding = 1'b1;
+            hold_last = 1'b0;
+            held_entry = entry;
         end
         pending_word.push_back(status);
         pending_due.push_back(due);
@@ -377,6 +426,7 @@ module tb_lane_dsp (
         end
         holding = 1'b0;
         hold_command = 0;
+        hold_last = 1'b0;
     endtask
 
     function automatic bit idle();
@@ -418,6 +468,9 @@ module tb_lane_dsp (
         started_handoff.delete();
         started_time.delete();
         ended_time.delete();
+        reports_known = 0;
+        last_matched = 1'b0;
+        foreach (released_in[i]) released_in[i] = 0;
         errors = 0;
         contradictions_sent = 0;
         expected_count = 0;
@@ -425,7 +478,9 @@ module tb_lane_dsp (
         tag_count = 0;
         last_command_cycle = 0;
         hold_command = 0;
+        hold_last = 1'b0;
         holding = 1'b0;
+        held_entry = -1;
         stray_before = 0;
         stale_taken = 0;
         stray_sent = 0;

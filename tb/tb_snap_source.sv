@@ -11,7 +11,7 @@ module tb_snap_source (
     output logic [2:0]   lane,
     output logic [255:0] data
 );
-    localparam int MAX_WINDOWS = 96;
+    localparam int MAX_WINDOWS = 192;
     localparam int MAX_LINES   = MAX_WINDOWS * 32;
     localparam int MAX_BEATS   = MAX_WINDOWS * 40;
     localparam int WAIT_LIMIT  = 2000000;
