@@ -224,6 +224,26 @@ foreach inst [$block getInsts] {
 }
 progress "$timed cells sized or added for setup and hold"
 
+# Route afresh the nets of pins at which an earlier attempt's router found no access point
+set retried 0
+set retry_file $results/eco_retry_pins.txt
+if {[file exists $retry_file]} {
+    set handle [open $retry_file]
+    foreach pin [split [string trim [read $handle]] "\n"] {
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "pin $pin of an earlier ECO attempt not found"
+        }
+        lappend touched [$iterm getNet]
+        incr retried
+    }
+    close $handle
+}
+progress "$retried nets of earlier attempts routed afresh"
+
 # legalize the new and resized cells, route their nets again
 global_connect
 detailed_placement

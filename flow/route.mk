@@ -50,9 +50,10 @@ detail-route: global-route
 # port buffers, slew and clock slew fixes on the routed database
 eco: detail-route
 	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
-	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl -- \
+	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	    $(FLOW_SCRIPTS)/eco_route.sh -- \
 	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl'
+	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && bash $(FLOW_SCRIPTS)/eco_route.sh'
 
 # fill, final views and timing on extracted parasitics
 final: eco
