@@ -204,8 +204,47 @@ repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size
 # count from its own mean clock arrival, which lay 12 ps earlier than the functional one at global
 # route, so the snapshot and tap status inputs missed hold by up to 2.6 ps there in shift mode alone.
 read_constraints $::env(RFE_ROOT)/constraints/rfe_shift.sdc
+set before_shift [dict create]
+foreach inst [$block getInsts] {
+    dict set before_shift [$inst getName] 1
+}
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+
+# Take out the shift-mode hold buffers that cost functional setup. Shift setup runs at 100 MHz,
+# so that repair saw no setup limit and put a 64 ps buffer on snap_valid, which has about 40 ps of
+# functional setup slack into the capture unit (sign-off -22 ps in run closing-01). Shift hold
+# was already +3.3 ps before that repair.
+read_constraints $::env(RFE_ROOT)/constraints/rfe_func.sdc
+set costly {}
+set costly_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_shift $name]} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack < 20.0} {
+        progress "  $name func setup slack $slack ps, removed"
+        lappend costly $name
+        lappend costly_nets [[[$inst findITerm A] getNet] getName]
+    }
+}
+if {[llength $costly]} {
+    remove_buffers {*}$costly
+    foreach name $costly {
+        if {[$block findInst $name] ne "NULL"} {
+            error "shift hold buffer $name was not removed"
+        }
+    }
+    foreach name $costly_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend touched $net
+        }
+    }
+}
+progress "[llength $costly] shift hold buffers removed for functional setup"
 
 # Release the sized and the new cells for legalization, and route their nets again
 set timed 0
