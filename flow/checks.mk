@@ -79,3 +79,13 @@ check-gate-enables:
 # The check must refuse the capture enable that still takes snap_valid.
 check-gate-enables-bad:
 	bash $(RFE_ROOT)/scripts/check_gate_enables.sh --bad
+
+.PHONY: survivor-proofs survivor-proofs-bad
+
+# unit proofs that the surviving mutants change no output of their unit
+survivor-proofs:
+	bash $(RFE_ROOT)/scripts/prove_survivors.sh
+
+# The proofs must fail on mutations that do change an output.
+survivor-proofs-bad:
+	bash $(RFE_ROOT)/scripts/prove_survivors.sh --bad

@@ -164,6 +164,8 @@ module snap_capture (
     logic [10:0] collect_target;
     logic        collect_done;
     logic        loader_abandon;
+    logic [2:0]  loader_lane;
+    logic        loader_lane_on;
     logic [2:0]  loader_next;
 
     assign collect_hit = in_good & (window_lane == snap_req_lane);
@@ -231,8 +233,6 @@ module snap_capture (
     logic [2:0]  stream_lane;
     logic        stream_first;
     logic        stream_last;
-    logic [2:0]  loader_lane;
-    logic        loader_lane_on;
     logic [10:0] loader_count;
     logic [10:0] loader_windows;
     logic [10:0] loader_target;

@@ -32,3 +32,4 @@ eco-cm3-02,2026-12-22,7613d56,eco,25.8,0.0,3.0,0,0,,,two ECO attempts on route-c
 signoff-04,2026-12-22,7613d56,signoff,26.1,0.0,2.8,0,0,12233,85025,sign-off of the changed RTL on eco-cm3-02 from a clean checkout; SIGNOFF OPEN with 27 checks passed and mutants open (25 of 30); project checks 5 passed 1 open (cell count); views pass; 40 min on 8 jobs
 bank-eco-cm3-02,2026-12-22,7613d56,bank_paths,,,,,,,,bank path table on the final database of eco-cm3-02: 5 stages at every work and twiddle bank; farthest bank B0 at +338.7 ps setup at SS; worst macro input hold +26.4 ps at FF
 mutants-03,2026-12-22,563ec8c,mutants,,,,,,,,mutant check on the RTL with port registers on the free clock and owed handoffs and the bench with the review cases: 25 of 30 caught in the draw over all modules and 17 of 20 in control logic; the same five survivors as mutants-02 (clock gate enables and B2 read registers); 826 s on 3 jobs
+closing-01,2026-12-22,0b092b5,signoff,-22.0,-0.02,9.0,0,0,,,clean clone into an empty build; ECO stopped on DRT-1231 and ran again from 79d0b4b; SIGNOFF FAIL on one functional setup path (shift hold buffer on snap_valid) and record; mutants 25 of 30; check-layout passes
