@@ -6,6 +6,10 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 The picture shows the routed block of run eco-cm3-02.
 
+## Status at commit 4df08ea
+
+The closing run closing-01 (runs/closing-01.rst) built the RTL of `0b092b5` from an empty build on a clean checkout. It gave SIGNOFF FAIL: one functional setup path at SS misses by 22 ps (`snap_valid` to `u_capture.drop_length[9]`, behind a shift-mode hold buffer that the ECO added), the new figures were not recorded, and `mutants` stays open at 25 of 30. Hold is +9.0 ps at FF in both modes, and DRC, LVS, routing, IR drop, the bench and `check-layout` against the corrected plan of about 84,000 placed cells pass. The ECO fix (commit `d2f6488`) had not finished its run when this was written. The block is not signed off. The table below still gives the figures of signoff-04 (commit `7613d56`).
+
 ## Targets and measured results
 
 Figures come from the sign-off run signoff-04 on the ECO database of run eco-cm3-02, built from commit `7613d56`, and from the project's own checks on the same database. On a clean checkout of that commit, with `build/` linked to the build cache so that every flow stage was kept, `make gds layout-picture` ran first and then `make signoff-only SIGNOFF_FLAGS=--record`, `make views` and `scripts/project_checks.sh` side by side. The verdict was SIGNOFF OPEN (27 checks pass, `mutants` open), and the project checks gave 5 passed, 1 open. Later commits change only documents, run records and the pending list. Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power and the IR drop.
