@@ -178,6 +178,47 @@ foreach inst [$block getInsts] {
 }
 progress "$sharpened clock delay buffers made BUFx4"
 
+# Give a register that sits far from its leaf clock buffer a clock buffer of its own. The tree
+# hung u_capture.in_data[87], beside its port, on a leaf 110 um away, and its clock pin saw
+# 62.8 ps of slew at TT against sign-off's 60 (run closing-02). Every other register lay within
+# 56 um of its leaf.
+set leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance <= 70.0} {
+            continue
+        }
+        set sink_net [odb::dbNet_create $block eco_clock_net_$far_sinks]
+        $sink_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $leaf_buffer eco_clock_buffer_$far_sinks]
+        $iterm disconnect
+        $iterm connect $sink_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $sink_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend touched $net $sink_net
+        progress "  [$inst getName] [format %.0f $distance] um from [[$driver getInst] getName], own clock buffer"
+        incr far_sinks
+    }
+}
+progress "$far_sinks far registers given a clock buffer"
+
 # Read the constraints again now that the routed parasitics and the edited clock buffers are in.
 # The port budgets take the register nearest the mean clock arrival as their reference, and a
 # reference picked from unrouted estimates arrived 13.6 ps late at FF, so the repair saw +16.4 ps
@@ -194,9 +235,32 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
+# Keep the hold repairs off the nets from the block's edge to the port buffers.
+# A BUFx2 there drives the long edge wire: two of them on snap_last added 120 ps at SS and
+# left -22.8 ps of functional setup into the capture unit in run closing-02. Behind the port
+# buffer the same delay sits beside its loads.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match eco_port_buffer_* [[$iterm getInst] getName]]} {
+            lappend port_nets [$net getName]
+            break
+        }
+    }
+}
+set_dont_touch [get_nets $port_nets]
+
 # Add hold buffers where the functional mode at FF comes within 10 ps of a hold miss. After
 # detailed routing, scan-in pins between units on different clock gates lost up to 8 ps of hold
 # against the global route (run eco-cm3-02).
+set before_func [dict create]
+foreach inst [$block getInsts] {
+    dict set before_func [$inst getName] 1
+}
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
@@ -210,6 +274,18 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+
+# stop if a hold buffer still sits on a port net
+unset_dont_touch [get_nets $port_nets]
+foreach name $port_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [[$iterm getInst] getName]
+        if {![dict exists $before_func $inst]} {
+            error "hold repair put $inst on port net $name"
+        }
+    }
+}
+progress "[llength $port_nets] port nets kept free of hold buffers"
 
 # Take out the shift-mode hold buffers that cost functional setup. Shift setup runs at 100 MHz,
 # so that repair saw no setup limit and put a 64 ps buffer on snap_valid, which has about 40 ps of
