@@ -89,3 +89,20 @@ survivor-proofs:
 # The proofs must fail on mutations that do change an output.
 survivor-proofs-bad:
 	bash $(RFE_ROOT)/scripts/prove_survivors.sh --bad
+
+.PHONY: liberty-check liberty-check-bad
+
+# Liberty models against the flat block on its SPEF, port by port at each corner
+liberty-check:
+	@$(call NEED,$(RFE_ROOT)/build/views/rfe_ss.lib $(RFE_ROOT)/build/views/rfe.spef)
+	python3 $(RFE_ROOT)/scripts/liberty_check.py --views $(RFE_ROOT)/build/views --work $(CHECKS_DIR)/liberty
+
+# The check must refuse the FF model given for the SS corner.
+liberty-check-bad:
+	@$(call NEED,$(RFE_ROOT)/build/views/rfe_ff.lib $(RFE_ROOT)/build/views/rfe.spef); mkdir -p $(CHECKS_DIR); \
+	python3 $(RFE_ROOT)/scripts/liberty_check.py --views $(RFE_ROOT)/build/views --work $(CHECKS_DIR)/liberty_bad \
+	    --corners ss --model-corner ff > $(CHECKS_DIR)/liberty_check_bad.log 2>&1; \
+	status=$$?; grep -E '^FAIL' $(CHECKS_DIR)/liberty_check_bad.log | head -n 5; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL ss: ' $(CHECKS_DIR)/liberty_check_bad.log; then \
+	    echo "refused the FF model at SS"; \
+	else echo "accepted the FF model at SS (exit $$status), log in $(CHECKS_DIR)/liberty_check_bad.log"; exit 1; fi

@@ -25,51 +25,23 @@ progress "$view $corner: read [file tail $::env(VIEWS_FROM)].odb, $suffix Libert
 
 # timing model
 if {$view eq "model"} {
-    # Keep the boundary buffer off the clock ports. write_timing_model would add its delay to
-    # every arc of the model, and the top drives the clocks with its own tree.
-    rename ::set_driving_cell ::views_set_driving_cell
-    proc ::set_driving_cell {args} {
-        set clocked {}
-        foreach port [all_inputs] {
-            dict set clocked [get_full_name $port] 1
-        }
-        foreach port [all_inputs -no_clocks] {
-            dict unset clocked [get_full_name $port]
-        }
-        set ports {}
-        foreach port [lindex $args end] {
-            if {![dict exists $clocked [get_full_name $port]]} {
-                lappend ports $port
-            }
-        }
-        ::views_set_driving_cell {*}[lrange $args 0 end-1] $ports
-    }
+    # Keep the boundary driver and load out of the model. The top adds its own, and
+    # write_timing_model counts the constraints' ones into every arc: the BUFx4 went into
+    # each input's setup and hold once more, and the 4 fF load moved each output's table by
+    # 4 fF (26 ps later at SS on ring_out_data).
+    proc ::set_driving_cell {args} {}
+    proc ::set_load {args} {}
     read_constraints $constraints/rfe_func.sdc
 
-    # stop unless the data inputs have their driving cell and the clock ports none
+    # stop if the model's constraints still drive a port or load one
     write_sdc -no_timestamp $work/model_$corner.sdc
     set written [open $work/model_$corner.sdc]
-    set driven {}
-    foreach {line port} [regexp -all -inline {set_driving_cell [^\n]*\[get_ports \{([^\}]*)\}\]} [read $written]] {
-        lappend driven $port
-    }
+    set boundary [regexp -all -inline -line {^set_(driving_cell|load) .*$} [read $written]]
     close $written
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach port [get_property $clock sources] {
-            lappend clock_ports [get_full_name $port]
-        }
+    if {[llength $boundary]} {
+        error "the model's constraints keep [lindex $boundary 0]"
     }
-    foreach port $clock_ports {
-        if {$port in $driven} {
-            error "the model's constraints drive clock port $port with a cell"
-        }
-    }
-    set data_ports [llength [all_inputs -no_clocks]]
-    if {[llength $driven] != $data_ports} {
-        error "[llength $driven] driving cells in the model's constraints for $data_ports data inputs"
-    }
-    progress "model $corner: driving cell on $data_ports data inputs, none on [join $clock_ports {, }]"
+    progress "model $corner: no driving cell and no load on the ports"
 
     # The arcs come out without the derates, which write_timing_model leaves aside.
     write_timing_model -library_name rfe_$corner -cell_name rfe $views/rfe_$corner.lib

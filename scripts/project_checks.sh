@@ -33,6 +33,7 @@ check check-floorplan check-floorplan-final
 check check-layout check-layout check-layout-bad
 check check-m7 check-m7 check-m7-bad
 check bank-paths bank-paths bank-paths-bad
+check liberty-check liberty-check liberty-check-bad
 check survivor-proofs survivor-proofs survivor-proofs-bad
 
 echo "checks: $passed passed, $open open, $failed failed"
