@@ -150,9 +150,32 @@ if args.may_differ:
     may_differ = [entry for entry in may_differ if entry]
 
 
+# An entry may end in a list of bit ranges of one register net ("multiply_tag[0] 0-9,14-23").
+def parse_entry(entry):
+    fields = entry.split()
+    if len(fields) == 1:
+        return fields[0], None
+    if len(fields) != 2:
+        fail(f"cannot read the entry '{entry}'")
+    bits = set()
+    for part in fields[1].split(","):
+        low, _, high = part.partition("-")
+        if not low.isdigit() or (high and not high.isdigit()):
+            fail(f"cannot read the bit range '{part}' in '{entry}'")
+        bits.update(range(int(low), int(high or low) + 1))
+    return fields[0], bits
+
+
+def entry_matches(entry, register, index):
+    name, bits = parse_entry(entry)
+    if bits is not None:
+        return register == name and index in bits
+    return register == name or register.startswith(name + ".") or register.startswith(name + "[")
+
+
 def may_differ_matches(bit):
-    return [entry for entry in may_differ for register, _ in aliases_of.get(bit, [])
-            if register == entry or register.startswith(entry + ".") or register.startswith(entry + "[")]
+    return [entry for entry in may_differ for register, index in aliases_of.get(bit, [])
+            if entry_matches(entry, register, index)]
 
 
 used = set()
