@@ -69,3 +69,20 @@ views-check-bad: views-timing $(VIEWS_DIR)/rfe.gds
 	else \
 	    echo "views_check missed a bad view (exit $$status)"; exit 1; \
 	fi
+
+.PHONY: pin-table pin-table-bad
+
+# signal pins by edge from the abstract, included by the integration notes
+pin-table: views-physical
+	cd $(RFE_ROOT) && python3 scripts/pin_table.py $(VIEWS_DIR)/rfe.lef doc/pin_table.rst
+
+# The script must refuse an abstract whose pin rectangle lost a coordinate. Its table goes to
+# /dev/null, so that a wrong success leaves no file behind.
+pin-table-bad:
+	@cd $(RFE_ROOT) && output=$$(python3 scripts/pin_table.py tests/cases/pin_table_bad.lef /dev/null 2>&1); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q "ERROR .*cannot parse .* in a PORT of pin snap_data\[1\]"; then \
+	    echo "pin_table refused the abstract with a truncated pin rectangle"; \
+	else \
+	    echo "pin_table did not refuse the abstract with a truncated pin rectangle (exit $$status)"; exit 1; \
+	fi
