@@ -178,46 +178,56 @@ foreach inst [$block getInsts] {
 }
 progress "$sharpened clock delay buffers made BUFx4"
 
-# Give a register that sits far from its leaf clock buffer a clock buffer of its own. The tree
-# hung u_capture.in_data[87], beside its port, on a leaf 110 um away, and its clock pin saw
-# 62.8 ps of slew at TT against sign-off's 60 (run closing-02). Every other register lay within
-# 56 um of its leaf.
-set leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set far_sinks 0
+# Move a register that sits far from its leaf clock buffer to the nearest leaf of the same tree.
+# The tree hung u_capture.in_data[87], beside its port, on a leaf 110 um away, and its clock pin
+# saw 62.8 ps of slew at TT against sign-off's 60 (run closing-02). A clock buffer of its own
+# beside it added 30 ps of insertion, and its port then missed hold by 11.8 ps at FF (run
+# closing-03). Every other register lay within 56 um of its leaf.
+set leaves [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-        if {$distance <= 70.0} {
-            continue
-        }
-        set sink_net [odb::dbNet_create $block eco_clock_net_$far_sinks]
-        $sink_net setSigType CLOCK
-        set buffer [odb::dbInst_create $block $leaf_buffer eco_clock_buffer_$far_sinks]
-        $iterm disconnect
-        $iterm connect $sink_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $sink_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend touched $net $sink_net
-        progress "  [$inst getName] [format %.0f $distance] um from [[$driver getInst] getName], own clock buffer"
-        incr far_sinks
+    if {[$net getSigType] eq "CLOCK" && [regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]
+            && [$net getFirstOutput] ne "NULL"} {
+        dict lappend leaves $tree $net
     }
 }
-progress "$far_sinks far registers given a clock buffer"
+set far_sinks 0
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+dict for {tree nets} $leaves {
+    foreach net $nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $microns}]
+            if {$distance <= 70.0} {
+                continue
+            }
+            set nearest $net
+            set nearest_distance $distance
+            foreach other $nets {
+                lassign [[[$other getFirstOutput] getInst] getLocation] other_x other_y
+                set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / $microns}]
+                if {$other_distance < $nearest_distance} {
+                    set nearest $other
+                    set nearest_distance $other_distance
+                }
+            }
+            if {$nearest eq $net} {
+                error "no leaf of $tree lies nearer to [$inst getName] than [format %.0f $distance] um"
+            }
+            $iterm disconnect
+            $iterm connect $nearest
+            lappend touched $net $nearest
+            progress "  [$inst getName] moved from [$net getName] ([format %.0f $distance] um)\
+                to [$nearest getName] ([format %.0f $nearest_distance] um)"
+            incr far_sinks
+        }
+    }
+}
+progress "$far_sinks far registers moved to a nearer leaf"
 
 # Read the constraints again now that the routed parasitics and the edited clock buffers are in.
 # The port budgets take the register nearest the mean clock arrival as their reference, and a

@@ -33,3 +33,4 @@ signoff-04,2026-12-22,7613d56,signoff,26.1,0.0,2.8,0,0,12233,85025,sign-off of t
 bank-eco-cm3-02,2026-12-22,7613d56,bank_paths,,,,,,,,bank path table on the final database of eco-cm3-02: 5 stages at every work and twiddle bank; farthest bank B0 at +338.7 ps setup at SS; worst macro input hold +26.4 ps at FF
 mutants-03,2026-12-22,563ec8c,mutants,,,,,,,,mutant check on the RTL with port registers on the free clock and owed handoffs and the bench with the review cases: 25 of 30 caught in the draw over all modules and 17 of 20 in control logic; the same five survivors as mutants-02 (clock gate enables and B2 read registers); 826 s on 3 jobs
 closing-01,2026-12-22,0b092b5,signoff,-22.0,-0.02,9.0,0,0,,,clean clone into an empty build; ECO stopped on DRT-1231 and ran again from 79d0b4b; SIGNOFF FAIL on one functional setup path (shift hold buffer on snap_valid) and record; mutants 25 of 30; check-layout passes
+closing-02,2026-12-22,8485cff,signoff,-22.8,-0.02,8.4,0,0,12281,,clean clone into an empty build; ECO in one attempt; SIGNOFF FAIL: setup -22.8 ps from snap_last behind two ECO hold buffers on its edge net and clock slew 62.8 ps at TT on a register 110 um from its leaf; mutants 25 of 30; project checks 7 passed 1 open
