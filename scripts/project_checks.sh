@@ -34,6 +34,7 @@ check check-layout check-layout check-layout-bad
 check check-m7 check-m7 check-m7-bad
 check bank-paths bank-paths bank-paths-bad
 check liberty-check liberty-check liberty-check-bad
+check pin-table pin-table pin-table-bad
 check survivor-proofs survivor-proofs survivor-proofs-bad
 
 echo "checks: $passed passed, $open open, $failed failed"
