@@ -3,7 +3,7 @@ Penstemon-RFE integration guide
 
 ``rfe`` is the reflection estimator of the receiver DSP, one flat ASAP7 block with 17 SRAM macros, clocked at 1.0 GHz on ``core_clk`` and 200 MHz on ``ring_clk``. This guide is for you if you place it in the switch chip. The ports and registers are described in the Penstemon-RFE interface guide, and the plan of the block in the Penstemon-RFE specification.
 
-Figures that come from a run are those of run closing-02, which built commit ``8485cff`` from its sources to its hand-off views and sign-off. The block is not signed off yet, so these figures can still change. Figures marked as estimates rest on the typical-only views of the SRAM macros or on their assumed power, and the section Estimates lists them.
+Figures that come from a run name it. Run closing-02 built commit ``8485cff`` from its sources through detailed routing, and run closing-04 built the ECO, the final database, the views and sign-off on that routing from commit ``19cb6d9``. Both runs share the placement and the clock tree, so the clock and scan figures of closing-02 hold for closing-04. The block is not signed off yet, so these figures can still change. Figures marked as estimates rest on the typical-only views of the SRAM macros or on their assumed power, and the section Estimates lists them.
 
 Placement and pins
 ------------------
@@ -35,7 +35,7 @@ The block is a rectangle of 166.536 x 249.750 um, 1.5 times as high as it is wid
      - south
      - M5, east of the ring pins
 
-The pins are spread evenly over their span, each on the nearest track of its layer. The tables below are generated from the abstract ``rfe.lef`` by ``make pin-table`` (``scripts/pin_table.py``), which you run again whenever the views change. The tables in this guide come from the abstract of run closing-02.
+The pins are spread evenly over their span, each on the nearest track of its layer. The tables below are generated from the abstract ``rfe.lef`` by ``make pin-table`` (``scripts/pin_table.py``), which you run again whenever the views change. The tables in this guide come from the abstract of run closing-04.
 
 .. include:: pin_table.rst
 
@@ -87,15 +87,15 @@ Your M8 grid runs east to west over the block and must join every strap that it 
      - chip's budget
      - left to the top
    * - VDD
-     - 0.86% (6.0 mV)
+     - 0.66% (4.6 mV)
      - 3%
-     - 2.14%
+     - 2.34%
    * - VSS
-     - 0.72% (5.0 mV)
+     - 0.64% (4.5 mV)
      - 3%
-     - 2.28%
+     - 2.36%
 
-The drop is that of sign-off in run closing-02, static and at the block's power in the bench workload at TT, which was 72.0 mW (estimate). The sign-off report gives 58.7 mW of it to the SRAM macros, counted from what their typical views state and the power assumed for each macro (3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro). The worst node of both rails is a clock tree buffer at x = 67.6 um, 13 um from the south edge.
+The drop is that of sign-off in run closing-04, static and at the block's power in the bench workload at TT, which was 72.0 mW (estimate). The sign-off report gives 58.7 mW of it to the SRAM macros, counted from what their typical views state and the power assumed for each macro (3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro). The worst VDD node is a clock tree buffer at (67.6, 13.2) um, and the worst VSS node is the macro of bank A2 at (87.5, 217.3) um.
 
 Clocks
 ------
@@ -308,7 +308,7 @@ You build the hand-off views with ``make views``, which writes them to ``build/v
    * - ``rfe.lef``
      - An abstract of class BLOCK the size of the die. Signal pins are on M4 and M6 on the west edge and on M5 on the south edge. The supply pins VDD and VSS are the M7 straps, which you join from M8. Each of M1 to M6 is obstructed over the whole block, except one routing pitch around every pin on that pin's layer. M7 is obstructed only over the block's own tracks, so no shape comes within 48 nm of the centre of a reserved track, and nothing is drawn on M8 or M9.
    * - ``rfe_ss.lib``, ``rfe_tt.lib``, ``rfe_ff.lib``
-     - Timing models of cell ``rfe``, each written in a session with only that corner's Liberty loaded. Their arcs start at the clock pins without a boundary buffer and include the block's clock insertion delay. They carry no derate (section Derates at the top).
+     - Timing models of cell ``rfe``, each written in a session with only that corner's Liberty loaded. Their arcs start at the clock pins without a boundary driver or load and include the block's clock insertion delay. They carry no derate (section Derates at the top). Each arc has a single delay table, the latest, so you must not time hold at the block's outputs with them: there they are up to 274 ps later than the flat block's earliest path at SS (``tap_cmd_valid``, run closing-03). Time hold at the outputs with ``rfe.v``, ``rfe.spef`` and the SDC views instead. Outputs that share a driver inside the block (``tap_cmd_data[11]`` and ``[15]``) were characterized with the other outputs unloaded and are up to 32 ps early for setup. Every input arc agrees with the flat block. ``make liberty-check`` compares each model with the flat block port by port.
    * - ``rfe.spef``
      - Parasitics of the kit's single extraction rule set, for all three corners.
    * - ``rfe.v``

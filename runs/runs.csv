@@ -35,3 +35,5 @@ mutants-03,2026-12-22,563ec8c,mutants,,,,,,,,mutant check on the RTL with port r
 closing-01,2026-12-22,0b092b5,signoff,-22.0,-0.02,9.0,0,0,,,clean clone into an empty build; ECO stopped on DRT-1231 and ran again from 79d0b4b; SIGNOFF FAIL on one functional setup path (shift hold buffer on snap_valid) and record; mutants 25 of 30; check-layout passes
 closing-02,2026-12-22,8485cff,signoff,-22.8,-0.02,8.4,0,0,12281,,clean clone into an empty build; ECO in one attempt; SIGNOFF FAIL: setup -22.8 ps from snap_last behind two ECO hold buffers on its edge net and clock slew 62.8 ps at TT on a register 110 um from its leaf; mutants 25 of 30; project checks 7 passed 1 open
 closing-03,2026-12-22,65d89cd,signoff,16.9,0,-0.88,0,0,,,ECO onward from the closing-02 build; edge nets kept free of hold buffers and far registers given own clock buffers; setup and clock slew pass; SIGNOFF FAIL on hold -0.88 ps at in_data[89]/SI behind its new clock buffer; liberty-check fails (max-only output arcs)
+survivors-02,2026-12-22,402f21e,proofs,,,,,,,,engine gate survivor: closed-gate check failed at 3970 cycles on multiply_tag bin fields (replayed); with them allowed to differ it was proved in 2387 s; the two-copy proof stays undecided at 1500 s and with scorr -F 8
+closing-04,2026-12-22,19cb6d9,signoff,16.9,0,7.9,0,0,12281,85702,ECO onward from the closing-02 build; far registers moved to a nearer leaf; every slack and clock item passes; first verdict FAIL only on the stale pending row; rerun from 6f48b07 with the row removed

@@ -4,59 +4,61 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 <img src="doc/images/rfe_routed.png" width="240" alt="routed block: capture banks west, work sets A and B north and south, twiddle and accumulator banks east">
 
-The picture shows the routed block of run eco-cm3-02.
+The picture shows the routed block of run closing-04.
 
-## Status at commit 4df08ea
+**The block is not signed off.** Its last sign-off verdict is SIGNOFF OPEN with `mutants` open at 25 of 30 caught, against 26 needed, and every other check passing. The project's own `liberty-check` and `survivor-proofs` are open too. Release 1.0 is not declared.
 
-The closing run closing-01 (runs/closing-01.rst) built the RTL of `0b092b5` from an empty build on a clean checkout. It gave SIGNOFF FAIL: one functional setup path at SS misses by 22 ps (`snap_valid` to `u_capture.drop_length[9]`, behind a shift-mode hold buffer that the ECO added), the new figures were not recorded, and `mutants` stays open at 25 of 30. Hold is +9.0 ps at FF in both modes, and DRC, LVS, routing, IR drop, the bench and `check-layout` against the corrected plan of about 84,000 placed cells pass. The ECO fix (commit `d2f6488`) had not finished its run when this was written. The block is not signed off. The table below still gives the figures of signoff-04 (commit `7613d56`).
+## Status at commit 6f48b07
+
+The figures below come from run closing-04 (runs/closing-04.rst). Its stages up to detailed routing were built from commit `8485cff` on a clean checkout into an empty build folder (run closing-02). The ECO, the final stage, the GDS and the views were then built again from commit `19cb6d9` on that routed database, and sign-off ran on the result. That sign-off failed only because the pending list still held the row of a setup miss that the ECO had fixed. It ran again with the corrected list from commit `6f48b07`, which changes only the pending list, run records and documents, and gave the verdict above. A single `make signoff` from an empty build on one commit has not yet given these figures.
 
 ## Targets and measured results
 
-Figures come from the sign-off run signoff-04 on the ECO database of run eco-cm3-02, built from commit `7613d56`, and from the project's own checks on the same database. On a clean checkout of that commit, with `build/` linked to the build cache so that every flow stage was kept, `make gds layout-picture` ran first and then `make signoff-only SIGNOFF_FLAGS=--record`, `make views` and `scripts/project_checks.sh` side by side. The verdict was SIGNOFF OPEN (27 checks pass, `mutants` open), and the project checks gave 5 passed, 1 open. Later commits change only documents, run records and the pending list. Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power and the IR drop.
+Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power and the IR drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +26.1 ps in `func`, +628.5 ps in `shift` (TT +163.2, FF +238.9 in `func`) | signoff-04 |
-| hold | no negative slack at any corner | +2.8 ps at FF in both modes (+11.3 at SS) | signoff-04 |
-| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 44.7 ps (core) and 11.3 ps (ring) at SS | signoff-04 |
-| clock pin slew at TT | at most 60 ps | 53.3 ps | signoff-04 |
-| macro clock ahead of P and R at FF (R12) | at least 45 ps | 52.2 ps at the closest bank after the tree; macro input hold +26.4 ps at FF routed | cts-cm3-04, bank-eco-cm3-02 |
-| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; farthest bank B0 at +338.7 ps | bank-eco-cm3-02 |
-| window rate at W = 4 | at most 2,700 cycles a window | 2,468 | signoff-04 bench |
-| placed cells | about 50,000 | 85,025 (81,865 at synthesis), listed | signoff-04, size-cm2 |
-| SLVT share | at most 28% of cells | 2.7% | `make check-layout` |
-| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen; 50.46% at the floorplan of the changed RTL | place-cm3-04 |
-| reserved M7 tracks | every third track free | 868 of 2,602 tracks free in the routed DEF and the LEF abstract | `make check-m7` |
-| static IR drop | 3% per rail | 0.64% (4.5 mV) on VDD and VSS, fed over the 16 M7 straps of each rail | signoff-04 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (85 of 425 windows; 28,448 markers in 15 rules that stock blocks break too), LVS clean, 0 router violations | signoff-04 |
-| scan | 16 chains flush | 16 of 16 on the final netlist | `make scan-flush` |
-| reset | no control output unknown after reset (R1) | none on the final netlist | `make reset-sim` |
+| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +16.9 ps in `func`, +151.5 ps in `shift` (TT +201.3, FF +271.3 in `func`) | closing-04 |
+| hold | no negative slack at any corner | +7.9 ps at FF in `func`, +8.0 ps in `shift` (SS +20.6, TT +14.3) | closing-04 |
+| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 43.4 ps at SS | closing-04 |
+| clock pin slew at TT | at most 60 ps | 53.6 ps | closing-04 |
+| macro clock ahead of P and R at FF (R12) | at least 45 ps | 52.9 ps at the closest bank after the tree; macro input hold +27.7 ps at FF routed | closing-02 (tree), closing-04 (`make bank-paths`) |
+| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; farthest bank B0 at +342.2 ps | closing-04 (`make bank-paths`) |
+| window rate at W = 4 | at most 2,700 cycles a window | 2,468, also with the slowest status delay the interface guide allows | closing-04 bench |
+| placed cells | about 50,000 | 85,702 (81,583 at synthesis) against the corrected plan of about 84,000; the requirements' estimate is not met, because three complex multipliers and the full-size crossbars, candidate list and scan need that many cells (specification, section Sizes and margins) | closing-04 |
+| SLVT share | at most 28% of cells | 2.6% | closing-04 (`make check-layout`) |
+| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen | closing-04 |
+| reserved M7 tracks | every third track free | 868 of 868 reserved tracks free in the routed DEF and the LEF abstract | closing-04 (`make check-m7`) |
+| static IR drop | 3% per rail | 0.66% (4.6 mV) on the worse rail, fed over the 16 M7 straps of each rail | closing-04 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (85 of 425 windows; 29,007 markers in 16 rules that stock blocks break too), LVS clean, 0 router violations | closing-04 |
+| scan | 16 chains flush | 16 of 16 on the final netlist | closing-04 (`make scan-flush`) |
+| reset | no control output unknown after reset (R1) | none on the final netlist | closing-04 (`make reset-sim`) |
+| power | reported | 72.0 mW at TT in the bench workload, of which 58.7 mW is the macros' assumed power (estimate) | closing-04 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification, the interface guide, the design review table (R1 to R13, W1 to W7, S1 to S4 and V1 to V11), the integration notes with the hand-off views, the bank path table and the tap handoff model in `doc/`.
-* Lane enable and time limits: `LANE_ENABLE` takes lanes out of the order, an estimate that waits longer than `WINDOW_LIMIT` for a window is abandoned, a handoff that waits longer than `STATUS_LIMIT` for a status is abandoned, and both are counted, so that one silent lane no longer stops the other seven (S2).
-* The seed weight follows the correlation sum through the report's exponent and the `SEED` gain and shift, so a weak reflection beside a strong one is seeded to its own size (S1).
-* The Murphi model of the tap link (`make model`), the bit-exact reference model with 53 unit tests, and the expected results it writes into `tests/cases/`.
-* The whole RTL at full size with all 17 macros, and the self-checking testbench: 16 cases in 12 bench runs pass on the RTL and on the synthesized and final netlists (sign-off's `bench` and `gatesim`), among them `scale`, `guard_chain`, `lane_stall`, `status_stall` and `reset_read` for the cases S1 to S4, with 99.3% of lines and 98.2% of branches covered, and coverage in CI.
-* The physical flow from synthesis to GDS in the frozen die: floorplan, 16 scan chains stitched by placement, a clock tree with the macros' early clock, global route with repair, detailed route to zero violations, an ECO stage on the routed database with port buffers, clock buffer sizing, setup sizing and hold buffers in the functional mode, fill and GDS (`make gds`).
-* Sign-off on the routed block: 27 checks pass in signoff-04, among them structure, equivalence, RTL against layout, slack in both modes at three corners, clocks, electrical, sdc, crossings, DRC, LVS, routing, IR drop, power and gatesim. The figures are recorded in `runs/signoff.csv`.
-* The project's own checks, each seen to refuse a bad case: scan flush, four-state reset simulation, cell count and SLVT share, outline, reserved M7 tracks in the DEF and the LEF, IR feed points and the bank path table.
-* The hand-off views (`make views`): GDS, LEF abstract with the reserved tracks free, Liberty models of SS, TT and FF each from a session of its own, netlist, SPEF and SDC.
+* The specification with the corrected planned size, the interface guide, the design review table (R1 to R13, W1 to W7, S1 to S4, V1 to V11 and X1 to X7), the integration guide with the pin table generated from the abstract, the bank path table and the tap handoff model in `doc/`.
+* The whole RTL at full size with all 17 macros, and the self-checking testbench: 26 cases in 12 bench runs pass on the RTL and on the synthesized and final netlists, among them a case for each of the review items V1, V2, V4, V5, V10, V11 and X1, and the window rate at the slowest allowed status delay (V9), with 99.3% of lines and 98.5% of branches covered.
+* No input port reaches a clock gate enable (`make check-gate-enables`, with its bad case).
+* The physical flow from synthesis to GDS in the frozen die, with an ECO stage on the routed database that buffers the ports, keeps hold buffers off the wires from the edge to the port buffers, moves registers far from their clock leaf to a nearer one, sizes for setup and adds hold buffers in both modes (`make gds`).
+* Sign-off on the routed block of closing-04: every check but `mutants` passes, among them slack in both modes at three corners, clocks, electrical, sdc, crossings, equivalence, DRC, LVS, routing, IR drop, power, bench and gatesim. The figures are recorded in `runs/signoff.csv`.
+* The project's own checks in closing-04, each seen to refuse a bad case: gate enables, scan flush, four-state reset simulation, floorplan, cell count and SLVT share, reserved M7 tracks in the DEF and the LEF, and the bank path table.
+* Unit proofs of four of the five mutant survivors (9, 10, 5 and 7) in `scripts/prove_survivors.sh`, with two bad mutations that fail.
+* The hand-off views (`make views`): GDS, LEF abstract with the reserved tracks free, Liberty models of SS, TT and FF each from a session of its own and without the boundary driver and load, netlist, SPEF and SDC, checked by `views_check`.
 
 Open, each listed in `signoff/pending`:
 
-* `mutants`: 25 of 30 caught in the draw over all modules, against 26 needed (17 of 20 in control logic pass). The five survivors hold a clock gate open or reload bank B2's read registers every cycle, which changes no port, and the tool's proof of that did not finish, also with four times the time (run mutants-02). A test that sees a clock gate from the ports does not exist, so no better test has been found yet.
-* `check-layout`: 85,025 placed cells against about 50,000. Three multipliers are kept, because two miss the window limit (run size-cm2).
-* The design review items V1, V2, V4, V5, V10 and V11 are stated in the interface guide, but no bench run forces those cases yet, and the rate condition of V9 (a handoff must end within one estimate) is not measured with a slow lane DSP.
-
-The block is not signed off.
+* `mutants`: 25 of 30 caught in the draw over all modules, against 26 needed. Survivors 5, 7 and 24 hold a clock gate open and 9 and 10 reload bank B2's read registers every cycle. The unit proofs show 9, 10, 5 and 7 change no output of their units. The proof for the engine's clock gate (24) is undecided at 600 s and at 1,500 s, so the row has no `tool:` reason.
+* `survivor-proofs`: the engine gate proof above, undecided. Its closed-gate check first gave a counterexample of 3,970 cycles that only changed the bin fields of the multiplier tags, which shift every cycle and are read with their xspec bit. With those fields allowed to differ, the check was proved in a separate run of 2,387 s: while the engine's gate is closed, no other register would change and no macro is accessed. That is not yet a proof that the open gate changes no output, because the registers that may differ must also be shown to be reloaded before they are read.
+* `liberty-check`: the Liberty models agree with the flat block at every input, but `write_timing_model` writes one delay table for each arc, the latest, so the models are up to 274 ps optimistic for hold at the outputs, and up to 32 ps early for setup at outputs that share a driver (run closing-03). Until this is fixed, time hold at the block's outputs with the netlist and SPEF, as the integration guide says.
+* X7 of the design review (variable handoff lengths can starve a lane) has no fix in this release.
+* A `make signoff` from an empty build on one commit with these figures, and the release bars (`signoff run signoff/rfe.toml --release`), are still to be run on the final commit.
 
 ## RTL freeze
 
-The RTL was frozen at commit `2cd9ccb`, and the outline with it: a die of 166.536 x 249.750 um (`die_area_um2` 41,592.366) around a core of 164.376 x 247.590 um. The RTL has changed once since, for the review cases S1 and S2 (commits `2d13a42` and `f6a19fc`). The outline did not change: `DIE_FROZEN` in `flow/settings.mk` holds the die, and the changed netlist starts at 50.46% utilization in it.
+The RTL was frozen at commit `2cd9ccb`, and the outline with it: a die of 166.536 x 249.750 um (`die_area_um2` 41,592.366) around a core of 164.376 x 247.590 um. The RTL has changed since for the review cases S1 and S2 (commits `2d13a42` and `f6a19fc`) and for the closure work (commits `3a07466`, `40b14e6` and `4df08ea`: no input port on a clock gate enable, accumulation that never waits for a handoff, owed handoffs, and a declaration order). The outline did not change: `DIE_FROZEN` in `flow/settings.mk` holds the die, and the changed netlist starts at 50.46% utilization in it.
 
 ## Using the repository
 
