@@ -55,7 +55,15 @@ The first sign-off of this run, from 19cb6d9, gave SIGNOFF FAIL with only one fa
 
    fail pending/setup/func/SS: nothing fails under the pending row rfe:slack:setup/func/SS: remove the row
 
-Every slack item passed. The row was removed in commit 6f48b07, which changes only the pending list, run records and the project check list, and sign-off ran again on the same build from a clean clone of that commit (``signoff run signoff/rfe.toml -j 8 --record``). Its verdict is given in the README and below.
+Every slack item passed. The row was removed in commit 6f48b07, which changes only the pending list, run records and the project check list, and sign-off ran again on the same build from a clean clone of that commit (``signoff run signoff/rfe.toml -j 8 --record``). It gave SIGNOFF OPEN in 1,397 s:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 404 s
+   OPEN  mutants      1 of 2 items passed, 1397 s
+   SIGNOFF OPEN rfe (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check found no locked copy to compare with in this clone, so it was not applicable. The figures were recorded in ``runs/signoff.csv``.
 
 Project checks
 --------------
@@ -65,4 +73,14 @@ The project checks of this run, from 19cb6d9: gate enables, scan flush (16 of 16
 What this run is not
 --------------------
 
-It is not a ``make signoff`` from an empty build on one commit: detailed routing and the stages before it come from 8485cff (closing-02), and the ECO onward from 19cb6d9. The release bars were not tried on it.
+It is not a ``make signoff`` from an empty build on one commit: detailed routing and the stages before it come from 8485cff (closing-02), and the ECO onward from 19cb6d9.
+
+The release bars
+----------------
+
+``signoff run signoff/rfe.toml -j 6 --release`` ran on the same build from the clone of 6f48b07. The release bars admit nothing open, so the open mutant row became a failure, and every other check passed, the record of the figures among them:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -10,7 +10,7 @@ The picture shows the routed block of run closing-04.
 
 ## Status at commit 6f48b07
 
-The figures below come from run closing-04 (runs/closing-04.rst). Its stages up to detailed routing were built from commit `8485cff` on a clean checkout into an empty build folder (run closing-02). The ECO, the final stage, the GDS and the views were then built again from commit `19cb6d9` on that routed database, and sign-off ran on the result. That sign-off failed only because the pending list still held the row of a setup miss that the ECO had fixed. It ran again with the corrected list from commit `6f48b07`, which changes only the pending list, run records and documents, and gave the verdict above. A single `make signoff` from an empty build on one commit has not yet given these figures.
+The figures below come from run closing-04 (runs/closing-04.rst). Its stages up to detailed routing were built from commit `8485cff` on a clean checkout into an empty build folder (run closing-02). The ECO, the final stage, the GDS and the views were then built again from commit `19cb6d9` on that routed database, and sign-off ran on the result. That sign-off failed only because the pending list still held the row of a setup miss that the ECO had fixed. It ran again with the corrected list from commit `6f48b07`, which changes only the pending list, run records and documents, and gave the verdict above. The release bars (`signoff run signoff/rfe.toml --release`) on the same build gave SIGNOFF FAIL with 27 checks passing and `mutants` failing, since they admit nothing open. A single `make signoff` from an empty build on one commit has not yet given these figures. Later commits change only run records, the recorded figures and documents.
 
 ## Targets and measured results
 
@@ -54,7 +54,7 @@ Open, each listed in `signoff/pending`:
 * `survivor-proofs`: the engine gate proof above, undecided. Its closed-gate check first gave a counterexample of 3,970 cycles that only changed the bin fields of the multiplier tags, which shift every cycle and are read with their xspec bit. With those fields allowed to differ, the check was proved in a separate run of 2,387 s: while the engine's gate is closed, no other register would change and no macro is accessed. That is not yet a proof that the open gate changes no output, because the registers that may differ must also be shown to be reloaded before they are read.
 * `liberty-check`: the Liberty models agree with the flat block at every input, but `write_timing_model` writes one delay table for each arc, the latest, so the models are up to 274 ps optimistic for hold at the outputs, and up to 32 ps early for setup at outputs that share a driver (run closing-03). Until this is fixed, time hold at the block's outputs with the netlist and SPEF, as the integration guide says.
 * X7 of the design review (variable handoff lengths can starve a lane) has no fix in this release.
-* A `make signoff` from an empty build on one commit with these figures, and the release bars (`signoff run signoff/rfe.toml --release`), are still to be run on the final commit.
+* A `make signoff` from an empty build on one commit with these figures is still to be run, and the release bars fail for as long as `mutants` is open.
 
 ## RTL freeze
 
