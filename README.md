@@ -10,7 +10,7 @@ The picture shows the routed block of run closing-04.
 
 ## Status at commit 6f48b07
 
-The figures below come from run closing-04 (runs/closing-04.rst). Its stages up to detailed routing were built from commit `8485cff` on a clean checkout into an empty build folder (run closing-02). The ECO, the final stage, the GDS and the views were then built again from commit `19cb6d9` on that routed database, and sign-off ran on the result. That sign-off failed only because the pending list still held the row of a setup miss that the ECO had fixed. It ran again with the corrected list from commit `6f48b07`, which changes only the pending list, run records and documents, and gave the verdict above. The release bars (`signoff run signoff/rfe.toml --release`) on the same build gave SIGNOFF FAIL with 27 checks passing and `mutants` failing, since they admit nothing open. A single `make signoff` from an empty build on one commit has not yet given these figures. Later commits change only run records, the recorded figures and documents.
+The figures below come from run closing-04 (runs/closing-04.rst). Its stages up to detailed routing were built from commit `8485cff` on a clean checkout into an empty build folder (run closing-02). The ECO, the final stage, the GDS and the views were then built again from commit `19cb6d9` on that routed database, and sign-off ran on the result. That sign-off failed only because the pending list still held the row of a setup miss that the ECO had fixed. It ran again with the corrected list from commit `6f48b07`, which changes only the pending list, run records and documents, and gave the verdict above. The release bars (`signoff run signoff/rfe.toml --release`) on the same build gave SIGNOFF FAIL with 27 checks passing and `mutants` failing, since they admit nothing open. A single `make signoff` from an empty build on one commit has not yet given these figures. Later commits change only run records, the recorded figures, the wording of the pending list and documents.
 
 ## Targets and measured results
 
