@@ -1,7 +1,7 @@
 Run closing-01
 ==============
 
-The closing run of the closure milestone. A clean clone of 0b092b5 was built with ``make signoff`` into an empty build folder. Synthesis, floorplan, placement, clock tree, global and detailed routing ran from that commit. The ECO stopped in detailed routing:
+The closing run of the closure work. A clean clone of 0b092b5 was built with ``make signoff`` into an empty build folder. Synthesis, floorplan, placement, clock tree, global and detailed routing ran from that commit. The ECO stopped in detailed routing:
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Run closing-02
 ==============
 
-The second closing run of the closure milestone. A clean clone of 8485cff was built with ``make signoff SIGNOFF_FLAGS=--record`` into an empty build folder, every stage from synthesis to the views in one pass. The ECO ran in one attempt, and its new rule took out one shift-mode hold buffer (``hold12239``, 5.9 ps of functional setup at its output).
+The second closing run of the closure work. A clean clone of 8485cff was built with ``make signoff SIGNOFF_FLAGS=--record`` into an empty build folder, every stage from synthesis to the views in one pass. The ECO ran in one attempt, and its new rule took out one shift-mode hold buffer (``hold12239``, 5.9 ps of functional setup at its output).
 
 Results
 -------
