@@ -97,7 +97,7 @@ liberty-check:
 	@$(call NEED,$(RFE_ROOT)/build/views/rfe_ss.lib $(RFE_ROOT)/build/views/rfe.spef)
 	python3 $(RFE_ROOT)/scripts/liberty_check.py --views $(RFE_ROOT)/build/views --work $(CHECKS_DIR)/liberty
 
-# The check must refuse the FF model given for the SS corner.
+# The check must refuse the FF model given for the SS corner, and the latest model read for hold.
 liberty-check-bad:
 	@$(call NEED,$(RFE_ROOT)/build/views/rfe_ff.lib $(RFE_ROOT)/build/views/rfe.spef); mkdir -p $(CHECKS_DIR); \
 	python3 $(RFE_ROOT)/scripts/liberty_check.py --views $(RFE_ROOT)/build/views --work $(CHECKS_DIR)/liberty_bad \
@@ -106,3 +106,9 @@ liberty-check-bad:
 	if [ $$status -eq 1 ] && grep -q '^FAIL ss: ' $(CHECKS_DIR)/liberty_check_bad.log; then \
 	    echo "refused the FF model at SS"; \
 	else echo "accepted the FF model at SS (exit $$status), log in $(CHECKS_DIR)/liberty_check_bad.log"; exit 1; fi
+	@python3 $(RFE_ROOT)/scripts/liberty_check.py --views $(RFE_ROOT)/build/views --work $(CHECKS_DIR)/liberty_bad_hold \
+	    --corners ff --min-suffix "" > $(CHECKS_DIR)/liberty_check_bad_hold.log 2>&1; \
+	status=$$?; grep -E '^FAIL' $(CHECKS_DIR)/liberty_check_bad_hold.log | head -n 5; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .* hold flat' $(CHECKS_DIR)/liberty_check_bad_hold.log; then \
+	    echo "refused the latest model for hold at FF"; \
+	else echo "accepted the latest model for hold at FF (exit $$status), log in $(CHECKS_DIR)/liberty_check_bad_hold.log"; exit 1; fi

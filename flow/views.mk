@@ -33,7 +33,7 @@ views-physical: $(VIEWS_FROM).odb
 
 # One timing session, named by view and corner (func_ss): a Liberty model or a mode's constraints.
 VIEWS_SESSION = view=$${0%_*}; corner=$${0\#*_}; \
-    case $$view in model) output=rfe_$$corner.lib ;; *) output=rfe_$${view}_$$corner.sdc ;; esac; \
+    case $$view in model) output=work/rfe_$$corner.wtm.lib ;; *) output=rfe_$${view}_$$corner.sdc ;; esac; \
     FLOW_DIR=$(VIEWS_WORK) STAGE_SETTINGS="$$0 $(TOOLS)" $(RUN_STAGE) views_$$0 $(VIEWS_DIR)/$$output \
     $(VIEWS_TIMING_INPUTS) -- $(VIEWS_ENV) FLOW_THREADS=1 VIEWS_VIEW=$$view VIEWS_CORNER=$$corner \
     $(OPENROAD) $(FLOW_SCRIPTS)/views_timing.tcl
@@ -42,14 +42,30 @@ VIEWS_SESSION = view=$${0%_*}; corner=$${0\#*_}; \
 views-timing: views-physical
 	@printf '%s\n' $(VIEWS_SESSIONS) | xargs -P $(VIEWS_JOBS) -n 1 sh -c '$(VIEWS_SESSION)'
 
+# Latest and earliest Liberty models of each corner: the output delay tables of the
+# write_timing_model view timed again on the flat block (scripts/liberty_tables.py), ten
+# sessions a corner, VIEWS_JOBS at a time
+VIEWS_TABLES = corner=$$0; \
+    FLOW_DIR=$(VIEWS_WORK) STAGE_SETTINGS="tables_$$corner $(STA_VERSION)" $(RUN_STAGE) views_tables_$$corner \
+    $(VIEWS_DIR)/rfe_$$corner.lib $(VIEWS_WORK)/rfe_$$corner.wtm.lib $(VIEWS_DIR)/rfe.v $(VIEWS_DIR)/rfe.spef \
+    $(VIEWS_DIR)/rfe_func_$$corner.sdc $(RFE_ROOT)/scripts/liberty_tables.py $(RFE_ROOT)/scripts/liberty_check.py \
+    $(FLOW_SCRIPTS)/views_tables.tcl -- env PLATFORM_DIR=$(PLATFORM_DIR) python3 $(RFE_ROOT)/scripts/liberty_tables.py \
+    --corner $$corner --raw $(VIEWS_WORK)/rfe_$$corner.wtm.lib --views $(VIEWS_DIR) --work $(VIEWS_WORK)/tables \
+    --out-max $(VIEWS_DIR)/rfe_$$corner.lib --out-min $(VIEWS_DIR)/rfe_$${corner}_min.lib --jobs $(VIEWS_JOBS)
+
+STA_VERSION := $(shell sta -version)
+.PHONY: views-tables
+views-tables: views-timing
+	@for corner in $(VIEWS_CORNERS); do sh -c '$(VIEWS_TABLES)' $$corner || exit 1; done
+
 # every view present and read back
-views-check: views-timing $(VIEWS_DIR)/rfe.gds
+views-check: views-tables $(VIEWS_DIR)/rfe.gds
 	@VIEWS_WORK=$(VIEWS_WORK) bash $(FLOW_SCRIPTS)/views_check.sh $(VIEWS_DIR) $(VIEWS_WORK)/check
 
 # The check must refuse the abstract with whole layers obstructed, a cut model, constraints that
 # still name a reference pin, and constraints without the macros' derate.
 VIEWS_BAD = $(VIEWS_WORK)/bad
-views-check-bad: views-timing $(VIEWS_DIR)/rfe.gds
+views-check-bad: views-tables $(VIEWS_DIR)/rfe.gds
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/views && \
 	ln -s $(VIEWS_DIR)/rfe* $(VIEWS_BAD)/views/ && \
 	rm $(VIEWS_BAD)/views/rfe.lef $(VIEWS_BAD)/views/rfe_ff.lib $(VIEWS_BAD)/views/rfe_func_ss.sdc \

@@ -37,7 +37,7 @@ session() {
 
 checks() {
     # every view present
-    for file in rfe.gds rfe.lef rfe.v rfe.spef $(for corner in $corners; do echo rfe_$corner.lib; done) \
+    for file in rfe.gds rfe.lef rfe.v rfe.spef $(for corner in $corners; do echo rfe_$corner.lib rfe_${corner}_min.lib; done) \
         $(for mode in $modes; do for corner in $corners; do echo rfe_${mode}_$corner.sdc; done; done); do
         if [ -s "$views/$file" ]; then
             echo "PASS $file, $(stat -c %s "$views/$file") bytes"

@@ -210,13 +210,18 @@ if {$check eq "netlist"} {
 }
 
 # Liberty models
-# Table values at the constraints' output load of 4 fF, by pin and arc.
+# Table values at the constraints' output load of 4 fF, by pin and arc. A delay table is looked up
+# at that port load plus the pin's own capacitance, as a top does; a constraint table at its first
+# point.
 proc model_arcs {path} {
     set arcs {}
     set pin ""
+    set capacitance 0.0
     foreach line [split [read_text $path] "\n"] {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             dict set arcs $pin {}
+            set capacitance 0.0
+        } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set related ""
             set type ""
@@ -229,11 +234,12 @@ proc model_arcs {path} {
         } elseif {[regexp {values\("([^"]+)"\)} $line -> numbers] && [info exists table]} {
             set values [split [string map {" " ""} $numbers] ,]
             set value [lindex $values 0]
-            for {set i 1} {$i < [llength $index]} {incr i} {
+            set load [expr {4.0 + $capacitance}]
+            for {set i 1} {[string match cell_* $table] && $i < [llength $index]} {incr i} {
                 set low [lindex $index $i-1]
                 set high [lindex $index $i]
-                if {4.0 <= $high || $i == [llength $index] - 1} {
-                    set value [expr {[lindex $values $i-1] + (4.0 - $low) / ($high - $low) * ([lindex $values $i] - [lindex $values $i-1])}]
+                if {$load <= $high || $i == [llength $index] - 1} {
+                    set value [expr {[lindex $values $i-1] + ($load - $low) / ($high - $low) * ([lindex $values $i] - [lindex $values $i-1])}]
                     break
                 }
             }
@@ -277,6 +283,31 @@ if {$check eq "liberty"} {
             incr count [llength $list]
         }
         verdict {$count > 0} "rfe_$corner.lib has $count timing tables"
+
+        # the earliest model: same pins and tables, no delay later than the latest model's
+        set path_min $views/rfe_${corner}_min.lib
+        set read [expr {![catch {read_liberty $path_min} message]}]
+        verdict {$read && [llength [get_lib_cells -quiet rfe_${corner}_min/rfe]]} \
+            "rfe_${corner}_min.lib reads in OpenSTA[expr {$read ? " as cell rfe_${corner}_min/rfe" : ": $message"}]"
+        set later {}
+        set compared 0
+        foreach {latest earliest} [list [read_text $path] [read_text $path_min]] {}
+        set latest [regexp -all -inline {cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)} $latest]
+        set earliest [regexp -all -inline {cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)} $earliest]
+        if {[llength $latest] == [llength $earliest]} {
+            foreach {- late} $latest {- early} $earliest {
+                foreach a [split [string map {" " ""} $late] ,] b [split [string map {" " ""} $early] ,] {
+                    incr compared
+                    if {$b > $a} {
+                        lappend later "$b > $a"
+                    }
+                }
+            }
+        } else {
+            lappend later "[llength $earliest] against [llength $latest] table fields"
+        }
+        verdict {$compared > 0 && ![llength $later]} "rfe_${corner}_min.lib: $compared delay points, none later than\
+            rfe_$corner.lib's[expr {[llength $later] ? ", [llength $later] are, first [lindex $later 0]" : ""}]"
     }
 
     # key arcs at 4 fF

@@ -43,9 +43,11 @@ if {$view eq "model"} {
     }
     progress "model $corner: no driving cell and no load on the ports"
 
-    # The arcs come out without the derates, which write_timing_model leaves aside.
-    write_timing_model -library_name rfe_$corner -cell_name rfe $views/rfe_$corner.lib
-    progress "model $corner: wrote rfe_$corner.lib"
+    # The arcs come out without the derates, which write_timing_model leaves aside. Its output
+    # delay tables hold the latest path alone; scripts/liberty_tables.py times them again on the
+    # flat block for the latest and earliest models.
+    write_timing_model -library_name rfe_$corner -cell_name rfe $work/rfe_$corner.wtm.lib
+    progress "model $corner: wrote rfe_$corner.wtm.lib"
     exit
 }
 

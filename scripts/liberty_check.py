@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
 # Liberty models against the flat block
+#
+# For each corner, the flat netlist on its SPEF and the models (rfe_CORNER.lib for setup and
+# rfe_CORNER_min.lib for hold) are timed in OpenSTA with one boundary: the clocks at their ports
+# with the routed tree propagated, no input transition, 4 fF on every output and zero port delays
+# against each port's clock. Every port's setup and hold slack must agree within the rounding.
+# views_check.sh already reads each model, matches its pins with the abstract's and checks that
+# every clock-to-output delay falls from SS to TT to FF; this check does not repeat that.
 
 import argparse
 import os
@@ -72,26 +79,27 @@ def model_ports(lib_path):
     return ports
 
 
-# Find the worst error of linear interpolation at the output load in the delay tables
-# Between the two index points around the load, the error is at most (x1 - x0)^2 / 8 times the
-# second derivative, which is estimated from the three points that start at x0.
-def interpolation_bound(lib_path):
-    worst = 0.0
-    tables = re.findall(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)',
-                        lib_path.read_text())
-    for index_text, values_text in tables:
-        index = [float(value) for value in index_text.split(",")]
-        values = [float(value) for value in values_text.split(",")]
-        position = next((i for i in range(len(index) - 1) if index[i] <= LOAD_FF <= index[i + 1]), None)
-        if position is None or position + 2 >= len(index):
-            fail(f"{lib_path.name}: {LOAD_FF} fF is outside a delay table or too near its end")
-        x0, x1, x2 = index[position:position + 3]
-        y0, y1, y2 = values[position:position + 3]
-        second = 2 * ((y2 - y1) / (x2 - x1) - (y1 - y0) / (x1 - x0)) / (x2 - x0)
-        worst = max(worst, (x1 - x0) ** 2 / 8 * abs(second))
+# Find each output delay table's point at the budgets' port load
+# A top looks an output's delay up at its port load plus the model pin's own capacitance. The
+# models are indexed at the pin capacitance plus a set of port loads that holds 4 fF, so the check
+# reads table points and the tolerance is the rounding alone; between points the tables
+# interpolate, which this check does not judge.
+def table_points(lib_path):
+    text = lib_path.read_text()
+    tables = 0
+    for pin, body in re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;(.*?)\n    \}', text, re.S):
+        cap = re.search(r"^\s*capacitance\s*:\s*([0-9.]+);", body, re.M)
+        if not cap:
+            fail(f"{lib_path.name}: output {pin} has no pin capacitance")
+        lookup = LOAD_FF + float(cap.group(1))
+        for table, index_text in re.findall(r'(cell_(?:rise|fall))\(\w+\)\s*\{\s*index_1\("([^"]+)"\)', body):
+            tables += 1
+            if not any(abs(float(value) - lookup) < 1e-4 for value in index_text.split(",")):
+                fail(f"{lib_path.name}: {pin} {table} has no point at {LOAD_FF} fF plus its pin capacitance "
+                     f"({lookup:.4f} fF)")
     if not tables:
-        fail(f"{lib_path.name} has no delay table")
-    return worst, len(tables)
+        fail(f"{lib_path.name} has no output delay table")
+    return tables
 
 
 # Write a netlist that holds the model cell alone
@@ -156,6 +164,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/checks/liberty"))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--model-corner", help="check every corner against this corner's model (a bad case)")
+    parser.add_argument("--min-suffix", default="_min",
+                        help="the earliest model's name after rfe_CORNER; empty reads the latest for hold (a bad case)")
     parser.add_argument("--tolerance", type=float, default=None)
     args = parser.parse_args()
 
@@ -175,22 +185,25 @@ def main():
     with ThreadPoolExecutor(max_workers=4) as pool:
         for corner in args.corners.split(","):
             model = views / f"rfe_{args.model_corner or corner}.lib"
+            model_min = views / f"rfe_{args.model_corner or corner}{args.min_suffix}.lib"
             sdc = views / f"rfe_func_{corner}.sdc"
-            for path in (model, sdc):
+            for path in (model, model_min, sdc):
                 if not path.is_file():
                     fail(f"{path} is missing")
             ports = model_ports(model)
-            bound, tables = interpolation_bound(model)
-            tolerance[corner] = args.tolerance if args.tolerance is not None else ROUNDING_PS + bound
+            if model_ports(model_min) != ports:
+                fail(f"{model_min.name} and {model.name} have different ports")
+            tables = table_points(model) + table_points(model_min)
+            tolerance[corner] = args.tolerance if args.tolerance is not None else ROUNDING_PS
             clocks = port_clocks(sdc)
             wrapper = work / f"wrapper_{corner}.v"
             write_wrapper(ports, wrapper)
             boundary = work / f"boundary_{corner}.sdc"
             write_boundary(clocks, boundary)
-            say(f"{corner}: {len(clocks)} ports with budgets, {len(ports)} model ports, model {model.name}, "
-                f"interpolation at {LOAD_FF} fF within {bound:.3f} ps over {tables} delay tables")
+            say(f"{corner}: {len(clocks)} ports with budgets, {len(ports)} model ports, models {model.name} and {model_min.name}, "
+                f"{tables} output delay tables with a point at {LOAD_FF} fF port load")
             environment = {"PLATFORM_DIR": platform, "VIEWS_DIR": str(views), "CHECK_SDC": str(boundary),
-                           "CHECK_MODEL": str(model), "CHECK_WRAPPER": str(wrapper)}
+                           "CHECK_MODEL": str(model), "CHECK_MODEL_MIN": str(model_min), "CHECK_WRAPPER": str(wrapper)}
             for side in ("flat", "model"):
                 environment_side = dict(environment, CHECK_OUT=str(work / f"{side}_{corner}.slack"))
                 jobs.append((corner, side, pool.submit(run_sta, side, corner, work, environment_side)))
@@ -223,7 +236,7 @@ def main():
                 if difference > worst[0]:
                     worst = (difference, f"{port} {side}")
                 if difference > tolerance[corner]:
-                    differ.append(f"{port} {side} flat {expected:.2f} model {actual:.2f} ps")
+                    differ.append(f"{port} {side} flat {expected:.3f} model {actual:.3f} ps")
         verdict = "PASS" if compared and not differ else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict} {corner}: {compared} port arcs compared, worst difference {worst[0]:.2f} ps "

@@ -19,7 +19,9 @@ if {$side eq "flat"} {
     link_design rfe
     read_spef $views/rfe.spef
 } else {
-    read_liberty $::env(CHECK_MODEL)
+    # the latest model for setup, the earliest for hold
+    read_liberty -max $::env(CHECK_MODEL)
+    read_liberty -min $::env(CHECK_MODEL_MIN)
     read_verilog $::env(CHECK_WRAPPER)
     link_design rfe_model_top
 }
