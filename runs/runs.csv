@@ -37,3 +37,6 @@ closing-02,2026-12-22,8485cff,signoff,-22.8,-0.02,8.4,0,0,12281,,clean clone int
 closing-03,2026-12-22,65d89cd,signoff,16.9,0,-0.88,0,0,,,ECO onward from the closing-02 build; edge nets kept free of hold buffers and far registers given own clock buffers; setup and clock slew pass; SIGNOFF FAIL on hold -0.88 ps at in_data[89]/SI behind its new clock buffer; liberty-check fails (max-only output arcs)
 survivors-02,2026-12-22,402f21e,proofs,,,,,,,,engine gate survivor: closed-gate check failed at 3970 cycles on multiply_tag bin fields (replayed); with them allowed to differ it was proved in 2387 s; the two-copy proof stays undecided at 1500 s and with scorr -F 8
 closing-04,2026-12-22,19cb6d9,signoff,16.9,0,7.9,0,0,12281,85702,ECO onward from the closing-02 build; far registers moved to a nearer leaf; every slack and clock item passes; first verdict FAIL only on the stale pending row; rerun from 6f48b07 with the row removed
+closing-05,2026-12-22,c6c3842,signoff,18.5,0,7.5,0,0,,85691,first make signoff from an empty build on one commit (stopped once in detailed routing and started again on the same folder); SIGNOFF OPEN with mutants alone (25 of 30); project checks 8 passed 2 open (liberty-check on latest-only models and survivor-proofs)
+survivors-03,2026-12-23,f537452,proofs,,,,,,,,engine gate survivor proved at its unit in two parts (closed-gate check from 2947 stored lemmas by one induction step in 31 s; two-copy model with 128 agreement conditions by one induction step in 423 s); all six proofs pass and the three bad mutations fail
+closing-06,2026-12-23,f537452,signoff,18.8,0,8.6,0,0,12281,85693,release run: ba2efa7 from an empty build through the views; f537452 (engine gate proof and pending list) ran make signoff on that build; SIGNOFF OPEN with mutants alone under a tool: reason; project checks 10 passed; --release SIGNOFF FAIL on mutants alone
