@@ -40,3 +40,5 @@ closing-04,2026-12-22,19cb6d9,signoff,16.9,0,7.9,0,0,12281,85702,ECO onward from
 closing-05,2026-12-22,c6c3842,signoff,18.5,0,7.5,0,0,,85691,first make signoff from an empty build on one commit (stopped once in detailed routing and started again on the same folder); SIGNOFF OPEN with mutants alone (25 of 30); project checks 8 passed 2 open (liberty-check on latest-only models and survivor-proofs)
 survivors-03,2026-12-23,f537452,proofs,,,,,,,,engine gate survivor proved at its unit in two parts (closed-gate check from 2947 stored lemmas by one induction step in 31 s; two-copy model with 128 agreement conditions by one induction step in 423 s); all six proofs pass and the three bad mutations fail
 closing-06,2026-12-23,f537452,signoff,18.8,0,8.6,0,0,12281,85693,release run: ba2efa7 from an empty build through the views; f537452 (engine gate proof and pending list) ran make signoff on that build; SIGNOFF OPEN with mutants alone under a tool: reason; project checks 10 passed; --release SIGNOFF FAIL on mutants alone
+closing-07,2026-12-23,4ff05e6,signoff,,,,,,,,make signoff from an empty build stopped in synthesis when the machine's working time ended; no result
+closing-08,2026-12-23,4ff05e6,signoff,29.8,0,4.2,0,0,12280,85689,release run: make signoff from an empty build on a clean clone of 4ff05e6; SIGNOFF OPEN with mutants alone under a tool: reason; project checks 10 passed; --release SIGNOFF FAIL on mutants alone (record 21 of 21)

@@ -5,16 +5,16 @@ rfe,bench_slow_status_window_cycles,2468
 rfe,bench_steady_end_ns,66997
 rfe,bench_steady_start_ns,47259
 rfe,bench_window_cycles,2468
-rfe,cell_area_um2,12280.6
+rfe,cell_area_um2,12280.3
 rfe,core_area_um2,40697.9
 rfe,die_area_um2,41592.4
 rfe,excepted_endpoints,370
 rfe,exceptions,20
-rfe,hold_slack_ns,0.008563
+rfe,hold_slack_ns,0.004229
 rfe,max_delays_ns,6
 rfe,period_ns,1
-rfe,power_mw,71.9592
-rfe,setup_slack_ns,0.018754
+rfe,power_mw,71.9623
+rfe,setup_slack_ns,0.029823
 rfe,synth_cells,81583
 rfe,timed_endpoints,57709
-rfe,wire_length_um,591860
+rfe,wire_length_um,591933
