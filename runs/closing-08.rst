@@ -79,4 +79,4 @@ All ten passed, each with its bad case refused: gate enables, scan flush (16 of 
 The two runs differ
 -------------------
 
-closing-06 and closing-08 were built from the same flow inputs, yet their routed blocks differ. The databases of the floorplan and of placement are equal byte for byte. The clock tree stage's log is equal too, but its database is not: the delay buffers that the stage puts on the leaf nets of bank C0's port and read registers (``flow/cts.tcl``, register delay rounds) carry the same cells at the same places under different names, so that ``clock_delay_1_35``, ``_36`` and ``_37`` are placed in another order. The stage takes the read registers in the order of a list of nets that is sorted by the text of their database handles, which are memory addresses, and that order is not the same in two runs. Global routing then meets the nets in another order, its via count differs by a few tens (GRT-0197: 545,088 against 545,066), and every later stage differs by a few cells and picoseconds. The fix, to take the registers in the order of their names, is not in this run.
+closing-06 and closing-08 were built from the same flow inputs, yet their routed blocks differ. The databases of the floorplan and of placement are equal byte for byte. The clock tree stage's log is equal too, but its database is not: the delay buffers that the stage puts on the leaf nets of bank C0's port and read registers (``flow/cts.tcl``, register delay rounds) carry the same cells at the same places under different names, so that ``clock_delay_1_35``, ``_36`` and ``_37`` are placed in another order. The stage takes the read registers in the order of a list of nets that is sorted by the text of their database handles, which are memory addresses, and that order is not the same in two runs. Global routing then meets the nets in another order, its via count differs by a few tens (GRT-0197: 545,088 against 545,066), and every later stage differs by a few cells and picoseconds. The fix, to take the registers in the order of their names, is not in this run; run repeat-cts-01 probes it.

@@ -42,3 +42,4 @@ survivors-03,2026-12-23,f537452,proofs,,,,,,,,engine gate survivor proved at its
 closing-06,2026-12-23,f537452,signoff,18.8,0,8.6,0,0,12281,85693,release run: ba2efa7 from an empty build through the views; f537452 (engine gate proof and pending list) ran make signoff on that build; SIGNOFF OPEN with mutants alone under a tool: reason; project checks 10 passed; --release SIGNOFF FAIL on mutants alone
 closing-07,2026-12-23,4ff05e6,signoff,,,,,,,,make signoff from an empty build stopped in synthesis when the machine's working time ended; no result
 closing-08,2026-12-23,4ff05e6,signoff,29.8,0,4.2,0,0,12280,85689,release run: make signoff from an empty build on a clean clone of 4ff05e6; SIGNOFF OPEN with mutants alone under a tool: reason; project checks 10 passed; --release SIGNOFF FAIL on mutants alone (record 21 of 21)
+repeat-cts-01,2026-12-23,4ff05e6,cts,8.7,0,7.6,,,12207.9,84730,probe: the clock tree stage twice from closing-08's placement with bank registers taken in name order (not committed); 8 differing DEF lines (two cells mirrored differently) against 1441 between closing-06 and closing-08

@@ -55,7 +55,7 @@ Open:
 * `mutants`, listed in `signoff/pending` with a `tool:` reason: 25 of 30 caught in the draw over all modules, against 26 needed. Survivors 5, 7 and 24 hold a clock gate open and 9 and 10 reload bank B2's read registers every cycle. `scripts/prove_survivors.sh` proves each of them equivalent at its unit (the engine gate in two parts, runs/survivors-03.rst), and its three bad mutations fail. Two steps of the engine gate argument are argued and not checked by a tool, as that record says.
 * X7 of the design review (variable handoff lengths can starve a lane) has no fix in this release.
 * The placed cell count is above the requirements' estimate, as the table says.
-* The flow does not repeat exactly from the clock tree stage on, as said above: the routed blocks of two runs of the same inputs differ by a few cells and by a few picoseconds of slack. Release 1.0 holds no fix for it.
+* The flow does not repeat exactly from the clock tree stage on, as said above: the routed blocks of two runs of the same inputs differ by a few cells and by a few picoseconds of slack. Release 1.0 holds no fix for it. A probe (runs/repeat-cts-01.rst) took the registers in name order: two runs of the clock tree stage then differed only in the orientation of two cells, which the tool's own placement commands set.
 
 ## RTL freeze
 
