@@ -49,3 +49,4 @@ repeat-route-01,2026-12-23,f790b0b,gds,15.9,0,-5.1,0,0,,,two clones from repeat-
 repeat-route-01-eco2,2026-12-23,df1b772,final,26.6,0,9.5,0,0,,,two-pass ECO of margins-01 on repeat-route-01's first routed block; sign-off slack check 42 of 42; hold at FF +9.5 ps func and shift
 closing-09,2026-12-23,c0504cf,signoff,24.0,0,9.8,0,0,,,release 1.1 candidate: make signoff from an empty build; byte-equal with closing-10 through detailed route; final DEF netlist LEF Liberty equal and GDS equal but for dates; SIGNOFF FAIL 25 passed, clocks failed on port skew 59.8 ps at SS, mutants open; project checks partly run when recorded
 closing-10,2026-12-23,c0504cf,signoff,24.0,0,9.8,0,,,,second clone of the release 1.1 candidate side by side with closing-09; same figures
+port-clock-01,2026-12-23,55fc0d2,global_route,5.8,0,,,,12489.3,86909,tree stage taps the late port registers (scan chain ends in the engine) higher on their branch on closing-10 placement: worst port register offset at SS +96.6 to +19.3 ps at the tree stage and +17.2 ps at global route; func setup at global route +13.0 to +5.8 ps; shift hold before the ECO -5.8 to -18.8 ps
