@@ -347,14 +347,6 @@ for {set round 1} {$round <= 3} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Bring the registers on port paths within half the allowed skew of their mean, in the tree's
-# own estimate (flow/port_clock.tcl).
-source $::env(FLOW_SCRIPTS)/port_clock.tcl
-repair_port_clock cts {
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 # bank clock table at SS and FF, with the worst hold slack at the macro inputs
 proc report_banks {stage} {
     global banks flow_dir

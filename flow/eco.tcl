@@ -197,12 +197,11 @@ progress "$sharpened clock delay buffers made BUFx4"
 # The tree hung u_capture.in_data[87], beside its port, on a leaf 110 um away, and its clock pin
 # saw 62.8 ps of slew at TT against sign-off's 60 (run closing-02). A clock buffer of its own
 # beside it added 30 ps of insertion, and its port then missed hold by 11.8 ps at FF (run
-# closing-03). Every other register lay within 56 um of its leaf. The port registers' tap nets of
-# the tree stage (flow/port_clock.tcl) are left where they are.
+# closing-03). Every other register lay within 56 um of its leaf.
 set leaves [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]
-            && ![string match *_port_tap [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+            && [$net getFirstOutput] ne "NULL"} {
         dict lappend leaves $tree $net
     }
 }

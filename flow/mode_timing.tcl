@@ -32,9 +32,3 @@ report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $re
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $report
 progress "paths in [file tail $report]"
-
-# clock arrival of the registers on port paths against their mean (flow/port_clock.tcl)
-if {$mode eq "func"} {
-    source $::env(FLOW_SCRIPTS)/port_clock.tcl
-    port_clock_report ${stage}_port_clock_$mode [port_clock_table [port_clock_registers]]
-}
