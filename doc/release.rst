@@ -40,7 +40,9 @@ Release 1.1 changes one function and the flow. It has not been built to sign-off
 
 Runs closing-09 and closing-10 (``runs/closing-09.rst``) built the candidate, commit ``c0504cf``, twice side by side from empty build folders. The two builds agree at every stage: byte-equal databases through detailed routing, and byte-equal final DEF, netlist, LEF abstract, pin table and Liberty models, with the GDS equal but for its date records. The pin table is identical to release 1.0's. Sign-off timing gave setup at SS of +24.0 ps in ``func`` and +135.1 ps in ``shift``, and hold at FF of +9.8 ps in both modes. Sign-off ended SIGNOFF FAIL with 25 checks passed, ``clocks`` failed on port register skew (59.8 ps at SS, at most 50 ps), which now stands in ``signoff/pending``, and ``mutants`` open at 25 of 30. The release bars were not run, so release 1.1 is not released.
 
-Release 1.1 gives up 5.8 ps of setup at SS against release 1.0 and gains 5.6 ps of hold at FF. The worst setup path is now the reset state crossing from ``u_core_reset_sync`` into ``u_core_state_sync``, timed by its ``set_max_delay``, and no longer the peak unit's guard compare. Why that crossing lost margin was not analysed.
+Release 1.1 gives up 5.8 ps of setup at SS against release 1.0 and gains 5.6 ps of hold at FF. The worst setup path is now the input ``snap_valid`` into the capture unit's drop length counter (``u_capture.drop_length[13]``, +24.0 ps; +125.6 ps in closing-08, with the same RTL for that counter), and no longer the engine's multipliers. Its capture register is clocked 47 ps ahead of the port register mean from which the input budget counts, and the input now passes the ECO's own port buffer; how much each cause costs was not measured.
+
+The five late port registers of closing-09 are scan chain ends, port registers through ``scan_in`` and ``scan_out``, on the FFT engine's gated tree, whose south branches reach them last (``runs/port-clock-01.rst``). Runs closing-11 and closing-12 (``runs/closing-11.rst``) built commit ``55fc0d2``, in which the tree stage taps such registers higher on their own branch, twice side by side from empty build folders. The two builds were equal again (byte-equal through detailed routing and in the final DEF and netlist, the GDS equal but for its dates), but sign-off ended SIGNOFF FAIL: port register skew 57.2 ps at SS with 148 of 394 registers over, setup at SS +3.0 ps, and one hold miss of 0.3 ps at FF in both modes. Commit ``9302f38`` takes the taps out, and the flow on main is closing-09's again.
 
 Release 1.0
 -----------

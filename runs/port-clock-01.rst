@@ -85,7 +85,7 @@ On closing-10's placement (``make cts global-route`` at commit 55fc0d2 in a copy
 
 Twelve of the 14 groups ended tapped on ``clknet_0_engine_clk`` or ``clknet_1_0_0_engine_clk``, just below the engine's clock gate, each with a wire of up to 140 um on that net. The flow constraints' setup loss at the tree stage is on ``scan_en``, whose budget counts from the port register that the constraints take as their reference, and that register changed. The global route losses are on port paths, whose budgets count from the mean that the taps moved. The ECO repairs the hold misses; the setup loss stays.
 
-What is open
-------------
+What sign-off read
+------------------
 
-Whether sign-off's port skew passes, and what the taps cost at sign-off, are known only from a full run: runs closing-11 and closing-12 of commit 55fc0d2. The aim of 2.5% was not varied, and sharing one tap buffer between the groups that end on the same net, which would put one long wire on the engine's first tree net in place of twelve, was not tried.
+Runs closing-11 and closing-12 (``runs/closing-11.rst``) built commit 55fc0d2 to sign-off. Sign-off read the port register skew at SS as 57.2 ps, with 148 of 394 registers over, the tapped engine registers and the capture unit's input registers now more than 50 ps ahead of a mean 27 ps later than before; setup at SS fell to +3.0 ps and hold at FF to -0.3 ps. The flow's own final timing had read the worst offset as +21.8 ps. The taps were taken out again (commit 9302f38). The aim of 2.5% was not varied, and sharing one tap buffer between the groups that end on the same net was not tried.

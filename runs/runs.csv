@@ -50,3 +50,5 @@ repeat-route-01-eco2,2026-12-23,df1b772,final,26.6,0,9.5,0,0,,,two-pass ECO of m
 closing-09,2026-12-23,c0504cf,signoff,24.0,0,9.8,0,0,,,release 1.1 candidate: make signoff from an empty build; byte-equal with closing-10 through detailed route; final DEF netlist LEF Liberty equal and GDS equal but for dates; SIGNOFF FAIL 25 passed, clocks failed on port skew 59.8 ps at SS, mutants open; project checks partly run when recorded
 closing-10,2026-12-23,c0504cf,signoff,24.0,0,9.8,0,,,,second clone of the release 1.1 candidate side by side with closing-09; same figures
 port-clock-01,2026-12-23,55fc0d2,global_route,5.8,0,,,,12489.3,86909,tree stage taps the late port registers (scan chain ends in the engine) higher on their branch on closing-10 placement: worst port register offset at SS +96.6 to +19.3 ps at the tree stage and +17.2 ps at global route; func setup at global route +13.0 to +5.8 ps; shift hold before the ECO -5.8 to -18.8 ps
+closing-11,2026-12-23,55fc0d2,signoff,3.0,0,-0.3,0,0,,87307,release 1.1 flow with the tree stage's port register taps: make signoff from an empty build; byte-equal with closing-12 through detailed route and in the final DEF and netlist; GDS equal but for dates; SIGNOFF FAIL 24 passed: slack failed on one hold endpoint at FF (-0.3 ps) and clocks on port skew 57.2 ps at SS with 148 over; taps reverted in 9302f38
+closing-12,2026-12-23,55fc0d2,signoff,3.0,0,-0.3,0,0,,87307,second clone side by side with closing-11; same figures
