@@ -61,7 +61,7 @@ Both runs ended ``SIGNOFF FAIL rfe (not signed off): 24 passed; failed: slack; o
 * ``mutants``: 25 of 30 caught, the same as before, open under its ``tool:`` row.
 * Clock pin slew at TT: 49.1 ps (at most 60). Placed cells: 87,307. Power 72.2 mW at TT. IR drop 0.71%.
 
-The project checks of ``make signoff`` were still running when the taps were taken out, and their results were not used.
+Of the project checks that ``make signoff`` runs after sign-off, closing-11 passed gate enables, scan flush, reset simulation, check-layout, check-m7, the bank path table, the Liberty check and the pin table check, and check-floorplan failed on its listed utilization item; the survivor proofs were stopped unfinished when the taps were taken out. closing-12's checks were stopped during the survivor proofs as well.
 
 What it decided
 ---------------
