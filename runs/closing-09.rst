@@ -112,7 +112,7 @@ Also passed in both: electrical, parasitics, corners, power, macros, IR drop, ex
    OPEN  mutants      1 of 2 items passed, 1546 s
    SIGNOFF FAIL rfe (not signed off): 25 passed; failed: clocks; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The project checks that had finished in closing-09 when this record was written: gate enables, scan flush (16 chains), the four-state reset simulation, ``check-layout`` and ``check-m7`` passed, each with its bad case refused, and ``check-floorplan`` failed on the utilization item listed in ``signoff/pending``. The bank path table, the Liberty check, the pin table check and the survivor proofs, and the release bars, had not finished, and their results are not part of this record.
+The project checks that had finished in closing-09 when this record was written: gate enables, scan flush (16 chains), the four-state reset simulation, ``check-layout`` and ``check-m7`` passed, each with its bad case refused, and ``check-floorplan`` failed on the utilization item listed in ``signoff/pending``. The bank path table, the Liberty check, the pin table check and the survivor proofs, and the release bars, had not finished, and their results are not part of this record. The session ended before they finished. In the next session the same clone and build ran them again (``make bank-paths bank-paths-bad liberty-check liberty-check-bad pin-table pin-table-bad survivor-proofs survivor-proofs-bad``, each keeping the stages whose inputs were unchanged), and all four passed, each with its bad case refused. The bank path table of closing-09's routed block (``doc/bank_paths.rst``) gives every work and twiddle bank five read stages, the farthest bank B0 at +403.3 ps of setup at SS, and the worst macro input hold at FF +15.9 ps at ``u_bank_b2.u_macro/ce_in``. The Liberty models agree with the flat block within 0.00 ps on all 984 port arcs at SS, TT and FF. The pin table is the committed one, unchanged. The survivor proofs gave the expected verdict in all 6 proofs and all 3 bad mutations. The release bars were not run.
 
 .. list-table:: Sign-off timing (ps), the same in both runs
    :header-rows: 1

@@ -15,7 +15,7 @@ The picture shows the routed block of run closing-09 (the release 1.1 candidate,
 * The ECO runs in two passes on fresh extractions and buffers endpoints still short of the hold margin at their pins, because its own route cost up to 9 ps of hold that its repair could not see (runs/margins-01.rst). On a routed block of release 1.0's RTL, sign-off hold at FF went from +4.2 to +9.5 ps in both modes.
 * Every output port has its own driver, and no net inside the block reads a port net.
 
-Runs closing-09 and closing-10 (runs/closing-09.rst) built release 1.1's candidate, commit `c0504cf`, side by side from two empty build folders. Every stage matched between the two: byte-equal databases through detailed routing, and a byte-equal final DEF, netlist, LEF abstract, pin table and Liberty models, and a GDS equal but for its date records. Sign-off timing is the same in both: setup at SS +24.0 ps in `func` and +135.1 ps in `shift`, hold at FF +9.8 ps in both modes (release 1.0: +29.8, +184.8 and +4.2 ps). Sign-off's `clocks` check failed in both on port register skew, 59.8 ps at SS against at most 50 (release 1.0: 42.8 ps). The five late registers are scan chain ends, port registers through `scan_in` and `scan_out`, on the FFT engine's gated tree, whose south branches reach them last (runs/port-clock-01.rst); it is listed in `signoff/pending` with no fix yet. Sign-off ended SIGNOFF FAIL on `clocks` alone with `mutants` open (25 of 30, the same five survivors), and 25 checks passed. Of the project checks, gate enables, scan flush, reset simulation, check-layout and check-m7 passed and check-floorplan is open. The bank path table, Liberty check, pin table check, survivor proofs and the release bars had not finished when this was written, so **release 1.1 is not released**, and release 1.0 stays the current release.
+Runs closing-09 and closing-10 (runs/closing-09.rst) built release 1.1's candidate, commit `c0504cf`, side by side from two empty build folders. Every stage matched between the two: byte-equal databases through detailed routing, and a byte-equal final DEF, netlist, LEF abstract, pin table and Liberty models, and a GDS equal but for its date records. Sign-off timing is the same in both: setup at SS +24.0 ps in `func` and +135.1 ps in `shift`, hold at FF +9.8 ps in both modes (release 1.0: +29.8, +184.8 and +4.2 ps). Sign-off's `clocks` check failed in both on port register skew, 59.8 ps at SS against at most 50 (release 1.0: 42.8 ps). The five late registers are scan chain ends, port registers through `scan_in` and `scan_out`, on the FFT engine's gated tree, whose south branches reach them last (runs/port-clock-01.rst); it is listed in `signoff/pending` with no fix yet. Sign-off ended SIGNOFF FAIL on `clocks` alone with `mutants` open (25 of 30, the same five survivors), and 25 checks passed. Of the project checks, gate enables, scan flush, reset simulation, check-layout and check-m7 passed and check-floorplan is open. The bank path table, Liberty check, pin table check and survivor proofs, run afterwards on closing-09's build, passed, each with its bad case refused. The release bars were not run, and with `clocks` failing, **release 1.1 is not released**, and release 1.0 stays the current release.
 
 Runs closing-11 and closing-12 (runs/closing-11.rst) tried a fix: the tree stage tapped the late port registers higher on their own branch (commit `55fc0d2`). The two builds were again equal, but sign-off read worse: port register skew 57.2 ps at SS with 148 registers over, setup at SS +3.0 ps, and one hold miss of 0.3 ps at FF. The taps were taken out (commit `9302f38`), so main builds the flow of closing-09 again.
 
@@ -62,7 +62,7 @@ Closed in release 1.0 (closing-08), and still standing on main unless the list o
 
 Open:
 
-* Release 1.1's sign-off is not complete. In closing-09 and closing-10 the `clocks` check failed on port register skew (59.8 ps at SS, at most 50), listed in `signoff/pending` with no fix yet: the late registers are the scan chain ends in the FFT engine (runs/port-clock-01.rst), and the tree stage's taps of closing-11 and closing-12 made sign-off worse and were taken out. The bank path table, the Liberty check, the pin table check, the survivor proofs and the release bars had not finished for closing-09 when this was written.
+* Release 1.1's sign-off is not complete. In closing-09 and closing-10 the `clocks` check failed on port register skew (59.8 ps at SS, at most 50), listed in `signoff/pending` with no fix yet: the late registers are the scan chain ends in the FFT engine (runs/port-clock-01.rst), and the tree stage's taps of closing-11 and closing-12 made sign-off worse and were taken out. On closing-09's build the other project checks passed but for the floorplan item listed in `signoff/pending`; the release bars were not run.
 * Release 1.1's Liberty port arcs moved by more than 5 ps on most ports against release 1.0's, for the causes given in runs/closing-09.rst (own port buffers, the changed tree, the ECO's hold buffers on input paths). Its pin table is identical to release 1.0's.
 * Release 1.1 gives up 5.8 ps of setup at SS against release 1.0 (+24.0 against +29.8 ps). Its worst path in closing-09 is the input `snap_valid` into the capture unit's drop length counter `u_capture.drop_length[13]`, which had +125.6 ps in closing-08 with the same RTL for that counter. In closing-09 the capture register is clocked 47 ps ahead of the port register mean from which the input budget counts, and the input passes the ECO's own port buffer; which of the causes costs how much was not measured.
 * `mutants`, listed in `signoff/pending` with a `tool:` reason. Release 1.0 caught 25 of 30 against 26 needed. Survivors 5, 7 and 24 hold a clock gate open and 9 and 10 reload bank B2's read registers every cycle. `scripts/prove_survivors.sh` proves each of them equivalent at its unit (the engine gate in two parts, runs/survivors-03.rst), and its three bad mutations fail. Two steps of the engine gate argument are argued and not checked by a tool, as that record says. On main (commit `1d34c11`, `signoff run --only mutants`) the draw again catches 25 of 30, with the same five survivors. The change first added survivor 12 (the held copy of `GUARD` losing bit 0), which `x7_long_handoffs` now catches. Of the draw over control logic, survivor 100 is new: the register that passes a time-out's lane to the handoff controller is never loaded, so every time-out is taken as lane 0's. The new bench case `stopped_lane`, in which lane 2's lane DSP stops while lane 2 is in turn, catches it.
