@@ -225,7 +225,7 @@ The interface guide, section Resets, gives what each reset does to the links and
 Scan
 ----
 
-The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 are stitched after placement in vertical strips of equal count, from west to east in the order of their ports on the south edge, and chain 15 holds the ``ring_clk`` flip-flops alone. Every chain stays on one clock, so no chain needs a lockup latch. The scan flip-flop has only an inverted output, so a chain inverts its data at every stage, and a chain of odd length delivers the pattern inverted.
+The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 are stitched after placement in vertical strips of equal count, from west to east in the order of their ports on the south edge, and chain 15 holds the ``ring_clk`` flip-flops alone. Every chain starts and ends on a register that a functional port reaches (for chains 0 to 14, input registers of the capture unit by the snapshot pins; for chain 15, output registers of the ring node), so the scan ports are clocked with the same latency as the functional ports, from whose mean the budgets count. Every chain stays on one clock, so no chain needs a lockup latch. The scan flip-flop has only an inverted output, so a chain inverts its data at every stage, and a chain of odd length delivers the pattern inverted.
 
 .. list-table:: Scan chains of run closing-08
    :header-rows: 1

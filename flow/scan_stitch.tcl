@@ -134,6 +134,149 @@ foreach name $sync_first {
     progress "  $name"
 }
 
+# Registers on functional port paths: forward from each data input and back from each output
+# through cells that are neither registers, clock gates nor macros. The clocks, the resets and
+# the scan controls are held or bounded by exceptions in every mode and set no budget; the scan
+# data ports are not connected yet.
+proc functional_port_registers {} {
+    global block
+    set front {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|scan_mode|scan_in.*|scan_out.*)$} $name] ||
+            [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend front [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
+    }
+    set seen {}
+    set found {}
+    while {[llength $front]} {
+        set next {}
+        foreach item $front {
+            lassign $item net direction
+            set key "[$net getName] $direction"
+            if {[dict exists $seen $key]} {
+                continue
+            }
+            dict set seen $key 1
+            if {$direction eq "forward"} {
+                set steps {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend steps [$load getInst]
+                    }
+                }
+            } else {
+                set driver [$net getFirstOutput]
+                set steps [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+            }
+            foreach inst $steps {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {$direction eq "forward" && [$iterm isOutputSignal]} {
+                        lappend next [list [$iterm getNet] forward]
+                    } elseif {$direction eq "back" && [$iterm isInputSignal]} {
+                        lappend next [list [$iterm getNet] back]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# centre of a port's pins
+proc port_centre {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        error "port $name has no pin"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chain ends on port registers. Port budgets and sign-off's port register skew count from the
+# mean clock arrival at every register on a port path, and scan_in to SI and QN to scan_out make
+# each chain end one of them. Chains that start and end by the south edge put FFT engine
+# registers on the late south branches of the engine's gated tree into that set, 52 to 60 ps
+# after the mean at sign-off (run port-clock-01). Each chain therefore starts and ends on a
+# register that a functional port reaches already, of the chain's own clock and no synchronizer
+# first stage, taken in chain order nearest to the chain's scan port, so that the scan ports add
+# no register to the set and share the clock latency that the functional ports budget.
+set port_found [functional_port_registers]
+set chain_ends {}
+foreach clock {core_clk ring_clk} {
+    set pool($clock) {}
+}
+foreach clock {core_clk ring_clk} flops [list $core_flops $ring_flops] {
+    foreach flop $flops {
+        set name [lindex $flop 0]
+        if {[dict exists $port_found $name] && $name ni $sync_first} {
+            lappend pool($clock) $flop
+        }
+    }
+}
+progress "port registers that may end a chain: [llength $pool(core_clk)] on core_clk, [llength $pool(ring_clk)] on ring_clk"
+proc take_nearest {clock port} {
+    upvar pool pool
+    lassign [port_centre $port] px py
+    set best -1
+    set best_key {}
+    set index 0
+    foreach flop $pool($clock) {
+        lassign $flop name inst x y
+        set key [list [expr {abs($x - $px) + abs($y - $py)}] $name]
+        if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [string compare $name [lindex $best_key 1]] < 0)} {
+            set best $index
+            set best_key $key
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "no port register on $clock is left to end the chain of $port"
+    }
+    set flop [lindex $pool($clock) $best]
+    set pool($clock) [lreplace $pool($clock) $best $best]
+    return $flop
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $ring_chain ? "ring_clk" : "core_clk"}]
+    set head [take_nearest $clock "scan_in\[$chain\]"]
+    set tail [take_nearest $clock "scan_out\[$chain\]"]
+    lappend chain_ends [list $head $tail]
+}
+set end_names {}
+foreach ends $chain_ends {
+    foreach flop $ends {
+        lappend end_names [lindex $flop 0]
+    }
+}
+proc drop_ends {flops names} {
+    set kept {}
+    foreach flop $flops {
+        if {[lindex $flop 0] ni $names} {
+            lappend kept $flop
+        }
+    }
+    return $kept
+}
+set core_flops [drop_ends $core_flops $end_names]
+set ring_flops [drop_ends $ring_flops $end_names]
+
 # Cut the core flops into vertical stripes of equal count, west to east, one chain each.
 # The scan ports sit in index order from west to east on the south edge, so chains do not cross.
 # Every chain stays on one clock, the gated clocks counting as core_clk, so no lockup latch is needed.
@@ -146,19 +289,16 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [order_u [lrange $core_flops $first $last]]
 }
 lappend chains [order_u $ring_flops]
-
-# Make the last flop that is no synchronizer first stage the tail. A first stage at the end
-# would drive scan_out, a second load that the crossing check refuses.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set flops [lindex $chains $chain]
-    set tail [llength $flops]
-    while {[incr tail -1] >= 0 && [lindex $flops $tail 0] in $sync_first} {}
-    if {$tail < 0} {
-        error "chain $chain holds only synchronizer first stages"
-    }
-    if {$tail < [llength $flops] - 1} {
-        progress "chain $chain: moved [lindex $flops $tail 0] to the tail"
-        lset chains $chain [concat [lreplace $flops $tail $tail] [list [lindex $flops $tail]]]
+    lassign [lindex $chain_ends $chain] head tail
+    lset chains $chain [concat [list $head] [lindex $chains $chain] [list $tail]]
+}
+
+# A synchronizer first stage at a chain end would drive scan_out, a second load that the
+# crossing check refuses; the ends are taken from the port registers without them.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[lindex $chains $chain end 0] in $sync_first} {
+        error "chain $chain ends on the synchronizer first stage [lindex $chains $chain end 0]"
     }
 }
 
@@ -182,12 +322,24 @@ foreach inst $ties {
 # each buffer above, every buffer at the centre of its loads. Left to repair_design, the net
 # became a string of 14 buffers that missed the 1 ns budget of the flow constraints by 21 ps.
 set db [ord::get_db]
+# The chain ends sit together by the functional ports, away from their stripes, so they take
+# leaves of their own after the stripes, in order of place from south to north.
 set loads {}
 foreach chain $chains {
-    foreach flop $chain {
+    foreach flop [lrange $chain 1 end-1] {
         lassign $flop name inst x y
         lappend loads [list [$inst findITerm SE] $x $y]
     }
+}
+set ends {}
+foreach chain $chains {
+    foreach flop [list [lindex $chain 0] [lindex $chain end]] {
+        lassign $flop name inst x y
+        lappend ends [list [format "%012d %012d %s" $y $x $name] [list [$inst findITerm SE] $x $y]]
+    }
+}
+foreach entry [lsort -index 0 $ends] {
+    lappend loads [lindex $entry 1]
 }
 set level 0
 while {$level == 0 || [llength $loads] > 8} {
@@ -238,8 +390,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $previous
     }
+    set last_position [expr {[llength $flops] - 1}]
+    set position 0
     foreach flop $flops {
         set inst [lindex $flop 1]
+        # The links into and out of the stripe are long. A buffer beside the flop that drives
+        # each of them keeps that wire off the flop's functional net.
+        if {$position == 1 || $position == $last_position} {
+            set side [expr {$position == 1 ? "head" : "tail"}]
+            set driver [lindex $flops [expr {$position - 1}] 1]
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] "scan_link_buffer_${chain}_$side"]
+            [$buffer findITerm A] connect $previous
+            $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+            $buffer setPlacementStatus PLACED
+            set previous [odb::dbNet_create $block "scan_link_${chain}_$side"]
+            [$buffer findITerm Y] connect $previous
+        }
         [$inst findITerm SI] connect $previous
         set qn [$inst findITerm QN]
         set previous [$qn getNet]
@@ -247,6 +413,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
             $qn connect $previous
         }
+        incr position
     }
 
     # Drive scan_out from a buffer beside the tail, so that the port wire does not load the
