@@ -251,14 +251,74 @@ progress "$far_sinks far registers moved to a nearer leaf"
 read_constraints $::env(RFE_ROOT)/constraints/rfe_func.sdc
 
 # Size up cells on functional paths that come within 15 ps of a setup miss at SS. Only sizes
-# change, so no net is added and every placed cell keeps its row. The threshold voltage swap is
-# left off, because it crashes in swapMaster on the routed database of this OpenROAD build.
+# change, so no net is added and every placed cell keeps its row. The repair's own threshold
+# voltage swap is left off, because it crashes in swapMaster on the routed database of this
+# OpenROAD build; the swap after it does that step with replace_cell.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+
+# Swap to SLVT the logic cells of the worst path of every functional endpoint still within the
+# 15 ps setup margin at SS after sizing. An SLVT cell has the footprint and pins of its LVT or
+# RVT twin, so no cell moves and no wire changes; replace_cell does the swap that the repair's
+# own threshold voltage swap crashed on. Registers, clock cells and macros keep their masters.
+# In run closing-13 the sizing left snap_valid into u_capture.drop_length[13] at -7.2 ps after
+# the final stage, through a counter's carry chain of RVT cells; the swap of its six logic cells
+# gave it +90.7 ps on that block.
+proc slvt_twin {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+        return NULL
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+        return NULL
+    }
+    return $twin
+}
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max 15]
+    set round_swaps {}
+    foreach path_end $ends {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [$master getName]]} {
+                continue
+            }
+            set clocked 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            set twin [slvt_twin $master]
+            if {$clocked || $twin eq "NULL" || [dict exists $round_swaps [$inst getName]]} {
+                continue
+            }
+            dict set round_swaps [$inst getName] [list $cell $inst $twin]
+        }
+    }
+    if {![dict size $round_swaps]} {
+        break
+    }
+    foreach name [lsort [dict keys $round_swaps]] {
+        lassign [dict get $round_swaps $name] cell inst twin
+        progress "  $name: [[$inst getMaster] getName] to [$twin getName]"
+        replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+        incr swapped
+    }
+}
+progress "$swapped cells swapped to SLVT on paths within the setup margin"
 
 # Read the extraction again, then buffer at its pin each endpoint still short of the hold margin at
 # FF. repair_timing backs out a hold buffer that raises its driver's slew, and the net that it backed
