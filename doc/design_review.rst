@@ -405,3 +405,33 @@ The held report, the fix of V12, changed the plan again, and the changed specifi
      - low
      - It now refers to the rules of section Estimate sequence.
      - no run
+
+Review of the scan chain ends
+-----------------------------
+
+Release 1.1 starts and ends every scan chain on a port register, a flip-flop that a functional port reaches already, so that the scan ports add no register to the port registers from whose mean clock arrival the port budgets count (runs closing-13 and closing-15). The changed specification was reviewed against the requirements alone, in the same way as before. The reviewer worked scan shift and capture, chain 15 on ``ring_clk``, gated port registers, the synchronizer first stages, chain inversion, and hold on the long links into and out of the strips, and found them sound. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 8 26 16
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The chain lengths (13,662 ``core_clk`` flip-flops, 910 or 911 a chain) match no flip-flop count elsewhere in the specification: section Sizes and margins counts 13,703 flip-flops.
+     - medium
+     - The counts are right for release 1.1's netlist, whose 13,990 registers sign-off's size check counts in run closing-16 (13,986 scan flip-flops and 4 reset synchronizer stages); section Sizes and margins counts the netlist of run signoff-04, before the X7 change. The scan paragraph now names its run.
+     - ``make scan-flush`` on the final netlist, which compares every chain's length and inversion with the stitch's chain list (16 of 16 in closing-16)
+   * - Z2
+     - With ``scan_en`` at 0 in the functional mode, the scan inputs' arcs are blocked, so a chain's first register would not be a port register there and the rule would act only on the last; the new links cost about 660 um of wire a chain.
+     - medium
+     - Not a fault in the first part: sign-off counts the chain heads as port registers in the functional mode. In run closing-09 it counted 394 ``core_clk`` port registers, which are the 364 functional ones and the 30 chain ends, heads included, and with the change it counts 365 (run closing-16). The wire is the rule's cost: the routed block of closing-16 has 605,851 um of wire (591,933 um in closing-09) and no router violation.
+     - sign-off's ``clocks`` check (port register skew 45.5 ps at SS in closing-16, 59.8 ps in closing-09)
+   * - Z3
+     - The specification's section Port budgets and boundary conditions gives no budget for the scan ports, so their hold at FF in either mode rests on delays that the plan does not state.
+     - medium
+     - The scan paragraph now states them: a fifth of the chain's clock period outside the block in the functional mode (200 ps on chains 0 to 14, 1.0 ns on chain 15) and 2.0 ns on every scan port in shift, with a minimum delay of 0 ps, as the constraints and the integration guide give them.
+     - sign-off's ``slack`` check, both modes at SS, TT and FF (hold at FF +10.0 ps in closing-16)

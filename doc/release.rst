@@ -1,10 +1,15 @@
 Penstemon-RFE releases
 ======================
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 changes one function and the flow. It has not been built to sign-off yet, so release 1.0 below is the current release, and its commit ``4ff05e6`` still builds from its own checkout.
+Release 1.1 hands ``rfe`` to chip integration again, in the same frozen die of 166.536 x 249.750 um and with the same pins as release 1.0. It is built from commit ``71fd5e2``. It changes one function (design review item X7), makes the flow repeat, and holds the two fixes that its sign-off needed: the scan chain ends and the ECO's SLVT swap. Release 1.0 is described below, and its commit ``4ff05e6`` still builds from its own checkout.
+
+The block is not signed off. ``signoff run`` gives SIGNOFF OPEN with one open item, ``mutants`` (25 of 30 caught, 26 needed), whose pending reason starts with ``tool:``, and every other check passes. The release bars (``signoff run --release``) admit nothing open and give SIGNOFF FAIL on that item alone, with 27 checks passing. Of the project's own checks, nine pass, each with its bad case refused, and ``check-floorplan`` is open on its utilization item, listed in ``signoff/pending``.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +17,7 @@ Release 1.1 changes one function and the flow. It has not been built to sign-off
 
    * - change
      - release 1.0
-     - release 1.1 on main
+     - release 1.1
    * - owed lanes (design review X7, V12 to V29)
      - an idle controller takes the report of any owed lane; at eight lanes a lane can go unserved for ever
      - owed lanes in turn, the skipped report of the lane in turn held, the claim given up after two abandoned estimates in a row; the eight-lane model bounds the skips of an owed lane at 10 in a row (commit ``ef9c455``)
@@ -24,10 +29,13 @@ Release 1.1 changes one function and the flow. It has not been built to sign-off
      - 30 cases in 12 runs; ``x7_long_handoffs`` and ``x7_alternate_timeouts`` fail on release 1.0's RTL
    * - repeatability
      - two runs of the same inputs differ from the clock tree stage on, by up to 15 ps of worst slack
-     - registers in name order and no ``optimize_mirroring``: byte-equal databases through global routing, and a byte-equal final DEF and netlist and a GDS equal but for its dates after routing, the ECO and the final stage (runs repeat-cts-02 and repeat-route-01)
+     - registers in name order and no ``optimize_mirroring``: two runs from empty build folders give byte-equal databases through detailed routing, a byte-equal final DEF and netlist, and a SPEF and GDS equal but for their dates (runs closing-13 to closing-16)
+   * - scan chain ends
+     - wherever the strip begins and ends, by the south edge
+     - on registers that a functional port reaches already, so the scan ports add no register to the port registers (commit ``8cce197``); port register skew at SS 42.8 ps in release 1.0, 59.8 ps in closing-09, 45.5 ps in release 1.1
    * - ECO
      - one pass on the detailed route's extraction; sign-off hold at FF +4.2 ps
-     - two passes on fresh extractions with pin buffers; +9.5 ps on a routed block of release 1.0's RTL (run repeat-route-01)
+     - two passes on fresh extractions with pin buffers, and an SLVT swap of the logic cells on paths within the 15 ps setup margin after sizing (commit ``71fd5e2``, 8 cells in closing-16); hold at FF +10.0 ps
    * - output ports
      - ``tap_cmd_data[15:11]`` buffered from the port net of ``tap_cmd_data[10]``
      - every output port has its own driver, and no net inside the block reads a port net
@@ -38,11 +46,73 @@ Release 1.1 changes one function and the flow. It has not been built to sign-off
      - 50.46%
      - 50.89%, above the 50 +- 0.5% band, listed in ``signoff/pending``
 
-Runs closing-09 and closing-10 (``runs/closing-09.rst``) built the candidate, commit ``c0504cf``, twice side by side from empty build folders. The two builds agree at every stage: byte-equal databases through detailed routing, and byte-equal final DEF, netlist, LEF abstract, pin table and Liberty models, with the GDS equal but for its date records. The pin table is identical to release 1.0's. Sign-off timing gave setup at SS of +24.0 ps in ``func`` and +135.1 ps in ``shift``, and hold at FF of +9.8 ps in both modes. Sign-off ended SIGNOFF FAIL with 25 checks passed, ``clocks`` failed on port register skew (59.8 ps at SS, at most 50 ps), which now stands in ``signoff/pending``, and ``mutants`` open at 25 of 30. The release bars were not run, so release 1.1 is not released.
+Sign-off figures before and after (ps):
 
-Release 1.1 gives up 5.8 ps of setup at SS against release 1.0 and gains 5.6 ps of hold at FF. The worst setup path is now the input ``snap_valid`` into the capture unit's drop length counter (``u_capture.drop_length[13]``, +24.0 ps; +125.6 ps in closing-08, with the same RTL for that counter), and no longer the engine's multipliers. Its capture register is clocked 47 ps ahead of the port register mean from which the input budget counts, and the input now passes the ECO's own port buffer; how much each cause costs was not measured.
+.. list-table::
+   :header-rows: 1
 
-The five late port registers of closing-09 are scan chain ends, port registers through ``scan_in`` and ``scan_out``, on the FFT engine's gated tree, whose south branches reach them last (``runs/port-clock-01.rst``). Runs closing-11 and closing-12 (``runs/closing-11.rst``) built commit ``55fc0d2``, in which the tree stage taps such registers higher on their own branch, twice side by side from empty build folders. The two builds were equal again (byte-equal through detailed routing and in the final DEF and netlist, the GDS equal but for its dates), but sign-off ended SIGNOFF FAIL: port register skew 57.2 ps at SS with 148 of 394 registers over, setup at SS +3.0 ps, and one hold miss of 0.3 ps at FF in both modes. Commit ``9302f38`` takes the taps out, and the flow on main is closing-09's again.
+   * - figure
+     - release 1.0 (closing-08)
+     - release 1.1 (closing-16)
+   * - setup at SS, ``func`` / ``shift``
+     - +29.8 / +184.8
+     - +35.2 / +152.2
+   * - setup at TT / FF, ``func``
+     - +192.4 / +279.2
+     - +191.4 / +264.2
+   * - hold at FF, ``func`` / ``shift``
+     - +4.2 / +4.3
+     - +10.0 / +10.0
+   * - hold at SS / TT
+     - +20.9 / +14.7
+     - +16.1 / +13.8
+   * - port register skew at SS
+     - 42.8
+     - 45.5
+   * - clock pin slew at TT
+     - 50.5
+     - 49.5
+   * - least macro clock lead at FF after the tree
+     - 52.9
+     - 54.4
+   * - placed cells
+     - 85,689
+     - 86,573
+   * - static IR drop, VDD / VSS
+     - 0.66% / 0.64%
+     - 0.64% / 0.70%
+   * - power at TT in the bench workload (estimate)
+     - 72.0 mW
+     - 72.1 mW
+
+The worst setup path at SS is ``u_peak.peaks_lane[1]`` into ``u_handoff.report_value[6][10]`` in ``func``. The ``shift`` figure is the asynchronous reset assertion from ``core_rst_n`` to ``tap_sts_ready`` under its port budget; it gives up 32.6 ps against release 1.0 because that output's own port buffer now stands between the AND with the reset synchronizer and the pin (runs/closing-09.rst, section Against release 1.0), and it has 152 ps left. The worst hold path at FF ends at ``u_engine.u_sequencer.nrm_rd`` in both modes, at the 10 ps that the ECO aims at.
+
+Release runs
+~~~~~~~~~~~~
+
+Runs closing-13 and closing-14 (``runs/closing-13.rst``): two clean clones of commit ``8cce197``, each with ``build/`` linked to its own empty folder under /var/cache and an empty home, ran ``make signoff`` side by side at the pinned thread counts. Every database up to detailed routing, the final DEF and netlist came out byte-equal, and the SPEF and GDS equal but for their dates. Sign-off of closing-13 passed the port register skew and failed one setup path by 9.0 ps (``snap_valid`` into ``u_capture.drop_length[13]``), which the ECO's sizing had not repaired.
+
+Runs closing-15 and closing-16 (``runs/closing-15.rst``): the same two clones, moved to commit ``71fd5e2``, whose only change is the ECO stage's SLVT swap, ran ``make signoff`` again. The stages whose inputs' content was unchanged kept their databases, so synthesis to detailed routing are those of the empty-folder runs, and the ECO, the final stage, the views, sign-off and the project checks ran again. ``signoff run signoff/rfe.toml --release`` ran on closing-16's build. The two builds gave a byte-equal final DEF, netlist, LEF abstract, Liberty models and SDC files, a SPEF equal but for its date line, a GDS equal once its 158 date records are set to zero, and the same sign-off figures but for the bench's run time. The LEF abstract is byte-equal to release 1.0's, so the pin table is unchanged.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rfe (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   checks: 9 passed, 1 open, 0 failed
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The last line is the release bars. The lock check found no locked copy beside the clone, so it was not applicable there, and ``check-floorplan`` is the open project check.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The release build was not made from an empty folder at ``71fd5e2`` itself: its stages up to detailed routing come from the empty-folder runs at ``8cce197``, whose inputs to those stages are the same files byte for byte, as the content stamps show.
+* The Liberty port arcs were compared with release 1.0's for the candidate ``c0504cf`` (``runs/closing-09.rst``), not for the release build, because release 1.0's views were not on the machine that built closing-16. The changes since that candidate move the ``scan_in`` and ``scan_out`` arcs (the chain ends) and the ``snap_valid`` arcs (the SLVT port buffer); they were not measured against release 1.0.
+* The items of release 1.0's list below (dynamic IR drop, SRAM views, DRC windows, antenna rules, Liberty interpolation, the engine gate proof's two argued steps) hold for release 1.1 as well.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+Check out ``71fd5e2``, link ``build/`` to an empty folder, and run ``make signoff``. It takes about two and a half hours on eight threads and ends with the sign-off verdict and the project checks. The views are then in ``build/views/``, listed under Contents below.
 
 Release 1.0
 -----------

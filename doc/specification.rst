@@ -275,7 +275,7 @@ The four-state reset simulation (``make reset-sim``) runs the final netlist in I
 
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% derates early and late on cells and nets, and 10% on the macros, which have only a typical view. Both modes are timed at SS (0.63 V, 100 C), TT and FF. Setup binds at SS and hold at FF.
 
-Full scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``: chain 15 holds the 324 ``ring_clk`` flip-flops alone and chains 0 to 14 the 13,662 ``core_clk`` ones, gated or not, stitched by placement in vertical strips of equal count, in the order of the scan ports on the south edge (910 or 911 flip-flops a chain). Each chain starts and ends on a port register of its own clock, a flip-flop that a functional port reaches already, the free one nearest to the chain's scan port, so that the scan ports add no register to those from whose mean clock arrival the port budgets count; buffers beside the two ends drive the long links into and out of the strip. Every chain stays on one clock, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. The scan flip-flop has only an inverted output, so each chain inverts at every stage. The scan ports stand in the RTL, with ``scan_out`` tied low there, and the layout connects them.
+Full scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``: chain 15 holds the 324 ``ring_clk`` flip-flops alone and chains 0 to 14 the 13,662 ``core_clk`` ones, gated or not, stitched by placement in vertical strips of equal count, in the order of the scan ports on the south edge (910 or 911 flip-flops a chain in release 1.1's netlist, run closing-16). Each chain starts and ends on a port register of its own clock, a flip-flop that a functional port reaches already, the free one nearest to the chain's scan port, so that the scan ports add no register to those from whose mean clock arrival the port budgets count; buffers beside the two ends drive the long links into and out of the strip. Every chain stays on one clock, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. The scan flip-flop has only an inverted output, so each chain inverts at every stage. The scan ports stand in the RTL, with ``scan_out`` tied low there, and the layout connects them. Each scan port keeps a fifth of its chain's clock period outside the block in ``func`` (200 ps on chains 0 to 14, 1.0 ns on chain 15) and 2.0 ns in ``shift``, with a minimum delay of 0 ps.
 
 Port budgets and boundary conditions
 ------------------------------------

@@ -52,3 +52,7 @@ closing-10,2026-12-23,c0504cf,signoff,24.0,0,9.8,0,,,,second clone of the releas
 port-clock-01,2026-12-23,55fc0d2,global_route,5.8,0,,,,12489.3,86909,tree stage taps the late port registers (scan chain ends in the engine) higher on their branch on closing-10 placement: worst port register offset at SS +96.6 to +19.3 ps at the tree stage and +17.2 ps at global route; func setup at global route +13.0 to +5.8 ps; shift hold before the ECO -5.8 to -18.8 ps
 closing-11,2026-12-23,55fc0d2,signoff,3.0,0,-0.3,0,0,,87307,release 1.1 flow with the tree stage's port register taps: make signoff from an empty build; byte-equal with closing-12 through detailed route and in the final DEF and netlist; GDS equal but for dates; SIGNOFF FAIL 24 passed: slack failed on one hold endpoint at FF (-0.3 ps) and clocks on port skew 57.2 ps at SS with 148 over; taps reverted in 9302f38
 closing-12,2026-12-23,55fc0d2,signoff,3.0,0,-0.3,0,0,,87307,second clone side by side with closing-11; same figures
+closing-13,2026-12-23,8cce197,signoff,-9.0,-9.0,10.0,0,,,86573,scan chain ends on functional port registers: make signoff from an empty build; sign-off clocks passed (port skew fixed) and slack failed on snap_valid to u_capture.drop_length[13] at -9.0 ps (flow -7.2); stopped before mutants finished
+closing-14,2026-12-23,8cce197,views,-7.2,-7.2,10.0,0,,,86573,second clone side by side with closing-13 from an empty build; byte-equal through detailed route and in the final DEF and netlist; GDS equal but for dates; stopped in the views
+closing-15,2026-12-24,71fd5e2,signoff,35.2,0,10.0,0,0,,86573,closing-13's build carried on at the release commit: ECO onward rebuilt with the SLVT swap (8 cells); SIGNOFF OPEN with only mutants (tool:) open; port skew 45.5 ps at SS
+closing-16,2026-12-24,71fd5e2,signoff,35.2,0,10.0,0,0,,86573,release 1.1 run: closing-14's build carried on at the release commit; final DEF netlist views equal to closing-15 and GDS equal but for dates; SIGNOFF OPEN with only mutants (tool:) open; release bars run on this build

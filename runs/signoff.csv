@@ -1,20 +1,20 @@
 name,figure,value
 rfe,bench_cycles,76434
-rfe,bench_slow_status_skip_ratio_pct,67
+rfe,bench_slow_status_skip_ratio_pct,92
 rfe,bench_slow_status_window_cycles,2468
 rfe,bench_steady_end_ns,66997
 rfe,bench_steady_start_ns,47259
 rfe,bench_window_cycles,2468
-rfe,cell_area_um2,12280.3
+rfe,cell_area_um2,12469.9
 rfe,core_area_um2,40697.9
 rfe,die_area_um2,41592.4
 rfe,excepted_endpoints,370
 rfe,exceptions,20
-rfe,hold_slack_ns,0.004229
+rfe,hold_slack_ns,0.010003
 rfe,max_delays_ns,6
 rfe,period_ns,1
-rfe,power_mw,71.9623
-rfe,setup_slack_ns,0.029823
-rfe,synth_cells,81583
-rfe,timed_endpoints,57709
-rfe,wire_length_um,591933
+rfe,power_mw,72.0611
+rfe,setup_slack_ns,0.035199
+rfe,synth_cells,83020
+rfe,timed_endpoints,58761
+rfe,wire_length_um,605851
