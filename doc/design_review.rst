@@ -428,7 +428,7 @@ Release 1.1 starts and ends every scan chain on a port register, a flip-flop tha
    * - Z2
      - With ``scan_en`` at 0 in the functional mode, the scan inputs' arcs are blocked, so a chain's first register would not be a port register there and the rule would act only on the last; the new links cost about 660 um of wire a chain.
      - medium
-     - Not a fault in the first part: sign-off counts the chain heads as port registers in the functional mode. In run closing-09 it counted 394 ``core_clk`` port registers, which are the 364 functional ones and the 30 chain ends, heads included, and with the change it counts 365 (run closing-16). The wire is the rule's cost: the routed block of closing-16 has 605,851 um of wire (591,933 um in closing-09) and no router violation.
+     - Not a fault in the first part: sign-off counts the chain heads as port registers in the functional mode. In run closing-09 it counted 394 ``core_clk`` port registers, which are the 364 functional ones and the 30 chain ends, heads included, and with the change it counts 365 (run closing-16). The wire is the rule's cost: the routed block of closing-16 has 605,851 um of wire (591,933 um in release 1.0's closing-08) and no router violation.
      - sign-off's ``clocks`` check (port register skew 45.5 ps at SS in closing-16, 59.8 ps in closing-09)
    * - Z3
      - The specification's section Port budgets and boundary conditions gives no budget for the scan ports, so their hold at FF in either mode rests on delays that the plan does not state.
