@@ -10,6 +10,32 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout [get_lib_pins */$tie]
 }
 
+# Remove the buffer trees that synthesis built without positions: ABC's fanout buffers go in
+# before any cell has a place, and placement's electrical repair builds them again from the placed
+# loads. The buffers that drive a port stay, so that no two ports share a net.
+set synthesized_buffers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+        continue
+    }
+    set drives_port 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            set drives_port 1
+        }
+    }
+    if {!$drives_port} {
+        lappend synthesized_buffers [$inst getName]
+    }
+}
+# remove_buffers with no names would take every buffer, those on ports too
+if {[llength $synthesized_buffers]} {
+    remove_buffers {*}$synthesized_buffers
+}
+progress "removed [llength $synthesized_buffers] synthesized buffers that drive no port,\
+    [llength [$block getInsts]] instances left"
+
 # size the core from the synthesized area
 set cell_area 0.0
 set macro_area 0.0
