@@ -28,6 +28,10 @@ proc is_repeater_master {master} {
     regexp {^(BUF|INV)} [$master getName]
 }
 
+proc pin_name_of {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc lock_placement {status} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
@@ -126,12 +130,17 @@ foreach bterm [$block getBTerms] {
 }
 progress "$buffered ports buffered"
 
-# Size up the driver of every net whose slew comes within 20 ps of the kit's 320 ps limit at SS.
+# Size up the driver of every net whose slew comes within 20 ps of the kit's 320 ps limit at SS,
+# and split a net of more than 32 loads instead. On a wide net the slew comes from the wire:
+# in run closing-18 placement's repair left net6142, a BUFx5 driving 89 mux selects in the
+# handoff controller, and two sizings to BUFx8 left 350 ps of slew at its far pins in sign-off
+# (128 ps at the driver). A split hands the loads farthest from the driver to a buffer of their
+# own among them.
 set_max_transition 300 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scenes ss -no_line_splits
 set report [sta::redirect_string_end]
-set resized 0
+set slow_nets {}
 foreach line [split $report "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
         continue
@@ -141,12 +150,53 @@ foreach line [split $report "\n"] {
         continue
     }
     set net [[$inst findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [lsearch -exact $slow_nets $net] < 0} {
+        lappend slow_nets $net
+    }
+}
+set split_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set resized 0
+set split 0
+foreach net $slow_nets {
+    if {[lsearch $touched $net] >= 0} {
         continue
     }
+    set driver [$net getFirstOutput]
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
+    set loads {}
+    lassign [$driver_inst getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [pin_name_of $iterm] $iterm]
+        }
+    }
+    if {[llength $loads] > 32} {
+        # the farther half of the loads, nearest first, with ties in name order
+        set loads [lsort -integer -index 0 [lsort -index 1 $loads]]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set far_net [odb::dbNet_create $block eco_split_net_$split]
+        set buffer [odb::dbInst_create $block $split_buffer eco_split_buffer_$split]
+        set x 0
+        set y 0
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $far_net
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        lappend touched $net $far_net
+        progress "  [$net getName]: [llength $far] of [llength $loads] loads moved to eco_split_buffer_$split"
+        incr split
+        continue
+    }
     if {![regexp {^([A-Z0-9]+)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} [$master getName] -> family drive suffix]} {
         error "no larger drive known for [$master getName]"
     }
@@ -158,10 +208,10 @@ foreach line [split $report "\n"] {
             break
         }
     }
-    if {$larger eq "" || [lsearch $touched $net] >= 0} {
+    if {$larger eq ""} {
         continue
     }
-    progress "  [$driver_inst getName]: [$master getName] to [$larger getName] for $inst_name/$pin_name"
+    progress "  [$driver_inst getName]: [$master getName] to [$larger getName] for [$net getName]"
     $driver_inst swapMaster $larger
     $driver_inst setPlacementStatus PLACED
     foreach iterm [$driver_inst getITerms] {
@@ -171,7 +221,7 @@ foreach line [split $report "\n"] {
     }
     incr resized
 }
-progress "$resized drivers sized up"
+progress "$resized drivers sized up, $split nets split"
 
 # The BUFx2 that delay the port and read registers of a bank drive up to 28 flops, and their sinks
 # see up to 76 ps of slew at TT against sign-off's 60. A BUFx4 of the slower RVT flavour sharpens
@@ -243,6 +293,53 @@ dict for {tree nets} $leaves {
     }
 }
 progress "$far_sinks far registers moved to a nearer leaf"
+
+# Delay the clock of the port registers that the tree clocks far ahead of their clock's mean
+# arrival. Sign-off holds every register on a port path within 50 ps of the mean arrival of all of
+# the clock's registers at each corner. In run closing-18 the tree clocked u_handoff.tap_cmd_data[3:0]
+# and tap_cmd_valid_reg 50 to 55 ps ahead of the core clock's mean at SS, on one leaf. A BUFx2
+# between the leaf and the early registers of that leaf clocks them later. The hold repair below
+# times the later edge.
+source $::env(FLOW_SCRIPTS)/port_clock.tcl
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delayed 0
+dict for {clock registers} [port_clock_registers] {
+    set mean [mean_clock_arrival $clock ss]
+    set groups [dict create]
+    foreach inst $registers {
+        set iterm [$inst findITerm CLK]
+        set offset [expr {[port_clock_arrival [pin_name_of $iterm] ss] - $mean}]
+        if {$offset < -35.0} {
+            dict lappend groups [[$iterm getNet] getName] $iterm
+            progress [format "  %s clocked %.1f ps ahead of the %s mean of %.1f ps at SS" \
+                [$inst getName] [expr {-$offset}] $clock $mean]
+        }
+    }
+    foreach leaf [lsort [dict keys $groups]] {
+        set iterms [dict get $groups $leaf]
+        set leaf_net [$block findNet $leaf]
+        set delayed_net [odb::dbNet_create $block eco_port_clock_net_$delayed]
+        $delayed_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $delay_buffer eco_port_clock_buffer_$delayed]
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $delayed_net
+            lassign [[$iterm getInst] getLocation] register_x register_y
+            incr x $register_x
+            incr y $register_y
+        }
+        [$buffer findITerm A] connect $leaf_net
+        [$buffer findITerm Y] connect $delayed_net
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        lappend touched $leaf_net $delayed_net
+        progress "  [llength $iterms] registers of $leaf behind eco_port_clock_buffer_$delayed"
+        incr delayed
+    }
+}
+progress "$delayed groups of early port registers delayed"
 
 # Read the constraints again now that the routed parasitics and the edited clock buffers are in.
 # The port budgets take the register nearest the mean clock arrival as their reference, and a

@@ -51,7 +51,7 @@ detail-route: global-route
 eco: detail-route
 	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
 	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
-	    $(FLOW_SCRIPTS)/eco_route.sh -- \
+	    $(FLOW_SCRIPTS)/eco_route.sh $(FLOW_SCRIPTS)/port_clock.tcl -- \
 	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && bash $(FLOW_SCRIPTS)/eco_route.sh'
 
