@@ -347,6 +347,8 @@ Floorplan
 
 The outline follows the synthesized netlist at 50% utilization and a 3:2 ratio with the long edge west. With ``COMPLEX_MULTIPLIERS = 3`` the first synthesis gave 10,564 um2 of standard cells and 9,784 um2 of macros, so the core is 164.4 um wide and 247.6 um high (40,698 um2) and the die 166.5 x 249.8 um (run place-cm3-01). The outline is fixed at RTL freeze. Coordinates below are the core's, from its south-west corner.
 
+The utilization is judged on the netlist as the floorplan stage hands it to placement. Since release 1.1 that stage first removes the synthesized buffers that drive no port (6,818 in release 1.1's netlist), the fanout trees that ABC builds before any cell has a place. Placement's electrical repair removed about as many of them before (6,750 in run signoff-04) and builds the trees again from the placed loads. With them removed, release 1.1's netlist starts at 49.67% in the frozen die (10,432 um2 of cells and 9,783 um2 of macros over 40,698 um2); with them it started at 50.89%, above the 50 +- 0.5% band, after the change for review item X7 had added about 176 um2 of cells. The buffers that drive a port stay, so that no two ports share a net.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
