@@ -32,6 +32,16 @@ proc pin_name_of {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# the first index from start at which neither the net nor the instance name is taken yet, so
+# that the second pass names its cells after the first pass's
+proc free_index {net_prefix inst_prefix start} {
+    set block [ord::get_db_block]
+    while {[$block findNet $net_prefix$start] ne "NULL" || [$block findInst $inst_prefix$start] ne "NULL"} {
+        incr start
+    }
+    return $start
+}
+
 proc lock_placement {status} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
@@ -176,8 +186,9 @@ foreach net $slow_nets {
         # the farther half of the loads, nearest first, with ties in name order
         set loads [lsort -integer -index 0 [lsort -index 1 $loads]]
         set far [lrange $loads [expr {[llength $loads] / 2}] end]
-        set far_net [odb::dbNet_create $block eco_split_net_$split]
-        set buffer [odb::dbInst_create $block $split_buffer eco_split_buffer_$split]
+        set index [free_index eco_split_net_ eco_split_buffer_ $split]
+        set far_net [odb::dbNet_create $block eco_split_net_$index]
+        set buffer [odb::dbInst_create $block $split_buffer eco_split_buffer_$index]
         set x 0
         set y 0
         foreach load $far {
@@ -193,7 +204,7 @@ foreach net $slow_nets {
         $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
         $buffer setPlacementStatus PLACED
         lappend touched $net $far_net
-        progress "  [$net getName]: [llength $far] of [llength $loads] loads moved to eco_split_buffer_$split"
+        progress "  [$net getName]: [llength $far] of [llength $loads] loads moved to eco_split_buffer_$index"
         incr split
         continue
     }
@@ -318,9 +329,10 @@ dict for {clock registers} [port_clock_registers] {
     foreach leaf [lsort [dict keys $groups]] {
         set iterms [dict get $groups $leaf]
         set leaf_net [$block findNet $leaf]
-        set delayed_net [odb::dbNet_create $block eco_port_clock_net_$delayed]
+        set index [free_index eco_port_clock_net_ eco_port_clock_buffer_ $delayed]
+        set delayed_net [odb::dbNet_create $block eco_port_clock_net_$index]
         $delayed_net setSigType CLOCK
-        set buffer [odb::dbInst_create $block $delay_buffer eco_port_clock_buffer_$delayed]
+        set buffer [odb::dbInst_create $block $delay_buffer eco_port_clock_buffer_$index]
         set x 0
         set y 0
         foreach iterm $iterms {
@@ -335,7 +347,7 @@ dict for {clock registers} [port_clock_registers] {
         $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
         $buffer setPlacementStatus PLACED
         lappend touched $leaf_net $delayed_net
-        progress "  [llength $iterms] registers of $leaf behind eco_port_clock_buffer_$delayed"
+        progress "  [llength $iterms] registers of $leaf behind eco_port_clock_buffer_$index"
         incr delayed
     }
 }
