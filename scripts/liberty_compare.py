@@ -67,9 +67,36 @@ def arcs(path):
     return found
 
 
+def kind(key):
+    """The arc's kind: clock to output, or the setup or hold constraint of an input"""
+    timing_type = key[2]
+    if timing_type.startswith("setup") or timing_type.startswith("recovery"):
+        return "setup"
+    if timing_type.startswith("hold") or timing_type.startswith("removal"):
+        return "hold"
+    return "clock to output"
+
+
+def summary(old, new):
+    """Median and range of the change by port group (the name without its index) and arc kind"""
+    groups = {}
+    for key in set(old) & set(new):
+        group = re.sub(r"\[\d+\]$", "", key[0])
+        groups.setdefault((group, kind(key)), []).append(new[key] - old[key])
+    print(f"{'ports':24s} {'arc':16s} {'arcs':>5s} {'median':>8s} {'least':>8s} {'most':>8s}")
+    for (group, arc), changes in sorted(groups.items()):
+        changes.sort()
+        middle = len(changes) // 2
+        median = changes[middle] if len(changes) % 2 else (changes[middle - 1] + changes[middle]) / 2
+        print(f"{group:24s} {arc:16s} {len(changes):5d} {median:+8.1f} {changes[0]:+8.1f} {changes[-1]:+8.1f}")
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[3] == "--summary":
+        summary(arcs(sys.argv[1]), arcs(sys.argv[2]))
+        return
     if len(sys.argv) != 4:
-        sys.exit("usage: liberty_compare.py OLD.lib NEW.lib THRESHOLD_PS")
+        sys.exit("usage: liberty_compare.py OLD.lib NEW.lib THRESHOLD_PS | --summary")
     old = arcs(sys.argv[1])
     new = arcs(sys.argv[2])
     threshold = float(sys.argv[3])
