@@ -3,7 +3,7 @@ Penstemon-RFE integration guide
 
 ``rfe`` is the reflection estimator of the receiver DSP, one flat ASAP7 block with 17 SRAM macros, clocked at 1.0 GHz on ``core_clk`` and 200 MHz on ``ring_clk``. This guide is for you if you place it in the switch chip. The ports and registers are described in the Penstemon-RFE interface guide, and the plan of the block in the Penstemon-RFE specification.
 
-Figures that come from a run name it. They come from run closing-16, a release run of release 1.1 (``runs/closing-15.rst``): ``make signoff`` on a clean clone of commit ``8cce197`` with an empty build folder built the stages up to detailed routing, and the same clone at the release commit ``71fd5e2``, whose only change is in the ECO stage, built the ECO, the final stage, the views, sign-off and the project checks. The release notes give the sign-off verdict. Figures marked as estimates rest on the typical-only views of the SRAM macros or on their assumed power, and the section Estimates lists them.
+Figures that come from a run name it. They come from run closing-20, a release run of release 1.1 (``runs/closing-19.rst``): ``make signoff`` on a clean clone of commit ``cc40a5f`` with an empty build folder built the stages up to detailed routing, and the same clone at the release commit ``a4893b5``, whose changes are in the ECO stage alone, built the ECO, the final stage, the views, sign-off and the project checks. The release notes give the sign-off verdict. Figures marked as estimates rest on the typical-only views of the SRAM macros or on their assumed power, and the section Estimates lists them.
 
 Placement and pins
 ------------------
@@ -35,7 +35,7 @@ The block is a rectangle of 166.536 x 249.750 um, 1.5 times as high as it is wid
      - south
      - M5, east of the ring pins
 
-The pins are spread evenly over their span, each on the nearest track of its layer. The tables below are generated from the abstract ``rfe.lef`` by ``make pin-table`` (``scripts/pin_table.py``), which you run again whenever the views change. The tables in this guide come from the abstract of run closing-16, and are identical to those of release 1.0's run closing-08.
+The pins are spread evenly over their span, each on the nearest track of its layer. The tables below are generated from the abstract ``rfe.lef`` by ``make pin-table`` (``scripts/pin_table.py``), which you run again whenever the views change. The tables in this guide come from the abstract of run closing-20, and are identical to those of release 1.0's run closing-08.
 
 .. include:: pin_table.rst
 
@@ -87,22 +87,22 @@ Your M8 grid runs east to west over the block and must join every strap that it 
      - chip's budget
      - left to the top
    * - VDD
-     - 0.64% (4.5 mV)
+     - 0.65% (4.6 mV)
      - 3%
-     - 2.36%
+     - 2.35%
    * - VSS
-     - 0.70% (4.9 mV)
+     - 0.65% (4.5 mV)
      - 3%
-     - 2.30%
+     - 2.35%
 
-The drop is that of sign-off in run closing-16, static and at the block's power in the bench workload at TT, which was 72.1 mW (estimate). The sign-off report gives 58.7 mW of it to the SRAM macros, counted from what their typical views state and the power assumed for each macro (3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro). The worst VDD node is the macro of bank A0 at (60.8, 217.7) um, and the worst VSS node is a clock tree buffer at (67.6, 9.7) um.
+The drop is that of sign-off in run closing-20, static and at the block's power in the bench workload at TT, which was 72.1 mW (estimate). The sign-off report gives 58.7 mW of it to the SRAM macros, counted from what their typical views state and the power assumed for each macro (3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro). The worst VDD and VSS nodes are both at the clock tree buffer ``clkbuf_leaf_24_core_clk_regs``, at (67.6, 10.5) and (67.6, 10.8) um.
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz. They are asynchronous to each other, and every crossing inside the block is synchronized, so your trees need no relation between them. The block builds its own tree from each clock pin. The tree clocks the SRAM macros ahead of their port and read registers, by at least 45 ps at FF, so that the macros' input hold is met without hold buffers.
 
-.. list-table:: Clock insertion delay in run closing-16 (ps)
+.. list-table:: Clock insertion delay in run closing-20 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -111,27 +111,27 @@ Clocks
      - TT
      - FF
    * - the ``core_clk`` register of mean arrival, early and late
-     - 316.5 and 372.6
-     - 243.2 and 283.7
-     - 202.3 and 234.6
+     - 297.4 and 349.0
+     - 225.3 and 263.2
+     - 186.8 and 215.0
    * - the ``core_clk`` sinks in the model, least to most
-     - 229.6 to 412.1
-     - 183.0 to 320.7
-     - 152.1 to 275.5
+     - 209.7 to 390.5
+     - 163.5 to 293.8
+     - 137.1 to 240.7
    * - the SRAM macros, earliest to latest (estimate)
-     - 266.9 to 320.0
+     - 237.5 to 287.7
      - not reported
-     - 163.1 to 200.2
+     - 148.4 to 188.6
    * - the ``ring_clk`` register of mean arrival, early and late
-     - 135.4 and 158.2
-     - 104.3 and 121.3
-     - 88.7 and 102.8
+     - 90.9 and 107.9
+     - 67.7 and 79.6
+     - 54.8 and 63.7
    * - the ``ring_clk`` sinks in the model, least to most
-     - 104.7 to 135.1
-     - 84.8 to 108.8
-     - 73.3 to 95.1
+     - 69.6 to 89.0
+     - 54.3 to 69.1
+     - 45.4 to 58.1
 
-The register of mean arrival is the one that the port budgets count from, timed in the functional mode with the 5% derate. The model rows are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``rfe_ss.lib``, ``rfe_tt.lib`` and ``rfe_ff.lib``, which carry no derate. The macro figures are those of the clock tree stage on placement parasitics, because the later stages report the macro clock only through the slack in the bank path table. At that stage every bank's macro was clocked 54.4 ps or more ahead of its port and read registers at FF.
+The register of mean arrival is the one that the port budgets count from, timed in the functional mode with the 5% derate. The model rows are the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``rfe_ss.lib``, ``rfe_tt.lib`` and ``rfe_ff.lib``, which carry no derate. The macro figures are those of the clock tree stage on placement parasitics, because the later stages report the macro clock only through the slack in the bank path table. At that stage every bank's macro was clocked 50.2 ps or more ahead of its port and read registers at FF.
 
 Your clock tree must allow for the block's insertion delay. It must reach ``core_clk`` and ``ring_clk`` of ``rfe`` earlier than your own registers by the block's arrival at its register of mean arrival, at the corner at which you balance. A tree builder that balances macro insertion delays reads the model's clock tree paths for this. Otherwise the block's registers are clocked late by the whole insertion delay, which comes out of your share of the output budgets and puts hold at risk at the block's inputs, whose minimum delay is 0 ps. The block was timed with a ``BUFx4_ASAP7_75t_L`` driving each clock pin, so you must drive each clock pin at least as strongly, from a buffer close to the pin.
 
@@ -225,9 +225,9 @@ The interface guide, section Resets, gives what each reset does to the links and
 Scan
 ----
 
-The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 are stitched after placement in vertical strips of equal count, from west to east in the order of their ports on the south edge, and chain 15 holds the ``ring_clk`` flip-flops alone. Every chain starts and ends on a register that a functional port reaches (for chains 0 to 14, input registers of the capture unit by the snapshot pins; for chain 15, output registers of the ring node), so the scan ports are clocked with the same latency as the functional ports, from whose mean the budgets count. Every chain stays on one clock, so no chain needs a lockup latch. The scan flip-flop has only an inverted output, so a chain inverts its data at every stage, and a chain of odd length delivers the pattern inverted.
+The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 are stitched after placement in vertical strips of equal count, from west to east in the order of their ports on the south edge, and chain 15 holds the ``ring_clk`` flip-flops alone. Every chain starts and ends on a register that a functional port reaches (in run closing-20, for chains 0 to 14, registers of the capture unit's drop length counter and of the handoff controller's status counters, the free ones nearest to each scan port; for chain 15, output registers of the ring node), so the scan ports are clocked with the same latency as the functional ports, from whose mean the budgets count. Every chain stays on one clock, so no chain needs a lockup latch. The scan flip-flop has only an inverted output, so a chain inverts its data at every stage, and a chain of odd length delivers the pattern inverted.
 
-.. list-table:: Scan chains of run closing-16
+.. list-table:: Scan chains of run closing-20
    :header-rows: 1
    :widths: 20 20 60
 

@@ -56,3 +56,8 @@ closing-13,2026-12-23,8cce197,signoff,-9.0,-9.0,10.0,0,,,86573,scan chain ends o
 closing-14,2026-12-23,8cce197,views,-7.2,-7.2,10.0,0,,,86573,second clone side by side with closing-13 from an empty build; byte-equal through detailed route and in the final DEF and netlist; GDS equal but for dates; stopped in the views
 closing-15,2026-12-24,71fd5e2,signoff,35.2,0,10.0,0,0,,86573,closing-13's build carried on at the release commit: ECO onward rebuilt with the SLVT swap (8 cells); SIGNOFF OPEN with only mutants (tool:) open; port skew 45.5 ps at SS
 closing-16,2026-12-24,71fd5e2,signoff,35.2,0,10.0,0,0,,86573,release 1.1 run: closing-14's build carried on at the release commit; final DEF netlist views equal to closing-15 and GDS equal but for dates; SIGNOFF OPEN with only mutants (tool:) open; release bars run on this build
+closing-17,2026-12-24,cc40a5f,signoff,23.6,0,10.0,0,,,86584,synthesized buffers removed at the floorplan (utilization 49.67%): make signoff from an empty build; ECO stopped once by the out-of-memory handler and run again from the kept route; sign-off electrical failed on net6142 (350 ps slew); stopped in sign-off
+closing-18,2026-12-24,cc40a5f,signoff,23.6,0,10.0,0,0,12469.5,86584,second clone side by side with closing-17 from an empty build; byte-equal through detailed route and in the final DEF and netlist; GDS equal but for dates; SIGNOFF FAIL on slew (net6142) and port register skew 54.7 ps
+closing-19,2026-12-24,a4893b5,signoff,23.2,0,10.0,0,0,12471.8,86616,closing-17's build carried on at the release commit: ECO onward rebuilt with the net split and the port register clock delay; SIGNOFF OPEN with only mutants (tool:) open; port skew 32.8 ps at SS
+closing-20,2026-12-24,a4893b5,signoff,23.2,0,10.0,0,0,12471.8,86616,release 1.1 run: closing-18's build carried on at the release commit; final DEF netlist views equal to closing-19 and GDS equal but for dates; SIGNOFF OPEN with only mutants (tool:) open; release bars run on this build
+closing-21,2026-12-24,82983a5,views,17.9,0,8.5,0,,,,release 1.0's commit rebuilt from an empty build to its views for the Liberty comparison; flow figures only; no sign-off; LEF hash equal to release 1.1's
