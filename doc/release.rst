@@ -4,9 +4,11 @@ Penstemon-RFE releases
 Release 1.1
 -----------
 
-Release 1.1 hands ``rfe`` to chip integration again, in the same frozen die of 166.536 x 249.750 um and with the same pins as release 1.0. It is built from commit ``71fd5e2``. It changes one function (design review item X7), makes the flow repeat, and holds the two fixes that its sign-off needed: the scan chain ends and the ECO's SLVT swap. Release 1.0 is described below, and its commit ``4ff05e6`` still builds from its own checkout.
+Release 1.1 hands ``rfe`` to chip integration again, in the same frozen die of 166.536 x 249.750 um and with the same pins as release 1.0. It is built from commit ``a4893b5``; the commits after it change only documents, run records and a report mode of ``scripts/liberty_compare.py`` that no stage runs. It changes one function (design review item X7), makes the flow repeat, and holds the fixes that its sign-off and the floorplan check needed: the scan chain ends, the ECO's SLVT swap, the removal of the synthesized buffers at the floorplan, and the ECO's net split and port register clock delay. Release 1.0 is described below, and its commit ``4ff05e6`` still builds from its own checkout (run closing-21).
 
-The block is not signed off. ``signoff run`` gives SIGNOFF OPEN with one open item, ``mutants`` (25 of 30 caught, 26 needed), whose pending reason starts with ``tool:``, and every other check passes. The release bars (``signoff run --release``) admit nothing open and give SIGNOFF FAIL on that item alone, with 27 checks passing. Of the project's own checks, nine pass, each with its bad case refused, and ``check-floorplan`` is open on its utilization item, listed in ``signoff/pending``.
+Release 1.1 was first declared from commit ``71fd5e2`` (runs closing-15 and closing-16), with the same sign-off verdict and with the project's floorplan check open on its utilization (50.89% in the frozen die). Commits ``cc40a5f`` to ``a4893b5`` close that item; the views of ``71fd5e2`` are superseded by those of this section.
+
+The block is not signed off. ``signoff run`` gives SIGNOFF OPEN with one open item, ``mutants`` (25 of 30 caught, 26 needed), whose pending reason starts with ``tool:``, and every other check passes. The release bars (``signoff run --release``) admit nothing open and give SIGNOFF FAIL on that item alone, with 27 checks passing. All ten of the project's own checks pass, each with its bad case refused.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -29,22 +31,22 @@ Changes from release 1.0
      - 30 cases in 12 runs; ``x7_long_handoffs`` and ``x7_alternate_timeouts`` fail on release 1.0's RTL
    * - repeatability
      - two runs of the same inputs differ from the clock tree stage on, by up to 15 ps of worst slack
-     - registers in name order and no ``optimize_mirroring``: two runs from empty build folders give byte-equal databases through detailed routing, a byte-equal final DEF and netlist, and a SPEF and GDS equal but for their dates (runs closing-13 to closing-16)
+     - registers in name order and no ``optimize_mirroring``: two runs from empty build folders give byte-equal databases through detailed routing, a byte-equal final DEF and netlist, and a GDS equal but for its dates (runs closing-17 to closing-20)
+   * - synthesized buffers
+     - removed by placement's repair, after the floorplan check has counted them
+     - removed at the floorplan, but for those that drive a port (6,818, commit ``cc40a5f``); utilization at the floorplan 50.46% in release 1.0, 49.67% in release 1.1 (50.89% with the buffers)
    * - scan chain ends
      - wherever the strip begins and ends, by the south edge
-     - on registers that a functional port reaches already, so the scan ports add no register to the port registers (commit ``8cce197``); port register skew at SS 42.8 ps in release 1.0, 59.8 ps in closing-09, 45.5 ps in release 1.1
+     - on registers that a functional port reaches already, so the scan ports add no register to the port registers (commit ``8cce197``)
    * - ECO
      - one pass on the detailed route's extraction; sign-off hold at FF +4.2 ps
-     - two passes on fresh extractions with pin buffers, and an SLVT swap of the logic cells on paths within the 15 ps setup margin after sizing (commit ``71fd5e2``, 8 cells in closing-16); hold at FF +10.0 ps
+     - two passes on fresh extractions with pin buffers; an SLVT swap of the logic cells on paths within the 15 ps setup margin after sizing (commit ``71fd5e2``); a slow net of more than 32 loads split, and a BUFx2 ahead of the port registers of a leaf clocked more than 35 ps ahead of the clock's mean (commits ``9346742`` and ``a4893b5``; one net and six leaves in closing-20); hold at FF +10.0 ps
    * - output ports
      - ``tap_cmd_data[15:11]`` buffered from the port net of ``tap_cmd_data[10]``
      - every output port has its own driver, and no net inside the block reads a port net
    * - peak unit clock tree
      - end buffers of 5 to 14 leaf buffers, 34 ps of skew on the worst setup path (run margins-01)
      - end buffers of more than ten leaf buffers split
-   * - floorplan utilization in the frozen die
-     - 50.46%
-     - 50.89%, above the 50 +- 0.5% band, listed in ``signoff/pending``
 
 Sign-off figures before and after (ps):
 
@@ -53,66 +55,69 @@ Sign-off figures before and after (ps):
 
    * - figure
      - release 1.0 (closing-08)
-     - release 1.1 (closing-16)
+     - release 1.1 (closing-20)
    * - setup at SS, ``func`` / ``shift``
      - +29.8 / +184.8
-     - +35.2 / +152.2
+     - +23.2 / +229.0
    * - setup at TT / FF, ``func``
      - +192.4 / +279.2
-     - +191.4 / +264.2
+     - +194.0 / +283.3
    * - hold at FF, ``func`` / ``shift``
      - +4.2 / +4.3
      - +10.0 / +10.0
    * - hold at SS / TT
      - +20.9 / +14.7
-     - +16.1 / +13.8
+     - +16.6 / +14.0
    * - port register skew at SS
      - 42.8
-     - 45.5
+     - 32.8
    * - clock pin slew at TT
      - 50.5
-     - 49.5
+     - 53.0
    * - least macro clock lead at FF after the tree
      - 52.9
-     - 54.4
+     - 50.2
    * - placed cells
      - 85,689
-     - 86,573
+     - 86,616
    * - static IR drop, VDD / VSS
      - 0.66% / 0.64%
-     - 0.64% / 0.70%
+     - 0.65% / 0.65%
    * - power at TT in the bench workload (estimate)
      - 72.0 mW
      - 72.1 mW
 
-The worst setup path at SS is ``u_peak.peaks_lane[1]`` into ``u_handoff.report_value[6][10]`` in ``func``. The ``shift`` figure is the asynchronous reset assertion from ``core_rst_n`` to ``tap_sts_ready`` under its port budget; it gives up 32.6 ps against release 1.0 because that output's own port buffer now stands between the AND with the reset synchronizer and the pin (runs/closing-09.rst, section Against release 1.0), and it has 152 ps left. The worst hold path at FF ends at ``u_engine.u_sequencer.nrm_rd`` in both modes, at the 10 ps that the ECO aims at.
+The worst setup path at SS is ``u_ring.access_addr[0]`` into ``u_ring.u_registers.table_word[6]`` in ``func``, 6.6 ps short of release 1.0's figure. With the synthesized buffers removed at the floorplan, placement's repair drives the ring register file's address decode through four buffers of fanout 21, 6, 58 and 50, and the capture register is clocked 61 ps ahead of the launch register (``runs/closing-17.rst``). The path has the margin that the target asks, and the ECO's setup sizing and SLVT swap act only within 15 ps of a miss, so it was left as it is. The ``shift`` figure is the reset assertion from ``core_rst_n`` to ``tap_cmd_valid`` under its port budget, 44.2 ps more than release 1.0's. The worst hold paths at FF end at the 10 ps that the ECO aims at in both modes. The macro clock lead at FF fell from 52.9 to 50.2 ps and stays above the 45 ps of R12, and the clock pin slew at TT rose from 50.5 to 53.0 ps against the limit of 60.
 
 Release runs
 ~~~~~~~~~~~~
 
-Runs closing-13 and closing-14 (``runs/closing-13.rst``): two clean clones of commit ``8cce197``, each with ``build/`` linked to its own empty folder under /var/cache and an empty home, ran ``make signoff`` side by side at the pinned thread counts. Every database up to detailed routing, the final DEF and netlist came out byte-equal, and the SPEF and GDS equal but for their dates. Sign-off of closing-13 passed the port register skew and failed one setup path by 9.0 ps (``snap_valid`` into ``u_capture.drop_length[13]``), which the ECO's sizing had not repaired.
+Runs closing-17 and closing-18 (``runs/closing-17.rst``): two clean clones of commit ``cc40a5f``, each with ``build/`` linked to its own empty folder under /var/cache and an empty home, ran ``make signoff`` side by side at the pinned thread counts. Every database up to detailed routing, the final DEF and netlist came out byte-equal, and the GDS equal but for its dates. Sign-off failed on slew at the far pins of one net of 89 loads (350 ps against 320) and on port register skew (54.7 ps against 50), which the ECO of ``9346742`` and ``a4893b5`` took on.
 
-Runs closing-15 and closing-16 (``runs/closing-15.rst``): the same two clones, moved to commit ``71fd5e2``, whose only change is the ECO stage's SLVT swap, ran ``make signoff`` again. The stages whose inputs' content was unchanged kept their databases, so synthesis to detailed routing are those of the empty-folder runs, and the ECO, the final stage, the views, sign-off and the project checks ran again. ``signoff run signoff/rfe.toml --release`` ran on closing-16's build. The two builds gave a byte-equal final DEF, netlist, LEF abstract, Liberty models and SDC files, a SPEF equal but for its date line, a GDS equal once its 158 date records are set to zero, and the same sign-off figures but for the bench's run time. The LEF abstract is byte-equal to release 1.0's, so the pin table is unchanged.
+Runs closing-19 and closing-20 (``runs/closing-19.rst``): the same two clones, moved to commit ``a4893b5``, whose changes from ``cc40a5f`` are in the ECO stage's scripts alone, ran ``make signoff`` again. The stages whose inputs' content was unchanged kept their databases, so synthesis to detailed routing are those of the empty-folder runs, and the ECO, the final stage, the views, sign-off and the project checks ran again. ``signoff run signoff/rfe.toml --release`` ran on closing-20's build. The two builds gave a byte-equal final DEF, netlist, LEF abstract, Liberty models and SDC files, a SPEF equal but for its date line, a GDS equal once its 175 date records are set to zero, and the same sign-off figures but for the bench's run time. The LEF abstract is byte-equal to release 1.0's, so the pin table is unchanged.
 
 .. code-block:: text
 
    SIGNOFF OPEN rfe (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   checks: 9 passed, 1 open, 0 failed
+   checks: 10 passed, 0 open, 0 failed
    SIGNOFF FAIL rfe (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The last line is the release bars. The lock check found no locked copy beside the clone, so it was not applicable there, and ``check-floorplan`` is the open project check.
+The last line is the release bars. The lock check found no locked copy beside the clone, so it was not applicable there.
+
+Run closing-21 (``runs/closing-21.rst``) rebuilt release 1.0's commit ``82983a5`` (documents after ``4ff05e6`` only) to its views, for the comparison of the Liberty port arcs.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-* The release build was not made from an empty folder at ``71fd5e2`` itself: its stages up to detailed routing come from the empty-folder runs at ``8cce197``, whose inputs to those stages are the same files byte for byte, as the content stamps show.
-* The Liberty port arcs were compared with release 1.0's for the candidate ``c0504cf`` (``runs/closing-09.rst``), not for the release build, because release 1.0's views were not on the machine that built closing-16. The changes since that candidate move the ``scan_in`` and ``scan_out`` arcs (the chain ends) and the ``snap_valid`` arcs (the SLVT port buffer); they were not measured against release 1.0.
+* The release build was not made from an empty folder at ``a4893b5`` itself: its stages up to detailed routing come from the empty-folder runs at ``cc40a5f``, whose inputs to those stages are the same files byte for byte, as the content stamps show.
+* The Liberty port arcs are compared with those of release 1.0's commit rebuilt in run closing-21, not with closing-08's own views, which were not on the machine. Each port group's change is split into the clock tree's insertion delay and the data path, and the causes that were traced are named in ``runs/closing-21.rst``; the cause of each single arc was not traced.
+* Sign-off was not run on the release 1.0 rebuild.
 * The items of release 1.0's list below (dynamic IR drop, SRAM views, DRC windows, antenna rules, Liberty interpolation, the engine gate proof's two argued steps) hold for release 1.1 as well.
 
 Building the release
 ~~~~~~~~~~~~~~~~~~~~
 
-Check out ``71fd5e2``, link ``build/`` to an empty folder, and run ``make signoff``. It takes about two and a half hours on eight threads and ends with the sign-off verdict and the project checks. The views are then in ``build/views/``, listed under Contents below.
+Check out ``a4893b5``, link ``build/`` to an empty folder, and run ``make signoff``. It takes about two and a half hours on eight threads and ends with the sign-off verdict and the project checks. The views are then in ``build/views/``, listed under Contents below.
 
 Release 1.0
 -----------

@@ -67,7 +67,8 @@ The release bars on closing-20's build:
 
 .. code-block:: text
 
-{release_lines}
+   FAIL  mutants      1 of 2 items passed, 1921 s
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Sign-off timing (ps), the same in both runs
    :header-rows: 1
