@@ -6,6 +6,14 @@ load_stage $results/3_1_global.odb $::env(FLOW_SDC)
 # stitch the scan chains ahead of repair, which buffers scan_en
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Buffer the ports here, so that repair, the clock tree and both routers see the buffers.
+set block [ord::get_db_block]
+set port_buffer_prefix port_
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+
+# spare clusters, kept to the end
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

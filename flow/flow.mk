@@ -54,7 +54,7 @@ place-ci: floorplan
 place: place-ci
 	@STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) detail_place $(PLACED_ODB) \
 	    $(FLOW_DIR)/stamps/global_place.hash $(STAGE_INPUTS) $(FLOW_SCRIPTS)/detail_place.tcl \
-	    $(FLOW_SCRIPTS)/scan_stitch.tcl -- \
+	    $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/spares.tcl -- \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl
 
 # functional and shift timing of the placed block at SS

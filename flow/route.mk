@@ -27,6 +27,7 @@ global-route: cts
 
 ROUTE_ODB = $(RESULTS)/5_2_route.odb
 ECO_ODB = $(RESULTS)/5_3_eco.odb
+VT_ODB = $(RESULTS)/5_4_vt.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 # Detailed routing is most of the run, so it takes eight threads.
@@ -38,7 +39,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: detail-route eco final gds layout-picture
+.PHONY: detail-route eco vt-swap final gds layout-picture leakage
 
 # detailed route within the guides, reserved M7 tracks still blocked
 detail-route: global-route
@@ -51,14 +52,21 @@ detail-route: global-route
 eco: detail-route
 	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
 	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
-	    $(FLOW_SCRIPTS)/eco_route.sh $(FLOW_SCRIPTS)/port_clock.tcl -- \
+	    $(FLOW_SCRIPTS)/eco_route.sh $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/port_buffers.tcl -- \
 	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && bash $(FLOW_SCRIPTS)/eco_route.sh'
 
+# cells with slack moved to their RVT twins, wires kept
+vt-swap: eco
+	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) vt_swap $(VT_ODB) \
+	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/vt_swap.tcl -- \
+	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c 'ECO_EXTRACT=5_3_eco $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/vt_swap.tcl'
+
 # fill, final views and timing on extracted parasitics
-final: eco
+final: vt-swap
 	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) final $(FINAL_ODB) \
-	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
+	    $(FLOW_DIR)/stamps/vt_swap.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
 	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl && \
 	    $(call MODE_TIMING,final,6_final.odb,spef)'
 
@@ -79,3 +87,10 @@ layout-picture: final
 	    $(FLOW_DIR)/stamps/final.hash $(FLOW_SCRIPTS)/layout_picture.tcl $(RFE_ROOT)/scripts/small_picture.py -- \
 	    sh -c 'env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/layout_picture.tcl && \
 	    python3 $(RFE_ROOT)/scripts/small_picture.py $(RESULTS)/6_final_density.txt $(RESULTS)/6_final_small.png'
+
+# leakage at SS and TT by flavour, of the final block or of LEAKAGE_ODB
+LEAKAGE_ODB ?= $(FINAL_ODB)
+leakage:
+	@mkdir -p $(FLOW_DIR)/reports
+	LEAKAGE_DB=$(LEAKAGE_ODB) LEAKAGE_REPORT=$(FLOW_DIR)/reports/leakage.txt FLOW_THREADS=2 $(OPENROAD) $(FLOW_SCRIPTS)/leakage.tcl
+	@cat $(FLOW_DIR)/reports/leakage.txt

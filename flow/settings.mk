@@ -24,6 +24,13 @@ export M7_STRAP_PITCH = 10.752
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_TIMING_DRIVEN = 1
+# spare clusters, placed after global placement
+export SPARE_CLUSTER = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI21x1:1 XOR2x1:1 AND2x2:1 BUFx4:1 SDFHx1:2
+export SPARE_TIE = TIELOx1
+export SPARE_SHARE_PLANNED = 0.01
+# coverage that the final block must keep
+export SPARE_SHARE = 0.008
+export SPARE_MAX_DISTANCE = 25.0
 
 # routing
 export MIN_ROUTING_LAYER = M2

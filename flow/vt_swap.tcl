@@ -1,0 +1,207 @@
+# Threshold voltage recovery
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+# Time the functional mode on the ECO's routed wires, as sign-off binds it at SS and FF. A trial
+# on a placed block (VT_SWAP_FROM=3_place) estimates its wires instead.
+set source [expr {[info exists ::env(VT_SWAP_FROM)] ? $::env(VT_SWAP_FROM) : "5_3_eco"}]
+set target [expr {[info exists ::env(VT_SWAP_TO)] ? $::env(VT_SWAP_TO) : "5_4_vt"}]
+set sdc $::env(RFE_ROOT)/constraints/rfe_func.sdc
+set ::clock_tree_built [string match 5_* $source]
+load_corners $results/$source.odb $sdc
+if {[string match 5_* $source]} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $results/$source.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
+read_constraints $sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+report_corner_timing vt_swap_start
+
+# Swapped cells keep at least this much setup slack at SS, 10 ps above the ECO's own margin,
+# because sign-off extracts the wires again, and the 10 ps of hold at FF that the ECO left. Slew
+# stays under the ECO's 300 ps.
+set setup_margin 25.0
+set hold_margin 10.0
+set_max_transition 300 [current_design]
+
+# Candidates: LVT and SLVT cells with an RVT twin of the same footprint, so that no wire moves.
+# The clock network keeps its cells, because its skew and the macros' clock lead were closed on
+# them. The spares and the port buffers keep theirs too, since the spares are LVT by plan and the
+# port buffers set the block's port timing.
+set candidates {}
+set skipped_clock 0
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_S?L$} $master _ASAP7_75t_R twin] || [$db findMaster $twin] eq "NULL"} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* $name] || [string match *port_buffer_* $name]} {
+        continue
+    }
+
+    # Keep the synchronizers fast, because their settling time is not in the setup slack.
+    if {[string match *sync* $name]} {
+        continue
+    }
+    set clock_network 0
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        if {[llength [get_property $pin clocks]]} {
+            set clock_network 1
+        }
+    }
+    if {$clock_network} {
+        incr skipped_clock
+        continue
+    }
+    lappend candidates [list $inst $master $twin $cell]
+}
+progress "[llength $candidates] candidates, $skipped_clock clock network cells kept"
+
+# the worst setup slack through a cell's data pins, in ps
+proc cell_slack {cell} {
+    set worst Inf
+    foreach pin [get_pins -of_objects $cell] {
+        if {[llength [get_property $pin clocks]]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# An RVT flop needs up to 3.4 ps more hold at FF than its LVT twin, and shift mode, which this
+# stage does not time, takes its clock reference up to 10 ps away from the functional one. A flop
+# is swapped only with 25 ps of functional hold at its data and scan inputs.
+proc hold_room {cell} {
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        return 1
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[llength [get_property $pin clocks]]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < 25.0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc swap_to {inst master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+# Put back the swapped cells on every setup or hold path under its margin and on every net whose
+# slew is over the limit, and keep them off later rounds.
+proc restore_failures {} {
+    global swapped frozen setup_margin hold_margin
+    set restored 0
+    while 1 {
+        set back {}
+        set paths [concat \
+            [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] \
+            [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
+                    continue
+                }
+                set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                if {[dict exists $swapped $name]} {
+                    lappend back $name
+                }
+            }
+        }
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -scenes ss -no_line_splits
+        set report [sta::redirect_string_end]
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)/(\S+)\s+.*\(VIOLATED\)} $line -> inst_name pin_name]} {
+                continue
+            }
+            set cell [get_cells -quiet $inst_name]
+            if {![llength $cell]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            foreach iterm [$net getITerms] {
+                set name [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal] && [dict exists $swapped $name]} {
+                    lappend back $name
+                }
+            }
+        }
+        set back [lsort -unique $back]
+        if {![llength $back]} {
+            return $restored
+        }
+        foreach name $back {
+            lassign [dict get $swapped $name] inst master
+            swap_to $inst $master
+            dict unset swapped $name
+            dict set frozen $name 1
+            incr restored
+        }
+    }
+}
+
+# Swap in rounds from the largest slack down, measuring each round before the next.
+set swapped {}
+set frozen {}
+foreach threshold {400 250 160 110 80 60 45 35} {
+    set round {}
+    foreach candidate $candidates {
+        lassign $candidate inst master twin cell
+        set name [$inst getName]
+        if {[dict exists $swapped $name] || [dict exists $frozen $name]} {
+            continue
+        }
+        if {[cell_slack $cell] >= $threshold && [hold_room $cell]} {
+            lappend round $candidate
+        }
+    }
+    foreach candidate $round {
+        lassign $candidate inst master twin cell
+        swap_to $inst $twin
+        dict set swapped [$inst getName] [list $inst $master]
+    }
+    set restored [restore_failures]
+    progress [format "slack %3d ps and above: %5d swapped, %4d restored, %6d RVT by this stage, setup at SS %.1f ps" \
+        $threshold [llength $round] $restored [dict size $swapped] [sta::worst_slack -max -corner ss]]
+}
+
+# what moved, by kind
+set flops 0
+foreach name [dict keys $swapped] {
+    if {[regexp {^(SDF|DFF)} [[[lindex [dict get $swapped $name] 0] getMaster] getName]]} {
+        incr flops
+    }
+}
+report_corner_timing ${target}_vt_swap
+set report [open $flow_dir/reports/${target}_vt_swap.txt w]
+puts $report "candidates [llength $candidates] swapped [dict size $swapped] flops $flops restored [dict size $frozen] clock_network_kept $skipped_clock"
+foreach name [lsort [dict keys $swapped]] {
+    puts $report "$name [lindex [dict get $swapped $name] 1]"
+}
+close $report
+progress "[dict size $swapped] cells moved to RVT ($flops flops), [dict size $frozen] kept after a failed round"
+
+write_db $results/$target.odb
+progress "wrote $target.odb"
