@@ -3,6 +3,7 @@
 # These targets read what the flow left and rebuild nothing. Point them at another stage with,
 # for example, make check-layout LAYOUT_ODB=build/flow/results/5_1_grt.odb.
 LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+SPARES_ODB ?= $(RESULTS)/6_final.odb
 ROUTED_DEF ?= $(RESULTS)/6_final.def
 RESET_NETLIST ?= $(RESULTS)/6_final.v
 ABSTRACT_LEF ?= $(RFE_ROOT)/build/views/rfe.lef
@@ -12,6 +13,7 @@ comma := ,
 SETTINGS = $(RFE_ROOT)/flow/settings.mk
 
 CHECK_LAYOUT = openroad -python -exit $(RFE_ROOT)/scripts/check_layout.py --settings $(SETTINGS)
+CHECK_SPARES = openroad -python -exit $(RFE_ROOT)/scripts/check_spares.py --settings $(SETTINGS)
 CHECK_M7 = python3 $(RFE_ROOT)/scripts/check_m7.py --settings $(SETTINGS)
 RESET_SIM = bash $(RFE_ROOT)/scripts/reset_sim.sh
 NEED = for file in $(1); do [ -f $$file ] || { echo "missing $$file, which the flow writes"; exit 2; }; done
@@ -22,7 +24,7 @@ REFUSED = grep -E '^(MISS|FAIL)|: (FAIL|ERROR)' $(1); \
     if [ $(2) -eq 1 ] && [ -z "$${missing:-}" ]; then echo "refused $(strip $(4))"; \
     else echo "accepted $(strip $(4)) (exit $(2)), log in $(1)"; exit 1; fi
 
-.PHONY: check-layout check-layout-bad check-m7 check-m7-bad reset-sim reset-sim-bad
+.PHONY: check-layout check-layout-bad check-spares check-spares-bad check-m7 check-m7-bad reset-sim reset-sim-bad
 
 # cell count, SLVT share, outline, utilization and supply pins of the routed database
 check-layout:
@@ -36,6 +38,19 @@ check-layout-bad:
 	    > $(CHECKS_DIR)/check_layout_bad.log 2>&1; \
 	status=$$?; $(call REFUSED,$(CHECKS_DIR)/check_layout_bad.log,$$status,\
 	    "size" "SLVT share" "database VDD and VSS pin counts",the database with 30% of its cells removed$(comma) 30% SLVT and a VSS pin missing)
+
+# spare clusters and their ties, placement, share and distance from the logic
+check-spares:
+	@$(call NEED,$(SPARES_ODB))
+	$(CHECK_SPARES) --odb $(SPARES_ODB)
+
+# The check must refuse a database whose clusters in a square of dense logic are removed.
+check-spares-bad:
+	@$(call NEED,$(SPARES_ODB)); mkdir -p $(CHECKS_DIR); \
+	$(CHECK_SPARES) --odb $(SPARES_ODB) --case $(CASES)/spares_region_removed.txt \
+	    > $(CHECKS_DIR)/check_spares_bad.log 2>&1; \
+	status=$$?; $(call REFUSED,$(CHECKS_DIR)/check_spares_bad.log,$$status,"spare distance",\
+	    the database without the spare clusters of a 60 x 60 um square of logic)
 
 # reserved M7 tracks in the routed DEF and in the abstract, and the abstract's supply pins
 check-m7:

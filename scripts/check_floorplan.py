@@ -269,15 +269,22 @@ def check_reserved_tracks(block, settings):
 
 def check_scan(block):
     flops = []
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if re.match(r"(DFF|SDF)", master):
-            flops.append((inst.getName(), master))
+        if not re.match(r"(DFF|SDF)", master):
+            continue
+        # Spare flops stay out of scan, so that an ECO can take one without restitching a chain.
+        if inst.getName().startswith("spare_"):
+            spares += 1
+            continue
+        flops.append((inst.getName(), master))
     scan = [name for name, master in flops if master.startswith("SDF")]
     synchronizers = [name for name, master in flops if name.startswith(RESET_SYNCHRONIZERS)]
     plain = [name for name, master in flops if not master.startswith("SDF") and not name.startswith(RESET_SYNCHRONIZERS)]
     item("scan cells", flops and not plain,
-         f"{len(scan)} scan cells of {len(flops)} flops, {len(synchronizers)} reset synchronizer flops kept" +
+         f"{len(scan)} scan cells of {len(flops)} flops, {len(synchronizers)} reset synchronizer flops kept, "
+         f"{spares} spare flops left out" +
          (f", plain flops {plain[:5]}" if plain else ""))
 
 

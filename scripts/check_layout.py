@@ -18,6 +18,8 @@ ASPECT_TOLERANCE = 0.01
 VT_SUFFIXES = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SL": "SLVT"}
 # master types left out of the cell count, and what the output calls them
 LEFT_OUT = {"CORE_SPACER": "fill and decap", "CORE_WELLTAP": "taps", "BLOCK": "macros"}
+# Spare cells and their ties are counted apart, because the size and SLVT share plan covers logic only.
+SPARE_PREFIX = "spare_"
 
 
 def read_block(path):
@@ -46,6 +48,14 @@ def area(inst, dbu):
 def counted(inst):
     kind = inst.getMaster().getType()
     return inst.isPlaced() and kind not in LEFT_OUT and not kind.startswith(("ENDCAP", "PAD", "COVER"))
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
+def logic(inst):
+    return counted(inst) and not is_spare(inst)
 
 
 def supply_pins(block):
@@ -79,15 +89,15 @@ def apply_case(db, block, path):
         if not fields:
             continue
         if fields[0] == "drop-cells" and len(fields) == 2:
-            # remove a share of the counted cells in name order, like a netlist that lost part of its logic
-            cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
+            # remove a share of the logic cells in name order, like a netlist that lost part of its logic
+            cells = sorted((inst for inst in block.getInsts() if logic(inst)), key=lambda inst: inst.getName())
             dropped = round(float(fields[1]) * len(cells))
             for inst in cells[:dropped]:
                 odb.dbInst_destroy(inst)
             print(f"case {path}:{number}: removed {dropped} of {len(cells)} cells", flush=True)
         elif fields[0] == "slvt" and len(fields) == 2:
-            # swap cells to their SLVT twin, in name order, up to the share given
-            cells = sorted((inst for inst in block.getInsts() if counted(inst)), key=lambda inst: inst.getName())
+            # swap logic cells to their SLVT twin, in name order, up to the share given
+            cells = sorted((inst for inst in block.getInsts() if logic(inst)), key=lambda inst: inst.getName())
             slvt = len([inst for inst in cells if vt_of(inst.getMaster()) == "SLVT"])
             wanted = round(float(fields[1]) * len(cells)) - slvt
             swapped = 0
@@ -120,24 +130,32 @@ def check_cells(block):
     counts = {}
     left_out = {}
     vts = {}
+    spares = {"spares": 0, "ties": 0}
+    spare_lvt = 0
     unplaced = 0
     for inst in block.getInsts():
         kind = inst.getMaster().getType()
         if not inst.isPlaced():
             unplaced += 1
-        elif counted(inst):
+        elif logic(inst):
             counts[kind] = counts.get(kind, 0) + 1
             vt = vt_of(inst.getMaster())
             vts[vt] = vts.get(vt, 0) + 1
+        elif counted(inst):
+            spares["ties" if kind.startswith("CORE_TIE") else "spares"] += 1
+            spare_lvt += vt_of(inst.getMaster()) == "LVT"
         else:
             name = LEFT_OUT.get(kind, kind.lower())
             left_out[name] = left_out.get(name, 0) + 1
     cells = sum(counts.values())
     if not cells:
         raise CannotCheck(f"no placed cell ({unplaced} unplaced), so the database is not a placed one")
-    note("cells counted", f"{cells} placed standard cells (" +
+    note("cells counted", f"{cells} placed logic cells (" +
          ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + "), left out " +
-         ", ".join(f"{count} {name}" for name, count in sorted(left_out.items())) + f", {unplaced} unplaced")
+         ", ".join(f"{count} {name}" for name, count in sorted(left_out.items())) +
+         f", {sum(spares.values())} {SPARE_PREFIX}* cells, {unplaced} unplaced")
+    note("spare cells", f"{spares['spares']} spares and {spares['ties']} ties named {SPARE_PREFIX}*, "
+         f"{spare_lvt} of them LVT, left out of the size and SLVT share")
     ratio = cells / SIZE_TARGET
     low, high = round(SIZE_TARGET * (1 - SIZE_TOLERANCE)), round(SIZE_TARGET * (1 + SIZE_TOLERANCE))
     item("size", abs(ratio - 1) <= SIZE_TOLERANCE,
@@ -160,19 +178,23 @@ def check_outline(block):
 
     # utilization as a figure, since 50% is only the floorplan's starting value
     core = block.getCoreArea()
-    sums = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    sums = {"cells": 0.0, "spares": 0.0, "taps": 0.0, "macros": 0.0}
     for inst in block.getInsts():
         kind = inst.getMaster().getType()
         if kind == "BLOCK":
             sums["macros"] += area(inst, dbu)
         elif kind == "CORE_WELLTAP":
             sums["taps"] += area(inst, dbu)
-        elif counted(inst):
+        elif logic(inst):
             sums["cells"] += area(inst, dbu)
+        elif counted(inst):
+            sums["spares"] += area(inst, dbu)
     core_area = core.dx() * core.dy() / dbu / dbu
     note("final utilization", f"{100 * sum(sums.values()) / core_area:.1f}% (" +
          " + ".join(f"{value:.0f} um2 {name}" for name, value in sums.items()) +
          f" over {core_area:.0f} um2 of core), 50% at the floorplan")
+    note("final utilization without spares", f"{100 * (sum(sums.values()) - sums['spares']) / core_area:.1f}%, "
+         f"spares and their ties {100 * sums['spares'] / core_area:.2f}% of the core")
 
 
 def check_supply(block, settings):

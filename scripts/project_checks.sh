@@ -31,6 +31,7 @@ check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/results/6_f
 check reset-sim reset-sim reset-sim-bad
 check check-floorplan check-floorplan-final
 check check-layout check-layout check-layout-bad
+check check-spares check-spares check-spares-bad
 check check-m7 check-m7 check-m7-bad
 check bank-paths bank-paths bank-paths-bad
 check liberty-check liberty-check liberty-check-bad

@@ -164,7 +164,9 @@ def netlist_ports(netlist):
     body = text[len(header):text.index("endmodule")]
     for direction, width, name in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\\\[\]]+)\s*;", body, re.M):
         ports[name] = (direction, width)
-    flops = {plain(name) for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", body, re.M)}
+    # Spare flops stay off the chains until an ECO takes one, so they are not scan flops here.
+    flops = {plain(name) for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", body, re.M)
+             if not plain(name).startswith("spare_")}
     return ports, flops
 
 

@@ -1,0 +1,334 @@
+# Spare cell check
+
+import argparse
+import os
+import re
+import sys
+
+import numpy
+import odb
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from m7_rules import CannotCheck, item, misses, read_settings  # noqa: E402
+
+SPARE_SETTINGS = ("SPARE_CLUSTER", "SPARE_TIE", "SPARE_MAX_DISTANCE", "SPARE_SHARE")
+LVT = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"spare_(\d{2,})_([A-Za-z0-9]+)_(\d+)")
+TIE_OUTPUT = "L"
+LEGAL = ("PLACED", "FIRM", "LOCKED")
+NOT_LOGIC = ("BLOCK", "CORE_SPACER", "CORE_WELLTAP")
+# logic cells measured per pass, so that the distance matrix stays near 10 MB
+CHUNK = 8192
+
+
+class Plan:
+    def __init__(self, path):
+        settings = read_settings(path)
+        missing = [name for name in SPARE_SETTINGS if name not in settings]
+        if missing:
+            raise CannotCheck(f"{path} lacks {', '.join(missing)}")
+        self.kinds = {}
+        for field in settings["SPARE_CLUSTER"].split():
+            match = re.fullmatch(r"([A-Za-z0-9]+):([1-9]\d*)", field)
+            if not match or match.group(1) in self.kinds:
+                raise CannotCheck(f"SPARE_CLUSTER entry {field} is not a new KIND:COUNT")
+            self.kinds[match.group(1)] = int(match.group(2))
+        self.tie = settings["SPARE_TIE"]
+        if not self.kinds or not re.fullmatch(r"[A-Za-z0-9]+", self.tie) or self.tie in self.kinds:
+            raise CannotCheck(f"SPARE_CLUSTER {settings['SPARE_CLUSTER']!r} and SPARE_TIE {self.tie!r} "
+                              "do not give a cluster")
+        try:
+            self.distance = float(settings["SPARE_MAX_DISTANCE"])
+            self.share = float(settings["SPARE_SHARE"])
+        except ValueError as error:
+            raise CannotCheck(f"spare setting is not a number: {error}")
+
+        # member names within a cluster, and the master each must have
+        self.members = {f"{kind}_{index}": kind + LVT for kind, count in self.kinds.items() for index in range(count)}
+        self.members[f"{self.tie}_0"] = self.tie + LVT
+
+
+def read_block(path):
+    if not os.path.isfile(path):
+        raise CannotCheck(f"no database at {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CannotCheck(f"{path} holds no design")
+    return chip.getBlock()
+
+
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+def centre(inst, dbu):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def find_clusters(block):
+    """Spare instances by cluster number, as {number: {member: inst}}, and the spare_* names that fit no cluster."""
+    clusters = {}
+    strays = []
+    for inst in block.getInsts():
+        if not is_spare(inst):
+            continue
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match:
+            clusters.setdefault(match.group(1), {})[f"{match.group(2)}_{match.group(3)}"] = inst
+        else:
+            strays.append(inst.getName())
+    return clusters, strays
+
+
+def cluster_centres(block, clusters):
+    dbu = block.getDbUnitsPerMicron()
+    centres = {}
+    for number, members in clusters.items():
+        points = [centre(inst, dbu) for inst in members.values()]
+        centres[number] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return centres
+
+
+def apply_case(block, path):
+    """Edits that the case file names, made to the database in memory only."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CannotCheck(f"cannot read case: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if fields[0] == "drop-region" and len(fields) == 5:
+            # remove the clusters whose centre lies in the rectangle, given in die coordinates (um)
+            x0, y0, x1, y1 = (float(field) for field in fields[1:])
+            clusters, _ = find_clusters(block)
+            centres = cluster_centres(block, clusters)
+            dropped = sorted(cluster for cluster, (x, y) in centres.items() if x0 <= x <= x1 and y0 <= y <= y1)
+            # clear dont_touch first, because odb refuses to destroy or disconnect a marked object
+            cells = 0
+            for cluster in dropped:
+                net = block.findNet(f"spare_{cluster}_tie")
+                if net is not None:
+                    net.setDoNotTouch(False)
+                for inst in clusters[cluster].values():
+                    inst.setDoNotTouch(False)
+                    odb.dbInst_destroy(inst)
+                    cells += 1
+                if net is not None:
+                    odb.dbNet_destroy(net)
+            if not dropped:
+                raise CannotCheck(f"{path}:{number}: no cluster centre in ({x0}, {y0}) to ({x1}, {y1})")
+            print(f"case {path}:{number}: removed {len(dropped)} of {len(clusters)} clusters ({cells} cells), "
+                  f"numbers {' '.join(dropped)}", flush=True)
+        else:
+            raise CannotCheck(f"{path}:{number}: unknown edit {line.strip()}")
+
+
+def check_clusters(plan, clusters, strays):
+    # cells of each kind over the block
+    totals = {}
+    for members in clusters.values():
+        for member in members:
+            kind = member.rsplit("_", 1)[0]
+            totals[kind] = totals.get(kind, 0) + 1
+    print("spare cells by kind", flush=True)
+    print(f"  {'kind':<12} {'per cluster':>11} {'in block':>9}", flush=True)
+    for kind, count in list(plan.kinds.items()) + [(plan.tie, 1)]:
+        print(f"  {kind:<12} {count:>11} {totals.get(kind, 0):>9}", flush=True)
+    for kind in sorted(set(totals) - set(plan.kinds) - {plan.tie}):
+        print(f"  {kind:<12} {0:>11} {totals[kind]:>9}", flush=True)
+    print(f"  {'clusters':<12} {'':>11} {len(clusters):>9}", flush=True)
+
+    # members and masters of each cluster
+    problems = [f"no instance matches spare_*_{kind}_*" for kind in list(plan.kinds) + [plan.tie]
+                if not totals.get(kind)]
+    if not clusters and not strays:
+        problems = ["no instance matches spare_*"]
+    problems += [f"{name} fits no cluster name" for name in sorted(strays)]
+    incomplete = set()
+    for cluster, members in sorted(clusters.items()):
+        wrong = [f"spare_{cluster}_{member} missing" for member in sorted(set(plan.members) - set(members))]
+        for member, inst in sorted(members.items()):
+            master = inst.getMaster().getName()
+            if member not in plan.members:
+                wrong.append(f"spare_{cluster}_{member} ({master}) not in the cluster plan")
+            elif master != plan.members[member]:
+                wrong.append(f"spare_{cluster}_{member} is {master}, not {plan.members[member]}")
+        if wrong:
+            incomplete.add(cluster)
+            problems += wrong
+    item("spare clusters complete", clusters and not problems,
+         f"{len(clusters) - len(incomplete)} of {len(clusters)} clusters hold exactly their {len(plan.members)} "
+         "planned cells" + (f", problems {problems[:5]}" if problems else "")
+         + (f" and {len(problems) - 5} more" if len(problems) > 5 else ""))
+
+
+def check_ties(plan, block, clusters):
+    tied = inputs = 0
+    open_outputs = outputs = 0
+    wrong_inputs = []
+    used_outputs = []
+    net_problems = []
+    bad_nets = set()
+    for cluster, members in sorted(clusters.items()):
+        tie_name = f"spare_{cluster}_tie"
+        net = block.findNet(tie_name)
+        tie = members.get(f"{plan.tie}_0")
+        names = {inst.getName() for inst in members.values()}
+
+        # tie net driven by the cluster's own tie cell alone
+        problems = []
+        if net is None:
+            problems.append(f"{tie_name} missing")
+        else:
+            drivers = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+                       if iterm.getIoType() in ("OUTPUT", "INOUT")]
+            if drivers != [f"spare_{cluster}_{plan.tie}_0/{TIE_OUTPUT}"]:
+                problems.append(f"{tie_name} driven by {drivers or 'nothing'}")
+            if net.getBTerms():
+                problems.append(f"{tie_name} reaches port {net.getBTerms()[0].getName()}")
+            strangers = [iterm.getInst().getName() for iterm in net.getITerms()
+                         if iterm.getInst().getName() not in names]
+            if strangers:
+                problems.append(f"{tie_name} reaches cells outside its cluster {strangers[:3]}")
+        if problems:
+            bad_nets.add(cluster)
+            net_problems += problems
+
+        # spare inputs on the tie net, outputs open
+        for inst in members.values():
+            if inst is tie:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                connected = iterm.getNet()
+                if iterm.getIoType() == "INPUT":
+                    inputs += 1
+                    if connected is not None and connected.getName() == tie_name:
+                        tied += 1
+                    else:
+                        wrong_inputs.append(f"{pin} on {connected.getName() if connected else 'no net'}")
+                else:
+                    outputs += 1
+                    if connected is None:
+                        open_outputs += 1
+                    else:
+                        used_outputs.append(f"{pin} on {connected.getName()}")
+
+    item("spare inputs tied", inputs and not wrong_inputs,
+         f"{tied} of {inputs} spare input pins on their own cluster's tie net"
+         + (f", wrong {sorted(wrong_inputs)[:5]}" if wrong_inputs else ""))
+    item("spare tie nets", clusters and not net_problems,
+         f"{len(clusters) - len(bad_nets)} of {len(clusters)} tie nets driven by their own {plan.tie} "
+         f"pin {TIE_OUTPUT} alone and reaching only their cluster"
+         + (f", problems {net_problems[:5]}" if net_problems else ""))
+    item("spare outputs open", outputs and not used_outputs,
+         f"{open_outputs} of {outputs} spare output pins unconnected"
+         + (f", connected {sorted(used_outputs)[:5]}" if used_outputs else ""))
+
+
+def check_placement(block, clusters):
+    insts = [inst for members in clusters.values() for inst in members.values()]
+    loose = [f"{inst.getName()} {inst.getPlacementStatus()}" for inst in insts
+             if inst.getPlacementStatus() not in LEGAL]
+    item("spares placed", insts and not loose, f"{len(insts) - len(loose)} of {len(insts)} spare and tie cells "
+         f"{'/'.join(LEGAL)}" + (f", not placed {loose[:5]}" if loose else ""))
+
+    # dont_touch on the cells and on the tie nets
+    free = [inst.getName() for inst in insts if not inst.isDoNotTouch()]
+    nets = [block.findNet(f"spare_{cluster}_tie") for cluster in clusters]
+    nets = [net for net in nets if net is not None]
+    free_nets = [net.getName() for net in nets if not net.isDoNotTouch()]
+    item("spares dont_touch", insts and not free and not free_nets,
+         f"{len(insts) - len(free)} of {len(insts)} cells and {len(nets) - len(free_nets)} of {len(nets)} tie nets "
+         "marked" + (f", unmarked {(free + free_nets)[:5]}" if free or free_nets else ""))
+
+
+def logic_cells(block):
+    dbu = block.getDbUnitsPerMicron()
+    names = []
+    points = []
+    for inst in block.getInsts():
+        if inst.isPlaced() and inst.getMaster().getType() not in NOT_LOGIC and not is_spare(inst):
+            names.append(inst.getName())
+            points.append(centre(inst, dbu))
+    if not names:
+        raise CannotCheck("no placed logic cell, so the database is not a placed one")
+    return names, numpy.array(points)
+
+
+def check_share(plan, clusters, logic):
+    spares = sum(1 for members in clusters.values() for member in members
+                 if member.rsplit("_", 1)[0] in plan.kinds)
+    share = spares / logic
+    item("spare share", share >= plan.share,
+         f"{spares} spares (ties aside) over {logic} logic cells, {share:.2%}, at least {plan.share:.2%}")
+
+
+def check_distance(plan, block, clusters, names, points):
+    if not clusters:
+        item("spare distance", False, f"no cluster, so none of {len(names)} logic cells is within "
+             f"{plan.distance} um of one")
+        return
+    numbers = sorted(clusters)
+    centres = cluster_centres(block, clusters)
+    sites = numpy.array([centres[number] for number in numbers])
+    nearest = numpy.empty(len(points))
+    which = numpy.empty(len(points), dtype=int)
+    for start in range(0, len(points), CHUNK):
+        part = points[start:start + CHUNK]
+        squares = ((part[:, None, :] - sites[None, :, :]) ** 2).sum(axis=2)
+        which[start:start + CHUNK] = squares.argmin(axis=1)
+        nearest[start:start + CHUNK] = numpy.sqrt(squares.min(axis=1))
+    worst = int(nearest.argmax())
+    over = int((nearest > plan.distance).sum())
+    x, y = points[worst]
+    item("spare distance", over == 0,
+         f"largest {nearest[worst]:.2f} um from {names[worst]} at ({x:.2f}, {y:.2f}) to cluster "
+         f"{numbers[which[worst]]}, 99th percentile {numpy.percentile(nearest, 99):.2f} um, "
+         f"{over} of {len(names)} logic cells beyond {plan.distance} um")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/results/6_final.odb"), help="final database")
+    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--case", help="case file of edits made in memory before the check")
+    args = parser.parse_args()
+    try:
+        plan = Plan(args.settings)
+        print(f"cluster plan: {' '.join(f'{kind}:{count}' for kind, count in plan.kinds.items())} "
+              f"and {plan.tie}, {len(plan.members)} cells", flush=True)
+        print(f"database {args.odb}", flush=True)
+        block = read_block(args.odb)
+        if args.case:
+            apply_case(block, args.case)
+        clusters, strays = find_clusters(block)
+        print(f"found {sum(len(members) for members in clusters.values()) + len(strays)} spare_* instances "
+              f"in {len(clusters)} clusters", flush=True)
+        check_clusters(plan, clusters, strays)
+        check_ties(plan, block, clusters)
+        check_placement(block, clusters)
+        names, points = logic_cells(block)
+        check_share(plan, clusters, len(names))
+        check_distance(plan, block, clusters, names, points)
+    except CannotCheck as error:
+        print(f"FAIL cannot check: {error}", flush=True)
+        sys.exit(2)
+    except Exception as error:  # a crash must never read as a pass or a miss
+        print(f"FAIL cannot check: {type(error).__name__}: {error}", flush=True)
+        sys.exit(2)
+    if misses:
+        print(f"FAIL {len(misses)} misses: {', '.join(misses)}", flush=True)
+        sys.exit(1)
+    print("PASS spare cells", flush=True)
+
+
+main()
