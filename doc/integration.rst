@@ -97,6 +97,8 @@ Your M8 grid runs east to west over the block and must join every strap that it 
 
 The drop is that of sign-off in run closing-20, static and at the block's power in the bench workload at TT, which was 72.1 mW (estimate). The sign-off report gives 58.7 mW of it to the SRAM macros, counted from what their typical views state and the power assumed for each macro (3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro). The worst VDD and VSS nodes are both at the clock tree buffer ``clkbuf_leaf_24_core_clk_regs``, at (67.6, 10.5) and (67.6, 10.8) um.
 
+The block carries no decap cells. Its free sites hold plain filler, because the flow has no dynamic voltage drop analysis to size decoupling against and the kit's decap cells have not been taken through the block's DRC and LVS. The block's dynamic drop is not analysed, so you must provide the decoupling that its switching needs, at the top or in your package, and judge it with the block's activity in your own analysis.
+
 Clocks
 ------
 

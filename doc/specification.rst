@@ -380,6 +380,63 @@ The utilization is judged on the netlist as the floorplan stage hands it to plac
 
 Every fakeram has its pins on its west edge, on M4, so each faces the logic that it serves, and no macro is turned by 90 degrees. Each macro has a 2 um keep-out. The snapshot pins (265) take the west edge beside the capture banks on M4 and M6 and cross the banks on M6, the only horizontal layer above the macros that the block may use. The tap pins (68) take the west edge's northern quarter. The ring pins (132) take the south edge's western half, with scan, clocks and resets (38) east of them.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port meets the logic through a buffer of its own, so that a port's timing and pin capacitance do not follow the logic behind it. The detailed placement stage adds them after scan stitching and before electrical repair, so that repair, the clock tree and both routers see them. An input's buffer is a BUFx6f at the centre of its loads, which leaves the long wire from the edge to the outside driver, and an output's buffer stands at its pin. A port counts as buffered when one buffer or inverter is all that it drives, and an output when one buffer or inverter drives it and nothing else in the block reads its net. Clock ports are left to the clock tree.
+
+The buffers are named ``port_buffer_N`` and drive or are driven by ``port_net_N``. Repair may size them, and the clock tree stage's hold repair may put a delay buffer between a scan input and its port buffer, so they carry no dont_touch. The ECO checks every port again and buffers any that lost its buffer on the way, as ``eco_port_buffer_N``. A run record that finds such a buffer says why.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix change only the metal layers. They stand in clusters, each sized for the fixes that the block's control logic would need: a next-state term of the handoff controller or the sequencer, an enabled bit of the ring registers, a compare or guard term of the peak picker, and the gating of a valid or ready in the capture unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - cell
+     - count
+     - typical use
+   * - INVx2
+     - 2
+     - an inversion, or an inverter pair that delays a hold path
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - gating and decoding
+   * - AOI22x1
+     - 1
+     - a 2:1 multiplexer with an inverted output, such as a register's enable
+   * - OAI21x1
+     - 1
+     - a set or clear term of a state bit
+   * - XOR2x1
+     - 1
+     - a counter bit or an equality compare
+   * - AND2x2
+     - 1
+     - a qualifying term with some drive
+   * - BUFx4
+     - 1
+     - drive for a long or heavily loaded net
+   * - SDFHx1
+     - 2
+     - a state bit, or a delayed copy of one, with the scan input of every other flop of the block
+   * - TIELOx1
+     - 1
+     - holds every spare input of the cluster at 0
+
+The 13 spares of a cluster are LVT, so that a fix on a 1 GHz path can meet timing. Every input, a flop's D, SI, SE and CLK included, is on the cluster's tie net, and every output is left open. A spare flop's clock is held low, so that it draws no clock power and loads no clock net. A fix that uses one connects its CLK to a leaf net of the same clock and the same clock gate as the registers that the fix joins (``port_clk`` for the capture unit's port registers, ``ring_clk`` only inside the ring node's ring side), never simply to the nearest leaf, and is timed again with that leaf's added load. The flops have no reset pin, since every reset of the block is synchronous, so a fix builds its reset into the D term. An unused spare flop is on no chain. A fix that uses one also connects its SI and SE into the nearest chain of the same clock, which is a metal-only change too, and the chain lengths in the scan checks are updated with it.
+
+A stage right after global placement creates the clusters. Their number is 1% of the logic cells at that point divided by 13 (62 clusters and 806 spares for release 1.1's netlist). The first five clusters are seeded at the centre of the cells of the handoff controller (``u_handoff``), the sequencer (``u_engine.u_sequencer``), the ring registers (``u_ring.u_registers``), the peak picker (``u_peak``) and the capture unit (``u_capture``). Each further cluster goes to the 5 um bin of placed cells that lies farthest from every cluster so far. The clusters then follow the cells, stay out of the macros and their keep-outs, and are spread most evenly where the cells are dense. Detailed placement legalizes them with the other cells, and dont_touch keeps repair and resizing away from them and their tie nets.
+
+The final block must keep every logic cell within 25 um of a cluster's centre, about a tenth of the core's height, and spares of at least 0.8% of the logic cells, because repair and the clock tree add cells after the clusters are counted. ``make check-spares`` measures both on the routed database, together with each cluster's cells and ties.
+
+The spares are named ``spare_NN_CELL_K`` (cluster, cell without its library suffix, index within the cluster), such as ``spare_07_NAND2x1_1``, and the tie net ``spare_NN_tie``. A metal-only change finds them by the pattern ``spare_*``, takes the nearest cluster by location, moves the inputs that it uses from the tie net to its own nets, and routes only the nets that it touched. ``make metal-trial`` is the first such change.
+
+The floorplan's utilization is judged without the spares, which come after it. The final utilization is given with and without them, and ``make check-layout`` counts the spares and their ties apart from the logic cells in the size and in the SLVT share. The spares serve no function until a fix uses them. They are kept for fixes that then need no new base layers.
+
 Layers and reserved tracks
 --------------------------
 
@@ -417,6 +474,22 @@ Power grid
 The top feeds the block from M8 over the M7 straps. Static IR drop must stay within 3% on VDD and VSS at the workload's power, with 3 mW for each 64x256 and 256x64 macro and 2 mW for each 256x32 macro. At placement, before the clock tree, 99.9% of the VDD nodes dropped less than 6 mV (0.8%) when fed over every M7 strap (run ir-cm3-01). The worst nodes sat at the clock gates, which drive their whole gated clock net until the tree exists.
 
 The M7 straps are the block's supply pins and the feed points of the IR drop analysis. ``make check-layout`` reads them from the final database and ``make check-m7`` from the abstract. Every pin must be 0.032 um wide on an unreserved track, with the VSS strap one track east of each VDD strap on the first track after a reserved one. The pairs repeat every 10.752 um, the outermost pairs lie less than one pitch from the core edges, VDD and VSS have equal counts, and the pins span the core height. The abstract's pins must equal the routed DEF's. The grid has 16 pins a net, from x = 3.152 to 164.496 um.
+
+Leakage and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip carries 64 instances of the block, so its leakage counts 64 times. The requirements limit SLVT to 28% of the cells for that reason, and LVT is unrestricted. Synthesis maps with all three flavours, and placement, the clock tree and the ECO repair with all three.
+
+After the ECO a stage moves cells to their RVT twins where slack allows. A twin has the same footprint and pins, so that no wire moves. The stage times the functional mode at SS and FF on the ECO's extracted wires and swaps in rounds, from cells with 400 ps of setup slack at SS down to 35 ps. A cell goes back, and stays LVT or SLVT, when a round leaves a path through it under 25 ps of setup at SS (10 ps above the ECO's own margin, because sign-off extracts the wires again) or under 10 ps of hold at FF, or when it drives a net over 300 ps of slew or over its capacitance limit. Slower gates only add hold slack, but an RVT flop needs up to 3.4 ps more hold time than its LVT twin, and shift mode takes its clock reference up to 10 ps away from the functional one. A flop is therefore swapped only with 25 ps of functional hold at its D and SI pins. The SLVT share can only fall.
+
+The clock network keeps its cells (tree buffers, clock gates and the macros' clock delay cells), because the skew at the port registers and the macros' clock lead were closed on them and no measurement shows room there. The synchronizers keep theirs, because their settling time is not part of the setup slack. The port buffers keep theirs, since they set the block's port timing and its Liberty model, and the spares stay LVT by plan.
+
+``make leakage`` reports the routed block's leakage at SS (0.63 V, 100 C) and at TT (0.7 V, 25 C) by flavour, spares and macros apart. The fakeram macros have a single Liberty view at 25 C, so their leakage (128.9 uW each, 2.19 mW for the 17) is the same at both corners and is an estimate. That is more than half of the block's leakage at SS, so no change to the standard cells can halve the block's total. The recovery is therefore judged on the standard cells' own leakage, and both figures are given.
+
+Decoupling
+~~~~~~~~~~
+
+The block carries no decap cells. Its free sites hold plain filler, which has no capacitance to speak of. The flow has no dynamic voltage drop analysis to size decoupling against, and the kit's decap cells have not been taken through the block's DRC and LVS. The dynamic drop of the block is therefore not analysed, and the top must provide the decoupling that the block's switching needs.
 
 Sizes and margins
 -----------------
