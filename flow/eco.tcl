@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 # port nets that it rerouted took up to 7 fF of coupling from untouched neighbors, which cost
 # u_capture.port_wdata[0][329] 8.9 ps of hold at FF (run margins-01).
 set pass $::env(ECO_PASS)
-set source_database [dict get {1 5_2_route 2 5_3_eco_1} $pass]
+set source_database [dict get {1 5_2_vt 2 5_3_eco_1} $pass]
 set target_database [dict get {1 5_3_eco_1 2 5_3_eco} $pass]
 
 # Time the functional mode that sign-off binds at SS. At global route its reset and clock paths

@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-read_db $results/5_4_vt.odb
+read_db $results/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows with filler cells of every Vt, and no decap. Decap cells added after routing can break the spacing to wires.

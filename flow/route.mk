@@ -27,7 +27,7 @@ global-route: cts
 
 ROUTE_ODB = $(RESULTS)/5_2_route.odb
 ECO_ODB = $(RESULTS)/5_3_eco.odb
-VT_ODB = $(RESULTS)/5_4_vt.odb
+VT_ODB = $(RESULTS)/5_2_vt.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_GDS = $(RESULTS)/6_final.gds
 # Detailed routing is most of the run, so it takes eight threads.
@@ -48,25 +48,25 @@ detail-route: global-route
 	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl
 
-# port buffers, slew and clock slew fixes on the routed database
-eco: detail-route
-	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
-	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
-	    $(FLOW_SCRIPTS)/eco_route.sh $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/port_buffers.tcl -- \
-	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && bash $(FLOW_SCRIPTS)/eco_route.sh'
-
 # cells with slack moved to their RVT twins, wires kept
-vt-swap: eco
+vt-swap: detail-route
 	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) vt_swap $(VT_ODB) \
-	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/vt_swap.tcl -- \
-	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c 'ECO_EXTRACT=5_3_eco $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && \
+	    $(FLOW_DIR)/stamps/detail_route.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/vt_swap.tcl -- \
+	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/vt_swap.tcl'
 
+# port buffers, slew and clock slew fixes on the routed database
+eco: vt-swap
+	@STAGE_SETTINGS="$(DETAIL_ROUTE_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" $(RUN_STAGE) eco $(ECO_ODB) \
+	    $(FLOW_DIR)/stamps/vt_swap.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	    $(FLOW_SCRIPTS)/eco_route.sh $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/port_buffers.tcl -- \
+	    env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    sh -c 'ECO_EXTRACT=5_2_vt $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl && bash $(FLOW_SCRIPTS)/eco_route.sh'
+
 # fill, final views and timing on extracted parasitics
-final: vt-swap
+final: eco
 	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) final $(FINAL_ODB) \
-	    $(FLOW_DIR)/stamps/vt_swap.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
+	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
 	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl && \
 	    $(call MODE_TIMING,final,6_final.odb,spef)'
 

@@ -3,10 +3,13 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 
-# Time the functional mode on the ECO's routed wires, as sign-off binds it at SS and FF. A trial
-# on a placed block (VT_SWAP_FROM=3_place) estimates its wires instead.
-set source [expr {[info exists ::env(VT_SWAP_FROM)] ? $::env(VT_SWAP_FROM) : "5_3_eco"}]
-set target [expr {[info exists ::env(VT_SWAP_TO)] ? $::env(VT_SWAP_TO) : "5_4_vt"}]
+# Time the functional mode on the detailed route's wires, as sign-off binds it at SS and FF, so
+# that the ECO then repairs what the swap leaves. After the ECO the swap took 0.2 ps from the
+# port hold margin, through the smaller clock pins of the swapped flops, with nothing left to
+# repair it (run closing-23). A trial on a placed block (VT_SWAP_FROM=3_place) estimates its
+# wires instead.
+set source [expr {[info exists ::env(VT_SWAP_FROM)] ? $::env(VT_SWAP_FROM) : "5_2_route"}]
+set target [expr {[info exists ::env(VT_SWAP_TO)] ? $::env(VT_SWAP_TO) : "5_2_vt"}]
 set sdc $::env(RFE_ROOT)/constraints/rfe_func.sdc
 set ::clock_tree_built [string match 5_* $source]
 load_corners $results/$source.odb $sdc
@@ -23,8 +26,8 @@ set db [ord::get_db]
 report_corner_timing vt_swap_start
 
 # Swapped cells keep at least this much setup slack at SS, 10 ps above the ECO's own margin,
-# because sign-off extracts the wires again, and the 10 ps of hold at FF that the ECO left. Slew
-# stays under the ECO's 300 ps.
+# because the ECO's routing moves wires, and the ECO's 10 ps of hold at FF. Slew stays under the
+# ECO's 300 ps.
 set setup_margin 25.0
 set hold_margin 10.0
 set_max_transition 300 [current_design]
@@ -109,18 +112,19 @@ proc restore_failures {} {
     set restored 0
     while 1 {
         set back {}
-        set paths [concat \
-            [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] \
-            [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
-                    continue
-                }
-                set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-                if {[dict exists $swapped $name]} {
-                    lappend back $name
+        # Read each search's paths before the next one, which frees them.
+        foreach {delay corner margin} [list max ss $setup_margin min ff $hold_margin] {
+            foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
+                        continue
+                    }
+                    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                    if {[dict exists $swapped $name]} {
+                        lappend back $name
+                    }
                 }
             }
         }
