@@ -14,6 +14,7 @@ include flow/views.mk
 include flow/bank_paths.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/metal_eco.mk
 
 .PHONY: all model cases model-test bench mutants early early-only ci clean
 
