@@ -61,3 +61,7 @@ closing-18,2026-12-24,cc40a5f,signoff,23.6,0,10.0,0,0,12469.5,86584,second clone
 closing-19,2026-12-24,a4893b5,signoff,23.2,0,10.0,0,0,12471.8,86616,closing-17's build carried on at the release commit: ECO onward rebuilt with the net split and the port register clock delay; SIGNOFF OPEN with only mutants (tool:) open; port skew 32.8 ps at SS
 closing-20,2026-12-24,a4893b5,signoff,23.2,0,10.0,0,0,12471.8,86616,release 1.1 run: closing-18's build carried on at the release commit; final DEF netlist views equal to closing-19 and GDS equal but for dates; SIGNOFF OPEN with only mutants (tool:) open; release bars run on this build
 closing-21,2026-12-24,82983a5,views,17.9,0,8.5,0,,,,release 1.0's commit rebuilt from an empty build to its views for the Liberty comparison; flow figures only; no sign-off; LEF hash equal to release 1.1's
+closing-22,2026-12-24,04605e4,gds,23.2,0,10.0,0,0,,86616,release 1.1 rebuilt from an empty build on a new machine; flow figures equal closing-20's; leakage at SS 2.840 mW (cells 0.648)
+closing-23,2026-12-24,c647bf1,signoff,21.9,0,9.98,0,0,12623.2,87591,release 1.2 flow with two fixes: 433 ports buffered at placement, 63 spare clusters, RVT swap after the ECO; SIGNOFF OPEN with only mutants (tool:); hold 0.03 ps under release 1.1; 11 of 11 project checks
+metal-trial-01,2026-12-24,cbc8e35,metal-trial,21.9,0,9.8,,0,,,spare inverter pair spliced into a handoff net of closing-23 with four nets rerouted; frozen and equiv pass
+closing-24,2026-12-24,7741727,signoff,22.3,0,10.04,0,0,,87557,RVT swap ahead of the ECO; SIGNOFF OPEN with only mutants (tool:); 11 of 11 project checks; cells' leakage at SS 0.472 mW (release 1.1 0.648)

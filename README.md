@@ -6,6 +6,8 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 The picture shows the routed block of run closing-20 (release 1.1, commit `a4893b5`): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
+**Release 1.2, the tapeout base, is in work on main and not released.** Its flow buffers every port at placement, adds 63 spare cell clusters (819 spares, `make check-spares`) after global placement, and moves cells with slack to RVT on the detailed route ahead of the ECO (`make vt-swap`, `make leakage`). Run closing-24 (commit `7741727`, runs/closing-24.rst) gives SIGNOFF OPEN with only the `mutants` `tool:` row open and all eleven project checks passing, setup +22.3 ps at SS and hold +10.04 ps at FF, and the cells' leakage at SS 27% below release 1.1's (0.472 against 0.648 mW; 2.663 against 2.840 mW with the macros). The metal-only trial (runs/metal-trial-01.rst) passes sign-off's `frozen` and `equiv` checks. Still open for release 1.2: halving the cells' leakage (a 5 ps hold floor for swapped flops reached 0.296 mW on the detailed route but has not been run through sign-off), and the release runs from two clean clones of one commit. The table below is still release 1.1's.
+
 **Release 1.1 is built from commit `a4893b5`, and the block is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`. Every other check passes. The release bars (`signoff run --release`) admit nothing open and give SIGNOFF FAIL on that item alone, with 27 checks passing. All ten of the project's own checks pass, each with its bad case refused. The release notes are in `doc/release.rst`. Release 1.0 (commit `4ff05e6`) is the release before it. Release 1.1 was first declared from commit `71fd5e2` (runs closing-15 and closing-16) with the floorplan check open on its utilization; commits `cc40a5f` to `a4893b5` close that item and the two sign-off failures that its fix exposed.
 
 Release 1.1 holds one functional change, a flow that repeats, and the fixes that its sign-off needed:
