@@ -82,9 +82,10 @@ proc cell_slack {cell} {
     return $worst
 }
 
-# An RVT flop needs up to 3.4 ps more hold at FF than its LVT twin, and shift mode, which this
-# stage does not time, takes its clock reference up to 10 ps away from the functional one. A flop
-# is swapped only with 25 ps of functional hold at its data and scan inputs.
+# An RVT flop needs up to 3.4 ps more hold at FF than its LVT twin. A flop is swapped only with
+# 5 ps of functional hold at its data and scan inputs, which covers that step. Shift mode, which
+# this stage does not time, takes its clock reference up to 10 ps away from the functional one;
+# the ECO after this stage repairs hold in both modes at FF.
 proc hold_room {cell} {
     if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
         return 1
@@ -94,7 +95,7 @@ proc hold_room {cell} {
             continue
         }
         set slack [get_property $pin slack_min]
-        if {$slack ne "INF" && $slack < 25.0} {
+        if {$slack ne "INF" && $slack < 5.0} {
             return 0
         }
     }
