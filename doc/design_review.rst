@@ -439,7 +439,7 @@ Release 1.1 starts and ends every scan chain on a port register, a flip-flop tha
 Review of the tapeout base
 --------------------------
 
-Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the ECO, buffers the ports at placement and states that the block carries no decap cells, with no change of function, pins or die. The changed sections of the specification (Port buffers, Spare cells, Leakage and threshold voltage, Decoupling) were reviewed against the requirements alone, in the same way as before. The reviewer built each listed fix from one cluster (a register with enable and synchronous reset, a state bit with set and clear, valid gating, a counter bit, a hold delay), simulated the cluster placement over the core without the macros and their keep-outs (62 clusters leave the farthest cell 21.6 to 22.4 um from a centre, and the limit of 25 um is first broken at about 40 clusters, with the pin channels and the capture register strip covered), recomputed the port budgets with a BUFx6f at the loads' centre, and checked that the 212 RVT twins have the same size and pin shapes as their LVT and SLVT cells, that tie-cell constants leave no unclocked endpoint, and that the macros' leakage is 2.19 mW. It found those sound, and the statement on decoupling no fault, since the requirements set a static drop limit only. The findings:
+Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the ECO (the stage was later moved ahead of the ECO), buffers the ports at placement and states that the block carries no decap cells, with no change of function, pins or die. The changed sections of the specification (Port buffers, Spare cells, Leakage and threshold voltage, Decoupling) were reviewed against the requirements alone, in the same way as before. The reviewer built each listed fix from one cluster (a register with enable and synchronous reset, a state bit with set and clear, valid gating, a counter bit, a hold delay), simulated the cluster placement over the core without the macros and their keep-outs (62 clusters leave the farthest cell 21.6 to 22.4 um from a centre, and the limit of 25 um is first broken at about 40 clusters, with the pin channels and the capture register strip covered), recomputed the port budgets with a BUFx6f at the loads' centre, and checked that the 212 RVT twins have the same size and pin shapes as their LVT and SLVT cells, that tie-cell constants leave no unclocked endpoint, and that the macros' leakage is 2.19 mW. It found those sound, and the statement on decoupling no fault, since the requirements set a static drop limit only. The findings:
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +463,7 @@ Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the EC
    * - S3
      - Slower gates only add hold slack, but an RVT flop needs more hold time than its LVT twin (SDFHx1 at FF, SI pin, 20 ps clock slew: 3.88 ps LVT, 7.29 ps RVT). A chain link left at +1 to +3 ps of shift hold by the ECO could fail once its capturing flop is swapped, and the stage did not check hold.
      - medium
-     - The stage puts back every swapped cell on a path under 10 ps of hold at FF, and swaps a flop only with 25 ps of functional hold at its D and SI pins, which covers the 3.4 ps and the shift mode's clock reference moving by up to 10 ps.
+     - The stage puts back every swapped cell on a path under 10 ps of hold at FF, and swaps a flop only with 25 ps of functional hold at its D and SI pins, which covers the 3.4 ps and the shift mode's clock reference moving by up to 10 ps. The floor became 5 ps after the review of the swap floor below.
      - the stage's own timing at FF; sign-off's ``slack`` check in both modes at FF
    * - S4
      - The synchronizer stages have about 900 ps of setup slack, so the first round would swap them, and RVT clock-to-output at SS (70.9 ps for SDFHx1, 53.1 ps for LVT) is a sign of slower settling, which setup slack does not show.
@@ -475,3 +475,48 @@ Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the EC
      - low
      - ``make check-layout`` counts the spares and their ties apart, and the specification says what they are kept for.
      - ``make check-layout``
+
+Review of the swap floor
+------------------------
+
+The RVT swap's floor for flops was lowered from 25 to 5 ps of functional hold at FF, because the 25 ps floor kept 9,817 of the 13,986 scan flops LVT and the cells' leakage at SS fell by 27% only. The section Leakage and threshold voltage with that change was reviewed against the requirements alone. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 8 26 16
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The stage sends back every swapped cell on a hold path under 10 ps at FF, yet tries a flop from 5 ps on, and an RVT flop needs up to 3.4 ps more hold time. Either the revert covers the flop's own D pin, and the floor in effect is 10 ps, or it does not, and a swapped flop can end at 1.6 ps.
+     - medium
+     - The revert covers it: the capture flop is a cell on its own path, so a flop that ends under 10 ps goes back. The floor of 5 ps only keeps the flops under it from being tried. The specification now says so.
+     - the stage's report of swapped and restored cells a round; sign-off's ``slack`` check at FF
+   * - T2
+     - The stage does not time shift mode, whose clock reference lies up to 10 ps from the functional one, so a flop swapped with 5 ps of functional hold could end at -8.4 ps of shift hold, where the 25 ps floor left 11.6 ps. Whether the functional constraints time the SI pin at all is not stated, and scan hold now rests on the ECO alone.
+     - high
+     - The SI pin's hold checks in the kit's Liberty hold only with SE high, so the functional constraints, which hold ``scan_en`` low, never timed them, under either floor. Shift hold was already the ECO's, which times both modes at SS and FF. The specification now states this. The release runs record the ECO's shift hold buffers and sign-off's shift hold.
+     - sign-off's ``slack`` check in ``shift`` at SS, TT and FF; ``make scan-flush`` on the final netlist
+   * - T3
+     - The rule relies on the ECO's margins and on the 10 ps shift offset, and neither is stated.
+     - medium
+     - The specification now gives the ECO's margins (setup 15 ps at SS, hold 10 ps at FF, both modes). The shift offset is not measured by a check of its own, and the ECO's repair in shift mode does not depend on it. The ECO's hold buffers are not spares and do not change the spare coverage, which ``make check-spares`` measures on the final block.
+     - sign-off's ``slack`` check in both modes; ``make check-spares``
+   * - T4
+     - The 54% is quoted before the ECO, whose repairs in all three flavours add leakage after it.
+     - medium
+     - The release figures are given on the final block (``make leakage`` at SS and TT, by flavour, with spares and macros apart), for both floors.
+     - ``make leakage`` on the final block of the release runs
+   * - T5
+     - "The SLVT share can only fall" holds for the swap stage only, since the ECO that follows repairs with SLVT too.
+     - low
+     - The sentence now covers the stage only, and ``make check-layout`` gives the share of the final block.
+     - ``make check-layout`` (SLVT at most 28% of the counted cells)
+   * - T6
+     - The source of the 3.4 ps is not given, and the stage times hold at FF only, although a block of mostly RVT flops could bind elsewhere.
+     - low
+     - The specification gives the source (SDFHx1 at FF, SI pin, 20 ps clock slew: 3.88 ps LVT, 7.29 ps RVT) and states that the stage times FF only, because hold binds there. Sign-off times hold at every corner.
+     - sign-off's ``slack`` check at SS, TT and FF

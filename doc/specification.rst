@@ -480,7 +480,11 @@ Leakage and threshold voltage
 
 The chip carries 64 instances of the block, so its leakage counts 64 times. The requirements limit SLVT to 28% of the cells for that reason, and LVT is unrestricted. Synthesis maps with all three flavours, and placement, the clock tree and the ECO repair with all three.
 
-After detailed routing a stage moves cells to their RVT twins where slack allows. A twin has the same footprint and pins, so that no wire moves. The stage times the functional mode at SS and FF on the extracted wires of the detailed route and swaps in rounds, from cells with 400 ps of setup slack at SS down to 35 ps. A cell goes back, and stays LVT or SLVT, when a round leaves a path through it under 25 ps of setup at SS (10 ps above the ECO's own margin, because the ECO's routing moves wires) or under 10 ps of hold at FF, or when it drives a net over 300 ps of slew or over its capacitance limit. Slower gates only add hold slack, but an RVT flop needs up to 3.4 ps more hold time than its LVT twin, so a flop is swapped only with 5 ps of functional hold at its D and SI pins. The stage runs on the detailed route, ahead of the ECO, which then repairs setup and hold in both modes as before, shift mode included, whose clock reference lies up to 10 ps from the functional one. The stage does not time shift mode, and the ECO repairs the shift hold that a swapped flop loses. A floor of 25 ps, which covered the shift mode's offset inside the stage, kept 9,817 of the 13,986 scan flops LVT (run closing-24) and left the cells' leakage 27% below release 1.1's, against 54% with the floor of 5 ps before the ECO. The SLVT share can only fall.
+After detailed routing a stage moves cells to their RVT twins where slack allows. A twin has the same footprint and pins, so that no wire moves. The stage times the functional mode at SS and FF on the extracted wires of the detailed route and swaps in rounds, from cells with 400 ps of setup slack at SS down to 35 ps. A cell goes back, and stays LVT or SLVT, when a round leaves a path through it under 25 ps of setup at SS (10 ps above the ECO's 15 ps, because the ECO's routing moves wires) or under 10 ps of hold at FF, or when it drives a net over 300 ps of slew or over its capacitance limit. The path's capture flop counts as a cell on it, so every swapped flop keeps 10 ps of functional hold at FF after the stage.
+
+Slower gates only add hold slack, but an RVT flop needs more hold time than its LVT twin: 3.4 ps more at FF on the SI pin of SDFHx1 at 20 ps of clock slew (7.29 against 3.88 ps in the kit's Liberty). A flop is therefore tried only with 5 ps of functional hold at its D pin, and one that ends under 10 ps goes back. The SI pin's hold checks hold only with SE high, so the functional constraints, which hold ``scan_en`` low, do not time them. Shift hold is left to the ECO, which times both modes at SS and FF and repairs setup to 15 ps at SS and hold to 10 ps at FF in each. The shift mode's clock reference lies up to 10 ps from the functional one. Hold binds at FF, so the stage does not time it at SS or TT, and sign-off judges every corner.
+
+A floor of 25 ps, which covered the shift mode's offset inside the stage, kept 9,817 of the 13,986 scan flops LVT (run closing-24) and left the cells' leakage at SS 27% below release 1.1's after the ECO. The floor of 5 ps moves 18,019 cells on the same detailed route. The stage itself only lowers the SLVT share, and the ECO's SLVT swap acts only on paths within its setup margin, so ``make check-layout`` gives the share of the final block.
 
 The clock network keeps its cells (tree buffers, clock gates and the macros' clock delay cells), because the skew at the port registers and the macros' clock lead were closed on them and no measurement shows room there. The synchronizers keep theirs, because their settling time is not part of the setup slack. The port buffers keep theirs, since they set the block's port timing and its Liberty model, and the spares stay LVT by plan.
 

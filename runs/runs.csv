@@ -65,3 +65,4 @@ closing-22,2026-12-24,04605e4,gds,23.2,0,10.0,0,0,,86616,release 1.1 rebuilt fro
 closing-23,2026-12-24,c647bf1,signoff,21.9,0,9.98,0,0,12623.2,87591,release 1.2 flow with two fixes: 433 ports buffered at placement, 63 spare clusters, RVT swap after the ECO; SIGNOFF OPEN with only mutants (tool:); hold 0.03 ps under release 1.1; 11 of 11 project checks
 metal-trial-01,2026-12-24,cbc8e35,metal-trial,21.9,0,9.8,,0,,,spare inverter pair spliced into a handoff net of closing-23 with four nets rerouted; frozen and equiv pass
 closing-24,2026-12-24,7741727,signoff,22.3,0,10.04,0,0,,87557,RVT swap ahead of the ECO; SIGNOFF OPEN with only mutants (tool:); 11 of 11 project checks; cells' leakage at SS 0.472 mW (release 1.1 0.648)
+trial-vt-floor,2026-12-24,06149a3,final,23.0,0,10.1,,0,,,RVT swap with a 5 ps hold floor for flops on closing-24's detailed route; ECO and final kept setup and hold margins in both modes; cells' leakage at SS 0.296 mW (release 1.1 0.648); not signed off
