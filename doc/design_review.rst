@@ -450,27 +450,27 @@ Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the EC
      - severity
      - fix
      - covered by
-   * - S1
+   * - Y1
      - The spare flop was a DFFHQNx1, which has no scan input. A fix that used one as a state bit would put a flop on no chain, so its input logic would go untested and its output would feed an unknown into the scan flops at capture.
      - medium
      - The spare flop is the SDFHx1 that every flop of the block becomes in the scan swap, with SE and SI tied low. A fix that uses one connects SI and SE into the nearest chain of the same clock, also in metal, and the scan checks leave unused spares out by name.
      - ``make scan-flush`` on the final netlist; ``make check-spares`` (cluster contents and ties)
-   * - S2
+   * - Y2
      - "Nearest leaf net" can give a spare flop the wrong clock: beside the ring node the nearest leaf may be ``ring_clk`` for a register of the ``core_clk`` side, and beside the capture unit a gated leaf for a register on ``port_clk``, which would stop while the capture gate is closed. Setup and hold pass on either leaf.
      - medium
      - The rule is now a leaf of the same clock and the same clock gate as the registers that the fix joins.
      - Not covered by a check yet. A fix that uses a spare flop must be run through sign-off's ``crossings`` check and the bench.
-   * - S3
+   * - Y3
      - Slower gates only add hold slack, but an RVT flop needs more hold time than its LVT twin (SDFHx1 at FF, SI pin, 20 ps clock slew: 3.88 ps LVT, 7.29 ps RVT). A chain link left at +1 to +3 ps of shift hold by the ECO could fail once its capturing flop is swapped, and the stage did not check hold.
      - medium
      - The stage puts back every swapped cell on a path under 10 ps of hold at FF, and swaps a flop only with 25 ps of functional hold at its D and SI pins, which covers the 3.4 ps and the shift mode's clock reference moving by up to 10 ps. The floor became 5 ps after the review of the swap floor below.
      - the stage's own timing at FF; sign-off's ``slack`` check in both modes at FF
-   * - S4
+   * - Y4
      - The synchronizer stages have about 900 ps of setup slack, so the first round would swap them, and RVT clock-to-output at SS (70.9 ps for SDFHx1, 53.1 ps for LVT) is a sign of slower settling, which setup slack does not show.
      - low
      - The synchronizers keep their cells.
      - the stage's report, which lists every swapped cell
-   * - S5
+   * - Y5
      - The spares serve no function until a fix uses them, and the layout check counted them with the logic cells in the size and in the SLVT share (28% of 85,893 instead of 85,025 cells allows 243 more SLVT cells).
      - low
      - ``make check-layout`` counts the spares and their ties apart, and the specification says what they are kept for.

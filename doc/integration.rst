@@ -294,6 +294,11 @@ After a core reset, and after every scan test, set the block up in this order.
 
 Disable in ``LANE_ENABLE`` every lane that is unused or has lost its link, so that the block never waits for it. Set ``WINDOW_LIMIT`` above the longest time your lane DSPs take to freeze and send a window, and ``STATUS_LIMIT`` above their longest status delay (at most 1,000 cycles by the interface guide, 2,048 at reset). ``PEAK_FLOOR`` and ``SEED`` are in units of the correlation sum, so you derive both from ``W`` and ``M`` as the interface guide shows under Tap link, and you write them again whenever you change ``WINDOWS`` or ``MAX_LAG``. ``WINDOW_TIMEOUTS`` and ``STATUS_TIMEOUTS`` tell you when a lane stopped answering, and ``HANDOFF_SKIPS`` when reports went without a handoff.
 
+Spare cells
+-----------
+
+The block holds 63 clusters of spare cells for fixes in the metal layers alone: 819 spares and 63 tie cells, named ``spare_NN_CELL_K`` with the tie net ``spare_NN_tie`` of cluster ``NN``. They are in ``rfe.v``, the GDS and LVS, and every input, clock pins included, is tied low. The two spare flops of a cluster are SDFHx1 with SE and SI tied low, outside the scan chains, so ``scan_in`` to ``scan_out`` does not pass them. A metal-only change inside the block keeps its base layers, its outline and its pins, and so its abstract. Its netlist, SPEF and Liberty models change and are delivered again with it.
+
 Hand-off views
 --------------
 

@@ -1,6 +1,150 @@
 Penstemon-RFE releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is the tapeout base of ``rfe``: the same RTL, pins and frozen die of 166.536 x 249.750 um as release 1.1, with no change of function, and with three things in the base layers that a block taken to tapeout 64 times carries. Every signal port is buffered at placement, 63 clusters of spare cells wait for fixes in the metal layers, and cells with slack are moved to RVT, which more than halves the standard cells' leakage at SS. It is built from commit ``06149a3``; the commits after it change only documents, run records and two report scripts that no stage runs (``scripts/gds_compare.py`` and ``scripts/port_paths.py``). Release 1.1's commit ``a4893b5`` still builds from its own checkout (run closing-22).
+
+The block is not signed off. ``signoff run`` gives SIGNOFF OPEN with one open item, ``mutants`` (25 of 30 caught, 26 needed), whose pending reason starts with ``tool:``, and every other check passes, ``lock`` included. The release bars (``signoff run --release``) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - change
+     - release 1.1
+     - release 1.2
+   * - port buffers
+     - placement's repair buffered most ports on its own, and the ECO's first pass put 62 BUFx6f into the routed block
+     - the detailed placement stage buffers every signal port that lacks one (433 ``port_buffer_N``, BUFx6f at the loads' centre or at the output pin), so that repair, the tree and both routers see them; the ECO buffered none (specification, section Port buffers)
+   * - spare cells
+     - none
+     - 63 clusters of 13 LVT spares and a tie cell after global placement (819 spares, 0.95% of the logic cells), dont_touch through every stage, in the netlist, the GDS and LVS; every logic cell within 25 um of a cluster (``make check-spares``); the metal-only trial passes ``frozen`` and ``equiv`` (run metal-trial-01)
+   * - threshold voltage
+     - mapped and repaired with LVT, RVT and SLVT freely; 19,659 LVT and 2,553 SLVT cells
+     - a stage on the detailed route moves cells with slack to their RVT twins in rounds, ahead of the ECO, and puts back any that leaves a path under 25 ps of setup at SS or 10 ps of hold at FF; the clock network, port buffers, synchronizers and spares keep their cells; 3,189 LVT and 1,384 SLVT cells (specification, section Leakage and threshold voltage)
+   * - decoupling
+     - plain filler, not stated
+     - plain filler; the integration guide states that the block carries no decap and that its dynamic drop is not analysed
+   * - design review
+     - 
+     - Y1 to Y5 (the tapeout base) and T1 to T6 (the swap floor) in the design review
+
+Figures before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (closing-20, leakage from closing-22)
+     - release 1.2 (closing-25 and closing-26)
+   * - setup at SS, ``func`` / ``shift``
+     - +23.2 / +229.0 ps
+     - +23.0 / +190.6 ps
+   * - setup at TT / FF, ``func``
+     - +194.0 / +283.3 ps
+     - +206.6 / +258.9 ps
+   * - hold at FF, ``func`` / ``shift``
+     - +10.0 / +10.0 ps
+     - +10.2 / +10.2 ps
+   * - hold at SS / TT
+     - +16.6 / +14.0 ps
+     - +22.1 / +14.5 ps
+   * - port register skew at SS
+     - 32.8 ps
+     - 30.7 ps
+   * - clock pin slew at TT
+     - 53.0 ps
+     - 54.4 ps
+   * - least macro clock lead at FF after the tree (R12)
+     - 50.2 ps
+     - 52.4 ps
+   * - bank paths: worst setup at SS, worst hold at FF, macro input hold at FF
+     - +385.2, +12.2, +17.6 ps (closing-20)
+     - +239.9, +11.9, +33.0 ps
+   * - leakage at TT, sign-off (workload)
+     - 2.287 mW
+     - 2.233 mW
+   * - leakage at SS, ``make leakage``: standard cells, all
+     - 0.648 mW, 2.840 mW
+     - 0.296 mW (0.286 without the spares), 2.487 mW
+   * - leakage at TT, ``make leakage``: standard cells, all
+     - 0.073 mW, 2.265 mW
+     - 0.032 mW, 2.223 mW
+   * - total power at TT (workload)
+     - 72.08 mW
+     - 71.79 mW
+   * - logic cells (``make check-layout``), spares and ties apart
+     - 86,616
+     - 86,511, with 819 spares and 63 ties beside them
+   * - LVT / RVT / SLVT logic cells
+     - 19,659 / 64,404 / 2,553 (closing-22)
+     - 3,189 / 81,938 / 1,384
+   * - SLVT share
+     - 2.9%
+     - 1.6%
+   * - placed cells (sign-off)
+     - 86,616
+     - 87,393
+   * - utilization at the floorplan
+     - 49.67%
+     - 49.67%
+   * - final utilization (sign-off), with and without spares
+     - 55.2%
+     - 55.5%, 55.2%
+   * - spare coverage (``make check-spares``)
+     - none
+     - 63 clusters, 819 spares (0.95%), largest distance 21.27 um (at most 25)
+   * - static IR drop, VDD
+     - 0.65%
+     - 0.64% (4.5 mV)
+   * - wire length
+     - 613,093 um
+     - 612,054 um
+
+
+The cells' leakage at SS is 54% below release 1.1's, and the block's total 12% below it. Half of the total is out of reach for any change to the cells, because the 17 macros' 2.19 mW, an estimate from their single 25 C Liberty view, are more than half of it. The cells that stay fast are the clock network and the port buffers, kept by plan, and the flops and gates on paths within the swap's limits of 35 ps of setup at SS and 10 ps of hold at FF (``runs/closing-25.rst``, section Leakage).
+
+Setup in ``shift`` at SS fell from +229.0 to +190.6 ps and the worst bank path setup at SS from +385.2 to +239.9 ps, because the swap spends slack wherever paths have it. The port arcs of the Liberty models moved with it (section Liberty models below).
+
+Release runs
+~~~~~~~~~~~~
+
+Runs closing-25 and closing-26 (``runs/closing-25.rst``): two clean clones of commit ``06149a3``, each with ``build/`` linked to its own empty folder under /var/cache and an empty home, ran ``make signoff`` side by side at the pinned thread counts in about three hours. Every database up to the RVT swap, the final DEF and netlist, the LEF abstract, the Liberty models and the SDC files came out byte-equal, the SPEF equal but for its date line, the GDS equal once its 177 date records are set to zero, and the sign-off figures equal but for the bench's run time. ``signoff run signoff/rfe.toml --release`` ran on closing-26's build.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rfe (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   checks: 11 passed, 0 open, 0 failed
+   SIGNOFF FAIL rfe (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The last line is the release bars. The clones stood beside the locked copies, so the ``lock`` check ran and passed.
+
+Release 1.2's figures come from empty builds of the one commit that it names, unlike release 1.1's, which were carried through a commit change on kept databases.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The LEF abstract has release 1.1's hash, ``657b677b10c6``, so the pin table is unchanged. Of the 1,761 Liberty arcs, 1,417 moved by more than 5 ps at SS (1,188 at TT, 961 at FF) against release 1.1's models, rebuilt from closing-22's routed block. The clock arrivals at the port registers moved by less than 5 ps, so the changes are in the data paths: the RVT swap of the port registers and the cells behind them lengthened most clock to output arcs (medians +13 to +51 ps at SS by port group) and the setup constraints of several inputs (up to +86 ps, ``ring_in_valid``), and the port buffers at placement shortened the ``ring_in_data`` paths by replacing their hold buffers (-23 ps median setup constraint). ``runs/closing-25.rst`` gives each port group's change and its traced cause. A top that budgeted release 1.1's models must time its paths to the block again with release 1.2's, in particular the hold of ``snap_data`` (earliest model at FF up to +24.1 ps) and ``scan_in`` (up to +15.5 ps). Every port budget of the interface guide is met.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* ``mutants`` stays open with its ``tool:`` row, as in releases 1.0 and 1.1.
+* The RVT swap leaves port buffers by their names, so 25 output drivers that the placement stage counted as the ports' buffers but that are not named ``port_buffer_N`` (the 16 ``scan_out_buffer_N`` and 9 buffers of placement's repair) moved to RVT, against the specification's rule that port buffers keep their cells. Their outputs' budgets are met.
+* The clock rule for a spare flop that a fix uses (design review Y2) has no check.
+* The Liberty port arcs' changes are split on each port's worst path at SS only, and the arcs marked "not traced" in the run record have no traced cause.
+* The items of release 1.0's list below hold for release 1.2 as well.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+Check out ``06149a3``, link ``build/`` to an empty folder, and run ``make signoff``. It takes about three hours on eight threads and ends with the sign-off verdict and the project checks. The views are then in ``build/views/``, listed under Contents in section Release 1.0.
+
 Release 1.1
 -----------
 

@@ -484,7 +484,7 @@ After detailed routing a stage moves cells to their RVT twins where slack allows
 
 Slower gates only add hold slack, but an RVT flop needs more hold time than its LVT twin: 3.4 ps more at FF on the SI pin of SDFHx1 at 20 ps of clock slew (7.29 against 3.88 ps in the kit's Liberty). A flop is therefore tried only with 5 ps of functional hold at its D pin, and one that ends under 10 ps goes back. The SI pin's hold checks hold only with SE high, so the functional constraints, which hold ``scan_en`` low, do not time them. Shift hold is left to the ECO, which times both modes at SS and FF and repairs setup to 15 ps at SS and hold to 10 ps at FF in each. The shift mode's clock reference lies up to 10 ps from the functional one. Hold binds at FF, so the stage does not time it at SS or TT, and sign-off judges every corner.
 
-A floor of 25 ps, which covered the shift mode's offset inside the stage, kept 9,817 of the 13,986 scan flops LVT (run closing-24) and left the cells' leakage at SS 27% below release 1.1's after the ECO. The floor of 5 ps moves 18,019 cells on the same detailed route. The stage itself only lowers the SLVT share, and the ECO's SLVT swap acts only on paths within its setup margin, so ``make check-layout`` gives the share of the final block.
+A floor of 25 ps, which covered the shift mode's offset inside the stage, kept 9,817 of the 13,986 scan flops LVT (run closing-24) and left the cells' leakage at SS 27% below release 1.1's after the ECO. The floor of 5 ps moves 18,019 cells on the same detailed route and leaves the cells' leakage at SS 54% below release 1.1's after the ECO, with setup at SS and hold at FF still at the ECO's margins (runs closing-25 and closing-26). The stage itself only lowers the SLVT share, and the ECO's SLVT swap acts only on paths within its setup margin, so ``make check-layout`` gives the share of the final block.
 
 The clock network keeps its cells (tree buffers, clock gates and the macros' clock delay cells), because the skew at the port registers and the macros' clock lead were closed on them and no measurement shows room there. The synchronizers keep theirs, because their settling time is not part of the setup slack. The port buffers keep theirs, since they set the block's port timing and its Liberty model, and the spares stay LVT by plan.
 

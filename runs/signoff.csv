@@ -5,16 +5,16 @@ rfe,bench_slow_status_window_cycles,2468
 rfe,bench_steady_end_ns,66997
 rfe,bench_steady_start_ns,47259
 rfe,bench_window_cycles,2468
-rfe,cell_area_um2,12620.7
+rfe,cell_area_um2,12608.8
 rfe,core_area_um2,40697.9
 rfe,die_area_um2,41592.4
 rfe,excepted_endpoints,370
 rfe,exceptions,20
-rfe,hold_slack_ns,0.010036
+rfe,hold_slack_ns,0.010209
 rfe,max_delays_ns,6
 rfe,period_ns,1
-rfe,power_mw,71.9594
-rfe,setup_slack_ns,0.022267
+rfe,power_mw,71.7859
+rfe,setup_slack_ns,0.023005
 rfe,synth_cells,83020
 rfe,timed_endpoints,58761
-rfe,wire_length_um,612372
+rfe,wire_length_um,612054

@@ -37,7 +37,7 @@ The hold misses left by the swap (-2.1 ps) are those of the detailed route itsel
    * - LVT / RVT / SLVT cells, spares apart
      - 19,659 / 64,404 / 2,553
      - 11,493 / 73,861 / 1,321
-     - 2,307 / 81,938 / 1,384
+     - 3,189 / 81,938 / 1,384
 
 The cells' leakage at SS is 54% below release 1.1's. The block's total is 12% below, because the 17 macros' 2.19 mW are not changed by any cell swap. The cells that stay fast in the trial's final block, counted by kind (a read of the database, ``DB`` set to its ``6_final.odb``):
 
