@@ -4,7 +4,7 @@ Penstemon-RFE releases
 Release 1.2
 -----------
 
-Release 1.2 is the tapeout base of ``rfe``: the same RTL, pins and frozen die of 166.536 x 249.750 um as release 1.1, with no change of function, and with three things in the base layers that a block taken to tapeout 64 times carries. Every signal port is buffered at placement, 63 clusters of spare cells wait for fixes in the metal layers, and cells with slack are moved to RVT, which more than halves the standard cells' leakage at SS. It is built from commit ``06149a3``; the commits after it change only documents, run records and two report scripts that no stage runs (``scripts/gds_compare.py`` and ``scripts/port_paths.py``). Release 1.1's commit ``a4893b5`` still builds from its own checkout (run closing-22).
+Release 1.2 is the tapeout base of ``rfe``: the same RTL, pins and frozen die of 166.536 x 249.750 um as release 1.1, with no change of function, and with three things in the base layers that a block taken to tapeout 64 times carries. Every signal port is buffered at placement, 63 clusters of spare cells wait for fixes in the metal layers, and cells with slack are moved to RVT, which more than halves the standard cells' leakage at SS. It is built from commit ``06149a3``; the commits after it change only documents, run records and two report scripts that no stage runs (``scripts/gds_compare.py`` and ``scripts/port_paths.py``). Release 1.1's commit ``a4893b5`` still builds from its own checkout: run closing-22 rebuilt its flow from ``04605e4``, which adds later documents only, with the same flow figures as closing-20.
 
 The block is not signed off. ``signoff run`` gives SIGNOFF OPEN with one open item, ``mutants`` (25 of 30 caught, 26 needed), whose pending reason starts with ``tool:``, and every other check passes, ``lock`` included. The release bars (``signoff run --release``) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused.
 
@@ -23,7 +23,7 @@ Changes from release 1.1
      - the detailed placement stage buffers every signal port that lacks one (433 ``port_buffer_N``, BUFx6f at the loads' centre or at the output pin), so that repair, the tree and both routers see them; the ECO buffered none (specification, section Port buffers)
    * - spare cells
      - none
-     - 63 clusters of 13 LVT spares and a tie cell after global placement (819 spares, 0.95% of the logic cells), dont_touch through every stage, in the netlist, the GDS and LVS; every logic cell within 25 um of a cluster (``make check-spares``); the metal-only trial passes ``frozen`` and ``equiv`` (run metal-trial-01)
+     - 63 clusters of 13 LVT spares and a tie cell after global placement (819 spares, 0.95% of the logic cells), dont_touch through every stage, in the netlist, the GDS and LVS; every logic cell within 25 um of a cluster (``make check-spares``); the metal-only trial on the release's final block passes ``frozen`` and ``equiv`` (run metal-trial-02)
    * - threshold voltage
      - mapped and repaired with LVT, RVT and SLVT freely; 19,659 LVT and 2,553 SLVT cells
      - a stage on the detailed route moves cells with slack to their RVT twins in rounds, ahead of the ECO, and puts back any that leaves a path under 25 ps of setup at SS or 10 ps of hold at FF; the clock network, port buffers, synchronizers and spares keep their cells; 3,189 LVT and 1,384 SLVT cells (specification, section Leakage and threshold voltage)
@@ -109,7 +109,7 @@ Figures before and after:
 
 The cells' leakage at SS is 54% below release 1.1's, and the block's total 12% below it. Half of the total is out of reach for any change to the cells, because the 17 macros' 2.19 mW, an estimate from their single 25 C Liberty view, are more than half of it. The cells that stay fast are the clock network and the port buffers, kept by plan, and the flops and gates on paths within the swap's limits of 35 ps of setup at SS and 10 ps of hold at FF (``runs/closing-25.rst``, section Leakage).
 
-Setup in ``shift`` at SS fell from +229.0 to +190.6 ps and the worst bank path setup at SS from +385.2 to +239.9 ps, because the swap spends slack wherever paths have it. The port arcs of the Liberty models moved with it (section Liberty models below).
+The clock pin slew at TT rose from 53.0 to 54.4 ps, within the limit of 60. The swap leaves the clock network, so the rise comes with the clock tree built among the port buffers and spares (54.9 ps in closing-24). Setup in ``shift`` at SS fell from +229.0 to +190.6 ps and the worst bank path setup at SS from +385.2 to +239.9 ps, because the swap spends slack wherever paths have it. The port arcs of the Liberty models moved with it (section Liberty models below).
 
 Release runs
 ~~~~~~~~~~~~

@@ -176,7 +176,7 @@ Figures against release 1.1
      - 613,093 um
      - 612,054 um
 
-The worst bank path setup at SS fell from +385.2 to +239.9 ps (closing-24: +244.5 ps), because the RVT swap spends the slack of the bank paths as it does elsewhere. Every bank still reads in five cycles, the worst bank hold at FF is 0.3 ps below release 1.1's and above the ECO's 10 ps, and the macro input hold rose by 15.4 ps (``doc/bank_paths.rst``, generated in closing-25).
+The clock pin slew at TT rose from 53.0 to 54.4 ps, within the limit of 60. The swap leaves the clock network, and closing-24, with the same tree, gave 54.9 ps, so the rise comes from the tree built among the port buffers and spares. The worst bank path setup at SS fell from +385.2 to +239.9 ps (closing-24: +244.5 ps), because the RVT swap spends the slack of the bank paths as it does elsewhere. Every bank still reads in five cycles, the worst bank hold at FF is 0.3 ps below release 1.1's and above the ECO's 10 ps, and the macro input hold rose by 15.4 ps (``doc/bank_paths.rst``, generated in closing-25).
 
 Leakage
 -------

@@ -68,3 +68,4 @@ closing-24,2026-12-24,7741727,signoff,22.3,0,10.04,0,0,,87557,RVT swap ahead of 
 trial-vt-floor,2026-12-24,06149a3,final,23.0,0,10.1,,0,,,RVT swap with a 5 ps hold floor for flops on closing-24's detailed route; ECO and final kept setup and hold margins in both modes; cells' leakage at SS 0.296 mW (release 1.1 0.648); not signed off
 closing-25,2026-12-24,06149a3,signoff,23.0,0,10.2,0,0,12608.8,87393,release 1.2 run from an empty build beside closing-26; SIGNOFF OPEN with only mutants (tool:); lock passes; 11 of 11 project checks; cells' leakage at SS 0.296 mW (release 1.1 0.648)
 closing-26,2026-12-24,06149a3,signoff,23.0,0,10.2,0,0,12608.8,87393,release 1.2 run from an empty build beside closing-25; final DEF netlist views equal to closing-25 and GDS equal but for dates; release bars FAIL on mutants alone with 28 passing
+metal-trial-02,2026-12-24,06149a3,metal-trial,23.0,0,10.1,,0,,,spare inverter pair spliced into a handoff net of closing-25 (release 1.2) with four nets rerouted; frozen and equiv pass

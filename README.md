@@ -11,7 +11,7 @@ The picture shows the routed block of runs closing-25 and closing-26 (release 1.
 Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of function. Its base layers carry what a block taken to tapeout 64 times needs:
 
 * Every signal port is buffered at placement (433 `port_buffer_N`), so that repair, the clock tree and both routers see the buffers. The ECO buffered no port (specification, section Port buffers).
-* 63 clusters of spare cells (819 spares and 63 ties) are placed after global placement and kept through every stage, so that a later fix can change the metal layers alone. Every logic cell is within 25 um of a cluster (`make check-spares`). A metal-only trial that splices a spare inverter pair into a handoff controller net passes sign-off's `frozen` and `equiv` checks (runs/metal-trial-01.rst).
+* 63 clusters of spare cells (819 spares and 63 ties) are placed after global placement and kept through every stage, so that a later fix can change the metal layers alone. Every logic cell is within 25 um of a cluster (`make check-spares`). A metal-only trial that splices a spare inverter pair into a handoff controller net passes sign-off's `frozen` and `equiv` checks on the release's final block (runs/metal-trial-02.rst).
 * A stage on the detailed route moves cells with slack to RVT ahead of the ECO (`make vt-swap`). The standard cells' leakage at SS (0.63 V, 100 C) fell from 0.648 to 0.296 mW, 54% (`make leakage`). The block's total fell from 2.840 to 2.487 mW, 12%, because the macros' 2.19 mW are more than half of it and no cell change reaches them.
 * The integration guide states that the block carries no decap cells and that its dynamic drop is not analysed.
 
