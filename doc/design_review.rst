@@ -368,8 +368,8 @@ The held report, the fix of V12, changed the plan again, and the changed specifi
    * - V22
      - Clearing ``ENABLE`` while a report is held: the held handoff still runs after the running one, so tap commands go on for up to about 40,500 cycles, and the running estimate's report is skipped.
      - medium
-     - The interface guide says so under Estimates.
-     - no run
+     - Fixed in release 1.3 by a metal-only change on release 1.2's base layers: no handoff starts while ``ENABLE`` is 0 and no report is held (review items E1 to E9).
+     - bench runs of the V22 cases on RTL and on the changed netlist; the tap handoff model's bound that no handoff starts while ``ENABLE`` is 0
    * - V23
      - The core reset's effect on the held report and the owed and missed bits was not in the interface guide.
      - low
@@ -520,3 +520,63 @@ The RVT swap's floor for flops was lowered from 25 to 5 ps of functional hold at
      - low
      - The specification gives the source (SDFHx1 at FF, SI pin, 20 ps clock slew: 3.88 ps LVT, 7.29 ps RVT) and states that the stage times FF only, because hold binds there. Sign-off times hold at every corner.
      - sign-off's ``slack`` check at SS, TT and FF
+
+Review of the clear of ENABLE
+-----------------------------
+
+Release 1.3 fixes V22: once ``ENABLE`` is 0 no handoff starts, and the tap commands end with the handoff that runs when the clear takes effect. The interface guide's section Estimates and its table of requests that meet, and the specification's section Estimate sequence, were reviewed against the requirements alone, with the rule as first written, in which a held report stayed held through the pause. The review worked one, two and eight lanes through a clear with a handoff running, a held report and the estimate that finishes after the clear, and found sound that only one handoff can run at the clear, that a clear and set within one handoff change nothing, that a core reset drops the held report, and that the seven-handoff bound and the two-abandonment rule survive a pause. It recomputed the figures of section Estimates (482 cycles of mean status delay, 21,114 cycles for an estimate at ``W = 10``, 40,460 cycles for V22's two handoffs). It did not check the write-to-acknowledge latency or the spare cells. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Lane 2's handoff runs and lane 3's report is held. Software clears ``ENABLE``, retrains lane 3 and sets ``ENABLE`` again. The held handoff of lane 3 then starts at the set, with peaks measured before the retraining, however long the pause was.
+     - high
+     - No report is held while ``ENABLE`` is 0: a held report is dropped at the clear, its lane stays owed, and the last lane taken is unchanged, so the lane is served from its next report, which is made after the pause. One more term on the held report's valid bit, and no register.
+     - bench runs of the clear with a report held (V22 cases); the tap handoff model with the clear and set events
+   * - E2
+     - No outcome was given for ``ENABLE`` set in the cycle in which a report is judged, and the sentence that the turn is the one without the clear is wrong when a report of another lane is skipped during the pause.
+     - medium
+     - The table states that the report is judged with the old or the new value, order free, with both outcomes. The sentence now says the reports are skipped and owed as behind a running handoff.
+     - no run: the cycle of the decision is not tied to a port event (V21)
+   * - E3
+     - The bound of about 20,300 cycles leaves out the 11 + s edges a peak of the planning and assumes that the lane DSP takes each command at once.
+     - medium
+     - The guide gives ``20 (STATUS_LIMIT + 6) + 360`` core cycles from the clear, provided the lane DSP takes each command as it is offered, and says that a limit of 0 has no bound.
+     - no run of the worst case
+   * - E4
+     - That no handoff starts after the acknowledge cannot be seen at the ports without the latency from a start to its first command.
+     - low
+     - The guide states that a write takes effect at least five core cycles before its acknowledge leaves the block and that the first ``QUERY`` comes at the second edge after the start, so every command offered after the acknowledge belongs to a handoff already running. The rows that meet a decision say order free.
+     - the bench's check that no new handoff starts after the acknowledge of a clear (V22 cases)
+   * - E5
+     - A lane disabled during the pause, with its estimate waiting, has two readings: abandoned at once, or waiting for ``ENABLE``.
+     - low
+     - The wait and its compare run only while ``ENABLE`` is 1, so the estimate is abandoned without a count in the first cycle after the set, and ``snap_req_lane`` keeps its lane through the pause. The table says so.
+     - no run
+   * - E6
+     - ``WINDOW_LIMIT`` lowered during the pause below the held count could expire during the pause, after it, or never.
+     - low
+     - The compare is ``count >= 256 x WINDOW_LIMIT``, made only while ``ENABLE`` is 1, so the estimate is abandoned and counted at the second edge after the set. The table says so.
+     - no run
+   * - E7
+     - The length of a handoff of a report with ``HANDOFF`` of 0 is not given, and a held one released by the set meets the next report.
+     - low
+     - None needed: with E1 no held report survives the pause, and the report after the set comes an estimate later.
+     - no run
+   * - E8
+     - "Still needs windows" was undefined for a window that is loading at the clear.
+     - low
+     - A window that has started to load is loaded, so an estimate whose last window has started finishes and reports during the pause. The table says so.
+     - no run
+   * - E9
+     - "No report is skipped while every handoff ends within one estimate" is false across a clear, and the register table said that ``ENABLE`` runs estimates only.
+     - low
+     - Both now name the handoffs too.
+     - none needed

@@ -185,15 +185,15 @@ Estimates
 
 An estimate covers one lane and ``W`` windows. Estimates run in lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables, and each ends with a new peak report in the ``PEAK`` registers. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates, unless the handoff of an earlier report is still running. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
 
-The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and its handoff finish and starts no other estimate. A report already held still gets its handoff after the running one, so tap commands can go on for up to two handoffs after the clear, and the running estimate's report is skipped when a report is held. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues with the lane that ``snap_req_lane`` names, and the collection keeps its count and its ``W``.
+The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and the running handoff finish, and starts no other estimate and no other handoff, so the last tap command after a clear belongs to the handoff that runs when the clear takes effect. A write of ``CONTROL`` takes effect in the core at least five core cycles before its write acknowledge leaves the block, and a handoff offers its first ``QUERY`` at the second edge after it starts, so every tap command offered after the acknowledge of a clear belongs to a handoff that was running before the acknowledge. That handoff sends at most 20 commands and ends within ``20 (STATUS_LIMIT + 6) + 360`` core cycles of the clear, 20,480 cycles at a limit of 1,000, provided that the lane DSP takes each command in the cycle in which it is offered. With ``STATUS_LIMIT`` at 0 a lane DSP that never answers holds the link for good. While ``ENABLE`` is 0, no report is held: a report held at the clear is dropped, and every report made while ``ENABLE`` is 0 is published in ``PEAK``, counted in ``HANDOFF_SKIPS`` and its lane is owed, as a report that finds a handoff running. The dropped report was counted when it was skipped, and is not counted again. Its lane keeps its claim and the last lane taken is unchanged, so once ``ENABLE`` is set again the controller is idle and takes the next report of the lane in turn, a report made after the pause. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues with the lane that ``snap_req_lane`` names, and the collection keeps its count and its ``W``.
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
 A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and both the loader and ``snap_req_lane`` move to the next enabled lane after the abandoned one, where a new collection and estimate start. A window of a disabled lane is never loaded. It is dropped at load and counted in ``DROP_LANE``, and an estimate of a disabled lane that still needs a window is abandoned as soon as it waits for one, without a count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
-Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command.
+Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command.
 
-A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 480 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, and about one report in five then gets a handoff, where release 1.0 handed off one in three. With every handoff at 1.05 estimates about three reports in four get one. An owed lane is served after at most seven handoffs of other lanes, because the turn moves towards it with every handoff and never past it, provided that the lane stays enabled and no two of its estimates in a row are abandoned. The specification, section Tap handoff protocol check, gives the bound in reports. No report is skipped while every handoff ends within one estimate. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
+A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 480 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, and about one report in five then gets a handoff, where release 1.0 handed off one in three. With every handoff at 1.05 estimates about three reports in four get one. An owed lane is served after at most seven handoffs of other lanes, because the turn moves towards it with every handoff and never past it, provided that the lane stays enabled and no two of its estimates in a row are abandoned. The specification, section Tap handoff protocol check, gives the bound in reports. No report is skipped while every handoff ends within one estimate and ``ENABLE`` stays 1. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
 
 The sustained rate at ``W = 4``, from the first accepted beat of one estimate to that of the next, is at most 2,700 core cycles per window when the lane DSP offers windows whenever ``snap_ready`` is high.
 
@@ -322,7 +322,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``CONTROL``
      - RW
      - 0
-     - 0 ``ENABLE``: run estimates; 1 ``HANDOFF``: send tap commands
+     - 0 ``ENABLE``: run estimates and start handoffs; 1 ``HANDOFF``: send tap commands
    * - 0x0002
      - ``WINDOWS``
      - RW
@@ -513,6 +513,24 @@ Where requests meet
      - order free: the report is judged with the old or the new value of ``LANE_ENABLE``
    * - a report offered in the cycle in which a held report's handoff starts
      - the held handoff starts, and the offered report is skipped and counted. It is held in turn when its lane is the lane in turn once the held report has been taken
+   * - ``CONTROL.ENABLE`` cleared while a handoff runs and a report is held
+     - the running handoff ends as usual. The held report is dropped; it was published in ``PEAK`` and counted in ``HANDOFF_SKIPS`` when it was made, and its lane stays owed. The report of the estimate that finishes after the clear is published, counted and owed, and not held
+   * - ``CONTROL.ENABLE`` cleared while no handoff runs
+     - no tap command follows the clear, unless the clear takes effect in the cycle in which a report is judged. The report of the estimate that finishes after it is published, counted in ``HANDOFF_SKIPS`` and owed
+   * - ``CONTROL.ENABLE`` cleared and set again while the same handoff runs
+     - a report held before the clear is dropped, and so is one held while ``ENABLE`` is 0. After the set, a report that finds the handoff still running is held as usual
+   * - ``CONTROL.ENABLE`` set again after the running handoff has ended
+     - the controller is idle, holds no report, and takes the next report of the lane in turn
+   * - ``CONTROL.ENABLE`` cleared or set in the cycle in which a report is judged
+     - order free: the report is judged with the old or the new value. With 1 it is taken, held or skipped as usual, and a taken report's handoff runs to its end. With 0 it is skipped, counted and owed, and not held
+   * - ``CONTROL.ENABLE`` cleared in the cycle in which a held report's handoff would start
+     - order free: the handoff starts and runs to its end, or the report is dropped. Once the write acknowledge of the clear has left the block, no handoff starts
+   * - ``CONTROL.ENABLE`` cleared while the estimate's last window loads
+     - a window that has started to load is loaded, so an estimate whose ``W``-th window has started to load finishes and reports while ``ENABLE`` is 0. An estimate that still needs windows has not started to load its ``W``-th window, and ``snap_ready`` stays low until ``ENABLE`` is 1
+   * - a lane disabled, or ``WINDOW_LIMIT`` lowered, while ``CONTROL.ENABLE`` is 0
+     - the wait count and its compare run only while ``ENABLE`` is 1, so nothing is abandoned during the pause and ``snap_req_lane`` keeps its lane. A waiting estimate of a lane disabled during the pause is abandoned without a count in the first cycle after the set, and one whose count has reached the lowered limit is abandoned and counted at the second edge after it
+   * - a core reset while ``CONTROL.ENABLE`` is 0
+     - as every core reset: a running handoff is abandoned, every claim is cleared, the last lane taken returns to 7, and ``ENABLE`` stays 0
    * - a window that starts to load in the cycle in which ``WINDOW_LIMIT`` expires
      - the window is loaded and the estimate goes on
    * - two peaks within one guard zone

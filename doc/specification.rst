@@ -151,11 +151,13 @@ The engine runs one estimate at a time, one window after another.
 
 An estimate takes its parameters when it loads the first window tagged with its own lane, so windows dropped at load do not count. The loader marks that window as the estimate's first, and the engine starts a new accumulation on it even when it is still waiting for a window of an estimate that the loader has abandoned after ``WINDOW_LIMIT``. The abandoned estimate's windows stay in the accumulator banks and are overwritten by the new first window, as every first window overwrites them.
 
-The peak picker offers its report to the handoff controller for one cycle and never holds it, so the engine's next profile stream never waits for a handoff. An idle controller, one with no handoff running and no report held, takes the report and runs its handoff while the next estimate accumulates. A report that finds a handoff running is published in the ``PEAK`` registers as usual, but it is skipped, and ``HANDOFF_SKIPS`` counts it.
+The peak picker offers its report to the handoff controller for one cycle and never holds it, so the engine's next profile stream never waits for a handoff. An idle controller, one with no handoff running, no report held and ``cfg_enable`` at 1, takes the report and runs its handoff while the next estimate accumulates. A report that finds a handoff running is published in the ``PEAK`` registers as usual, but it is skipped, and ``HANDOFF_SKIPS`` counts it.
 
 The controller keeps one owed bit for each lane and the lane of the last report that it took, which resets to 7. A skipped report sets its lane's bit and a report that is taken clears it. The bit is held clear while the lane's bit of ``cfg_lane_enable`` is 0. While a report is held, the lane in turn is the held report's lane. Otherwise it is the first enabled owed lane after the last lane taken, in the order of lane numbers modulo 8, so the last lane taken comes last. While any enabled lane is owed, an idle controller takes only the report of the lane in turn.
 
-A skipped report is held when its lane is the lane in turn once its own owed bit is set, and a later report of the held lane replaces it. At most one report is held. Its handoff starts in the first cycle in which no handoff runs, ahead of any report offered in that cycle, which is then skipped. When the held handoff starts, the report counts as taken. It clears its lane's owed bit and becomes the last lane taken. The held copy keeps the lane, the peaks and the estimate's parameters that the handoff uses, including its copy of ``HANDOFF``. It is a report already made, so it runs as usual when its lane is disabled or ``ENABLE`` is cleared after it was held.
+A skipped report is held when its lane is the lane in turn once its own owed bit is set, and a later report of the held lane replaces it. At most one report is held. Its handoff starts in the first cycle in which no handoff runs and ``cfg_enable`` is 1, ahead of any report offered in that cycle, which is then skipped. When the held handoff starts, the report counts as taken. It clears its lane's owed bit and becomes the last lane taken. The held copy keeps the lane, the peaks and the estimate's parameters that the handoff uses, including its copy of ``HANDOFF``. It is a report already made, so it runs as usual when its lane is disabled after it was held, but it is dropped when ``cfg_enable`` is 0.
+
+While ``cfg_enable`` is 0 the controller takes no report, starts no held handoff and holds no report. A report held at the clear is dropped in the next cycle, and one that would be held while ``cfg_enable`` is 0 is not kept. A clear of ``ENABLE`` therefore stops the tap commands at the end of the running handoff. Every report made while ``cfg_enable`` is 0 is skipped, counted and owed, as it would be behind a running handoff, and a dropped report leaves its lane owed. The owed bits and the last lane taken are unchanged by the pause, so once ``cfg_enable`` is 1 again the idle controller takes the next report of the lane in turn, which is made after the pause. The decisions read ``cfg_enable`` as the register file holds it in the cycle of the decision. Release 1.2 let a held report start while ``ENABLE`` was 0, so tap commands went on for up to two handoffs after a clear (design review item V22). Keeping the held report through the pause instead would hand it off after the pause with peaks from before it, after software may have retrained the lane (design review item E1). The fix puts one term on the take of a report, one on the start of the held handoff and one on the held report's valid bit. The decisions to hold or replace a report need none, because the valid bit is cleared whatever they decide. It adds no register, so release 1.3 makes it in the metal layers from the spare cells of release 1.2's base layers (section Spare cells). The clock request is unchanged, because a held report keeps the controller's gate open until it is dropped and every offered report opens it.
 
 Release 1.0 let an idle controller take the report of any owed lane. At eight lanes a lane that always reported while another lane's long handoff ran was then never served (design review item X7). With the lane in turn, every report that is taken or held comes from a lane between the last lane taken and each owed lane, so the turn moves towards every owed lane and never past it, and an owed lane is served after at most seven handoffs of other lanes. Without the held report the controller would stay idle and skip every report until the lane in turn reports again, which cuts the share of reports handed off from 0.44 to 0.11 at eight lanes when every handoff lasts 1.05 estimates (design review item V12). With it the share is 0.74. At 2.05 estimates, the length of a handoff of 20 commands at the 1,000-cycle status limit, the share is 0.20 against release 1.0's 0.33, because a second report made during one handoff leaves its lane in turn without a held copy. These shares come from the reference model's schedule tests (``python3 -m pytest -q model``).
 

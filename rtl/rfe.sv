@@ -403,6 +403,7 @@ module rfe #(
         .peaks_handoff     (peaks_handoff),
         .timeout_valid     (timeout_valid),
         .timeout_lane      (timeout_lane),
+        .cfg_enable        (cfg_enable),
         .cfg_status_limit  (cfg_status_limit),
         .cfg_lane_enable   (cfg_lane_enable),
         .tap_cmd_valid_reg (tap_cmd_valid_reg),

@@ -21,6 +21,7 @@ module tap_handoff (
     input  logic         timeout_valid,
     input  logic [2:0]   timeout_lane,
 
+    input  logic         cfg_enable,
     input  logic [15:0]  cfg_status_limit,
     input  logic [7:0]   cfg_lane_enable,
 
@@ -79,6 +80,7 @@ module tap_handoff (
     logic        handoff_running;
 
     logic        held_valid;
+    logic        held_ready;
     logic        held_start;
     logic        hold_free;
     logic        hold_replace;
@@ -194,21 +196,28 @@ module tap_handoff (
 
     assign none_ahead_at_start = !(|(owed_enabled & ahead_at_start));
 
+    assign handoff_running = phase != PHASE_IDLE;
+
     // Take a report only while idle, and skip it otherwise
     // The picker never waits, so a slow lane DSP cannot hold up the accumulation. A skipped report
     // leaves its lane owed, and while any enabled lane is owed only the lane in turn is taken. Without
     // owed lanes, a handoff lasting between one and two estimates would lock onto every other lane.
-    assign handoff_running = phase != PHASE_IDLE;
     assign report_in_turn = owed_enabled[peaks_lane] && none_ahead;
-    assign peaks_take = peaks_valid && !handoff_running && !held_valid && (report_in_turn || !owed_any);
+    assign peaks_take = peaks_valid && !handoff_running && !held_valid && (report_in_turn || !owed_any) && cfg_enable;
 
     // Hold the skipped report of the lane in turn
     // Without it the controller idles until the lane in turn reports again, and at eight lanes with every
     // handoff at 1.05 estimates it hands off only one report in nine (design review item V12). A report
     // offered in the cycle in which the held handoff starts is judged as one that finds a handoff running.
-    assign held_start = held_valid && !handoff_running;
-    assign hold_free = held_start || (handoff_running && !held_valid);
+    assign held_ready = held_valid && !handoff_running;
+    assign hold_free = held_ready || (handoff_running && !held_valid);
     assign hold_replace = held_valid && handoff_running && (peaks_lane == held_lane);
+
+    // Start no handoff while ENABLE is 0
+    // The held start and peaks_take carry the term, so a clear ends the tap commands with the running
+    // handoff and every report made while it is 0 is skipped and owed (design review item V22). The hold
+    // decisions need none, because no report is held while ENABLE is 0.
+    assign held_start = held_ready && cfg_enable;
     assign report_first = cfg_lane_enable[peaks_lane] && (held_valid ? none_ahead_at_start : none_ahead);
     assign peaks_hold = peaks_valid && (hold_replace || (hold_free && report_first));
 
@@ -280,9 +289,13 @@ module tap_handoff (
         end
     end
 
-    // Keep at most one held report
+    // Keep at most one held report, and none while ENABLE is 0
+    // A report held across a pause would be handed off with peaks from before it, after software has
+    // retrained the lane (design review item E1). Its lane stays owed, so its next report is taken.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else if (!cfg_enable) begin
             held_valid <= 1'b0;
         end else if (peaks_hold) begin
             held_valid <= 1'b1;
