@@ -11,14 +11,17 @@ requests collide, two lanes of two taps. ``formal/owed_turn.m`` leaves the
 link out and follows only the reports, the handoffs they start and the owed
 rule at all eight lanes, with handoffs of different lengths and estimates
 abandoned after ``WINDOW_LIMIT``. Both models contain the held report of
-release 1.1.
+release 1.1. The two-lane model also contains release 1.3's rule for
+``CONTROL.ENABLE``, under which a clear drops the held report and no handoff
+starts until ``ENABLE`` is set again.
 
 
 Running the checks
 ------------------
 
 You need rumur and a C compiler. On a Debian machine, install rumur with
-``apt-get install rumur``. Run the checks from the repository root::
+``apt-get install rumur`` (Debian package ``rumur``, version 2025.02.02-1 was
+used for the results below). Run the checks from the repository root::
 
    bash formal/run_models.sh
 
@@ -27,8 +30,9 @@ setting ``no_hold``, which gives the owed rule without the held report. For
 each run it generates C with rumur (four
 threads, unpacked states), compiles it with ``cc -O2 -mcx16``, runs the
 verifier under a 300 s limit and prints progress and the states explored.
-Each verifier needs about 0.5 GB of memory. Scratch files and the full
-verifier logs go to ``build/formal/``. The script exits non-zero if a model
+Each verifier needs at most about 1 GB of memory. Scratch files and the full
+verifier logs go to ``build/formal/``, or to the folder that you name in
+``RUN_MODELS_BUILD``. The script exits non-zero if a model
 reports an error, a deadlock or a liveness violation, if it reaches the time
 limit, or if rumur or cc is missing.
 
@@ -42,27 +46,32 @@ changed field is in the log. The state, weight and lag shown with ``lane DSP
 answers`` are the values picked for a forgotten tap (see below), and for a
 tap the model still knows they are fixed placeholders. You can repeat
 ``--fault`` to combine faults of one model, and add ``--no-deadlock-check``
-to leave stuck states to the liveness property. ``--fault`` also takes two
+to leave stuck states to the liveness property. ``--fault`` also takes
 settings that are not faults. ``pulsed_enable`` widens the environment of
 ``tap_link.m`` (see Two-lane fairness bounds), and ``no_hold`` removes the
 held report from ``owed_turn.m`` and sets the bounds that the owed rule
-without it must meet. To run every planted fault
+without it must meet. ``held_ignores_enable`` and ``take_ignores_enable``
+give release 1.2's controller, which did not read ``CONTROL.ENABLE``. The
+first holds and starts a held report whatever ``ENABLE`` is, and the second
+lets an idle controller take a report made while ``ENABLE`` is 0. Together
+they are release 1.2's rule. To run every planted fault
 and setting and confirm that each one is caught by the property it breaks,
 use::
 
    bash formal/run_models.sh --check-faults
 
-It closes with a line such as ``19 passed, 0 failed`` and exits non-zero if a
+It closes with a line such as ``22 passed, 0 failed`` and exits non-zero if a
 fault went undetected.
 
 
 Owed rule
 ---------
 
-Both models follow the owed rule of release 1.1 with the held report, as
-listed here. A report that finds a handoff running is skipped, and the rule
-decides which reports an idle controller takes and which skipped report is
-held for the next handoff.
+Both models follow the owed rule with the held report that release 1.1
+introduced, as listed here. A report that finds a handoff running is skipped,
+and the rule decides which reports an idle controller takes and which skipped
+report is held for the next handoff. The pause is release 1.3's and is
+modelled at two lanes only.
 
 Owed bits
    Each lane has an owed bit. A skipped report sets its lane's bit. A report
@@ -81,19 +90,32 @@ Lane in turn
    the last lane taken comes last).
 
 Taking a report
-   The controller is idle when no handoff runs and no report is held. An
-   idle controller takes a report when no enabled lane is owed or when the
-   report's lane is the lane in turn. Every other report is skipped, counted
-   in ``HANDOFF_SKIPS``, and sets its lane's owed bit.
+   The controller is idle when no handoff runs and no report is held. While
+   ``CONTROL.ENABLE`` is 1, an idle controller takes a report when no
+   enabled lane is owed or when the report's lane is the lane in turn. Every
+   other report is skipped, counted in ``HANDOFF_SKIPS``, and sets its
+   lane's owed bit.
 
 Holding a report
-   A report that is skipped because a handoff runs is held when its lane is
-   the lane in turn once its own owed bit is set. A later report of the held
-   lane replaces the held one, and at most one report is held. The held
-   handoff starts in the first cycle in which no handoff runs, ahead of any
-   report offered in that cycle, and that report is judged as one that finds
-   a handoff running. A held report runs even if its lane is disabled after
-   it was held, and a core reset drops it.
+   A report that is skipped because a handoff runs is held when ``ENABLE``
+   is 1 and its lane is the lane in turn once its own owed bit is set. A
+   later report of the held lane replaces the held one, and at most one
+   report is held. The held handoff starts in the first cycle in which no
+   handoff runs, ahead of any report offered in that cycle, and that report
+   is judged as one that finds a handoff running. A held report runs even if
+   its lane is disabled after it was held. A clear of ``ENABLE`` drops it,
+   and so does a core reset.
+
+Pause
+   While ``ENABLE`` is 0 the controller takes no report, starts no held
+   handoff and holds no report. The running handoff ends as usual. A report
+   held at the clear is dropped. It was counted in ``HANDOFF_SKIPS`` when it
+   was skipped, its lane stays owed, and the turn does not change. Every
+   report made while ``ENABLE`` is 0 is skipped, counted and owed. Once
+   ``ENABLE`` is set again the controller is idle and takes the next report
+   of the lane in turn. A core reset leaves ``ENABLE`` as it is. Release 1.2
+   did not read ``ENABLE`` in the controller, so a held report started after
+   a clear and an idle controller took a report made while ``ENABLE`` was 0.
 
 Giving up the turn
    Each lane also has a missed bit. An estimate abandoned after
@@ -110,8 +132,9 @@ controller no longer waits a rotation for it. Release 1.0 took any owed
 lane's report, which let the turn pass a lane again and again (section
 Eight-lane schedules).
 
-When every handoff ends within one estimate, no report is skipped, no lane is
-owed and nothing is held, so the rule changes nothing in normal operation.
+When every handoff ends within one estimate and ``ENABLE`` stays 1, no report
+is skipped, no lane is owed and nothing is held, so the rule changes nothing
+in normal operation.
 
 
 What the two-lane model contains
@@ -147,10 +170,12 @@ step in which the running one ends, so no report can come between them. At
 two lanes the lane in turn is the other lane when that one is owed, and the
 last lane taken only when the other is not. The model keeps the turn only
 while a lane is owed or a handoff runs. When no lane is owed the next report
-is taken anyway, so forgetting the turn gives the same choices as its reset
-value. The core reset clears the owed bits, the turn and the held report and
-restarts the rotation, and the first report after it may come from either
-lane.
+is taken anyway, unless ``ENABLE`` is 0, so forgetting the turn gives the
+same choices as its reset value. When an idle controller skips a report in a
+pause and finds the turn forgotten, the model lets either lane come first
+once both are owed, which covers every value that the turn can have. The
+core reset clears the owed bits, the turn and the held report and restarts
+the rotation, and the first report after it may come from either lane.
 
 The model assumes that every handoff ends within three report intervals, so
 that at most two reports (``BUSY_REPORTS``) find it running. It holds back a
@@ -171,6 +196,27 @@ as a pulse at any time. A disable leaves a held report in place. A
 report of a lane that is disabled during its own estimate is not drawn
 separately. It acts like a report that first clears its own bit and is
 followed by a disable of its lane at the next report.
+
+``CONTROL.ENABLE`` is read only when a report is judged, when a held report
+is dropped and when a held handoff starts. No step of the link reads it, so a
+clear and the set after it are drawn with the report that reads them, in one
+of two forms.
+
+* A report can be made in a pause. ``ENABLE`` is cleared before the report,
+  which drops a held report, and set again before the next report. No
+  estimate starts while ``ENABLE`` is 0, so the block makes at most one report
+  in a pause. This covers a clear at any point of a running handoff or of an
+  idle controller, and a clear in the cycle in which a report is judged.
+* A report can be followed by a pause without a report. ``ENABLE`` is cleared
+  after the report and set again before the next one, which drops the report
+  held at that point. This covers a clear and a set within one handoff, and a
+  clear in the cycle in which a held handoff would start, because the held
+  report is then either dropped or already running.
+
+A pause without a report and with nothing held changes nothing and is left
+out. Under release 1.3's rule ``ENABLE`` is therefore 1 between steps. With
+``held_ignores_enable`` it stays 0 while a report is held, until the held
+handoff starts.
 
 .. list-table:: Size of the two-lane model
    :header-rows: 1
@@ -198,10 +244,12 @@ followed by a disable of its lane at the next report.
      - lane rotation, at any point, at most 2 while one handoff runs
    * - ``LANE_ENABLE``
      - a lane disabled for whole turns, pulses only with ``pulsed_enable``
+   * - ``CONTROL.ENABLE``
+     - a pause before or after any report, at most one report in a pause
    * - Held report
-     - at most one, dropped by the core reset
+     - at most one, dropped by the core reset and by a clear of ``ENABLE``
    * - State vector
-     - 180 bits
+     - 182 bits
 
 Four choices keep the state space small without hiding behaviour. The peak
 list is drawn when the queries are done, because nothing before planning reads
@@ -227,7 +275,16 @@ One counts the lane's reports skipped in a row, and the other counts the
 lane's reports made while one of its taps is frozen. The second starts again
 at every core reset and at the end of each handoff on the lane. Both start
 again when the lane is disabled, because a disabled lane is not owed a
-handoff and its frozen taps stay frozen.
+handoff and its frozen taps stay frozen. Both also start again at every clear
+of ``ENABLE``, and a report made while ``ENABLE`` is 0 is not counted (see
+Two-lane fairness bounds).
+
+Setting ``calm`` also stops the two counters and clears the owed bits, the
+turn and the last lane that reported. From then on reports come only while
+the controller is idle and never in a pause. No step of a handoff reads any
+of these, and every run after ``calm`` can also be made without it, where
+every other property is checked. The liveness check, which is asked only of
+states with ``calm`` set, then works on far fewer states.
 
 
 What it checks
@@ -255,8 +312,14 @@ What it checks
    * - Order
      - Each tap gets FREEZE, MOVE, SEED, RELEASE in that order and nothing
        after its work is over. No command is sent while a live command is in
-       flight, and the controller waits only while one is.
+       flight, and the controller waits only while one is. A report is held
+       only while a handoff runs.
      - ``seed_first``, ``no_wait``, ``drop_valid``
+   * - Enable
+     - No handoff starts while ``CONTROL.ENABLE`` is 0, neither for a report
+       that is taken nor for a held report.
+     - ``held_ignores_enable``, ``take_ignores_enable`` and both together
+       (release 1.2's rule)
    * - Release
      - At the end of every handoff that no reset cut, no tap of the lane is
        FROZEN. This covers a tap left frozen by an earlier core reset.
@@ -279,11 +342,12 @@ What it checks
        liveness property
    * - Skip bound
      - No lane is skipped more than ``SKIP_BOUND`` (3) reports in a row while
-       it is enabled.
+       it is enabled, counted from the last set of ``ENABLE``.
      - ``no_owed``, and the setting ``pulsed_enable``
    * - Release bound
      - A lane makes at most ``WAIT_BOUND`` (5) reports while one of its taps
-       is frozen before its next handoff ends and releases the tap.
+       is frozen before its next handoff ends and releases the tap, counted
+       from the last set of ``ENABLE``.
      - ``no_owed``
 
 The ``stale_match`` fault removes the tag comparison from the status match.
@@ -294,6 +358,15 @@ The ``no_owed`` fault lets an idle controller take every report and holds
 no report, as a controller without an owed rule would. The skip bound
 catches it. If the fault keeps the held report, the model passes, because at
 two lanes the held report of the lane in turn bounds the skips on its own.
+
+The enable bound is an assertion at the start of every handoff. Release
+1.2's rule breaks it in two ways, each with its own setting. A report held
+before a clear starts its handoff when the running one ends
+(``held_ignores_enable``, scenario 16), and an idle controller takes the
+report of the estimate that finishes after a clear (``take_ignores_enable``,
+scenario 17). The scenarios give the shortest counterexamples, which rumur
+finds on one thread because it then searches breadth first. With four
+threads the script can print another one of the same length.
 
 
 Two-lane fairness bounds
@@ -338,6 +411,27 @@ hole. The ``pulsed_enable`` setting allows the pulses, and ``--check-faults``
 keeps it as a run that must fail the skip bound. This is a limit of the
 rule. Software must hold a lane disabled for at least one of its estimates
 whenever it clears the lane's bit in ``LANE_ENABLE``.
+
+The bounds are counted from the last set of ``CONTROL.ENABLE``. Both
+counters start again at every clear, and a report made while ``ENABLE`` is 0
+is not counted, so the bounds assume that ``ENABLE`` returns to 1 and stays
+there for a few estimates. Without that assumption there is no bound. If
+software clears ``ENABLE`` at every estimate of the lane in turn, each of its
+reports is skipped in a pause, each report of the other lane is skipped
+because the first lane is in turn, and neither lane gets a handoff.
+
+A pause costs the lane of a dropped report that report, and this shows when
+the counts run on through the pause. With the counters started again only at
+a pause that has a report, so that a clear and a set that only drop the held
+report are counted through, the bounds rise to 5 skips and 6 reports, and
+the model fails with bounds of 4 and 5. In the shortest case lane L is taken, L reports twice more
+during its own handoff (held and then replaced) while lane O is disabled,
+and ``ENABLE`` is cleared and set before the handoff ends, which drops the
+held report. O is then skipped because L is owed, and L is skipped because O
+comes first after L. O is taken, and L's two reports during O's handoff are
+held and replaced, which makes five skips of L in a row. These runs are not
+part of the script. They were made with copies of the model in which the
+counters and the bounds were edited.
 
 
 Eight-lane report model
@@ -738,9 +832,9 @@ of the watched lane, and abandoned estimates stretch it in time.
 All estimates that report last exactly ``T``, the handoff lengths come from
 the five values above, and the watched lane never stops. A held report whose
 copy of ``CONTROL.HANDOFF`` is 0, which is taken without a handoff, is left
-out, and so is a change of ``CONTROL.ENABLE`` while a report is held. A
-replaced held report cannot occur in the model, because a lane reports only
-once a rotation and no handoff lasts that long. Core resets other
+out, and so is a pause of ``CONTROL.ENABLE``, which only the two-lane model
+contains. A replaced held report cannot occur in the model, because a lane
+reports only once a rotation and no handoff lasts that long. Core resets other
 than at the start are left out, because a core reset clears the owed bits,
 the missed bits and the turn, and the model starts from every such state. The
 link, the taps and the message order are in the two-lane model only.
@@ -766,121 +860,140 @@ others of the two-lane model.
      - Time
      - Result
    * - ``tap_link``
-     - 7,583,902
-     - 34,543,252
-     - 76 s
+     - 11,940,821
+     - 72,851,982
+     - 148 s
      - no error
    * - ``owed_turn``
      - 15,792,502
      - 131,912,020
-     - 59 s
+     - 68 s
      - no error
    * - ``owed_turn`` with ``no_hold``
      - 11,170,862
      - 66,902,308
-     - 33 s
+     - 36 s
      - no error
    * - ``stale_match``
-     - 7,583,902
-     - 34,543,252
-     - 76 s
+     - 11,940,821
+     - 72,851,982
+     - 149 s
      - no error, as expected
    * - ``no_keep_check``
-     - 5,611
-     - 19,575
+     - 7,126
+     - 26,663
      - below 1 s
      - keep
    * - ``no_settle``
-     - 3,197
-     - 10,540
+     - 4,856
+     - 17,753
      - below 1 s
      - stale status
    * - ``no_settle``, ``tag_kept``
-     - 1,256,495
-     - 5,546,295
-     - 4 s
+     - 1,422,354
+     - 7,826,165
+     - 8 s
      - stale status
    * - ``no_drain``
-     - 116
-     - 209
+     - 791
+     - 2,279
      - below 1 s
      - deadlock
    * - ``no_drain`` without deadlock detection
-     - 7,583,902
-     - 34,528,652
-     - 81 s
+     - 11,940,821
+     - 72,837,382
+     - 147 s
      - liveness
    * - ``no_release``
-     - 132,632
-     - 579,226
-     - 1 s
+     - 89,500
+     - 453,875
+     - below 1 s
      - release
    * - ``no_skip``
-     - 17,520
-     - 85,337
+     - 22,406
+     - 95,351
      - below 1 s
      - ownership (MOVE)
    * - ``wrong_seed``
-     - 27,406
-     - 98,768
+     - 18,672
+     - 72,235
      - below 1 s
      - data
    * - ``seed_first``
-     - 2,212
-     - 6,903
+     - 40,598
+     - 225,323
      - below 1 s
      - order (SEED)
    * - ``no_wait``
-     - 33
-     - 68
+     - 55
+     - 123
      - below 1 s
      - order (second command)
    * - ``drop_valid``
-     - 18
-     - 33
+     - 42
+     - 107
      - below 1 s
      - order (waiting without a command)
    * - ``keep_by_state``
-     - 3,133
-     - 9,362
+     - 4,813
+     - 15,673
      - below 1 s
      - ownership (FREEZE)
    * - ``status_before``
-     - 1,833
-     - 6,166
+     - 1,696
+     - 6,172
      - below 1 s
      - status content
    * - ``no_owed``
-     - 6,690
-     - 22,432
-     - below 1 s
+     - 71,000
+     - 364,362
+     - 1 s
      - skip bound
    * - ``pulsed_enable``
-     - 77,580
-     - 354,513
+     - 2,604
+     - 8,497
      - below 1 s
      - skip bound
+   * - ``held_ignores_enable``
+     - 14,558
+     - 48,660
+     - below 1 s
+     - enable
+   * - ``take_ignores_enable``
+     - 4
+     - 3
+     - below 1 s
+     - enable
+   * - ``held_ignores_enable``, ``take_ignores_enable``
+     - 4
+     - 3
+     - below 1 s
+     - enable
    * - ``any_owed``
-     - 8,708,320
-     - 38,092,715
-     - 19 s
+     - 42,460,927
+     - 226,663,428
+     - 134 s
      - fairness (eight lanes)
    * - ``no_give_up``
-     - 7,750,164
-     - 63,538,540
-     - 27 s
+     - 10,187,952
+     - 84,381,409
+     - 42 s
      - service (eight lanes)
    * - ``no_hold``, ``no_give_up``
-     - 3,803,335
-     - 20,490,896
-     - 11 s
+     - 4,562,418
+     - 26,367,926
+     - 15 s
      - service (eight lanes)
 
-The full ``--check-faults`` run takes about 5 minutes of wall time, and the
-plain run about 3 minutes. Under release 1.0's rule, with ``LANE_ENABLE``
-pulses, the two-lane model had 9,249,740 states. The owed rule without the
-held report, with whole-turn disables, left 5,540,968, and the held report
-raises this to 7,583,902.
+The full ``--check-faults`` run took 10 minutes 6 s of wall time, and the
+plain run 4 minutes 18 s, on a machine that other jobs shared. Under release
+1.0's rule, with ``LANE_ENABLE`` pulses, the two-lane model had 9,249,740
+states. The owed rule without the held report, with whole-turn disables,
+left 5,540,968, and the held report raised this to 7,583,902. Since the
+pauses of ``ENABLE`` were added, setting ``calm`` stops the counters and
+forgets the owed bits. With that change, a copy of the model without pauses
+has 5,878,535 states (87 s), and the pauses raise this to 11,940,821. The
+liveness pass runs on one thread and takes about 60 s of the 148 s.
 
 
 Rules the specification must state
@@ -888,7 +1001,7 @@ Rules the specification must state
 
 The models pass only with the following rules in place. Each one is
 modelled, and the Penstemon-RFE interface guide must state it, rules 1 to 7
-in section Tap link and rules 8 to 10 in section Estimates.
+in section Tap link and rules 8 to 11 in section Estimates.
 
 1. **Keep test on the FREEZE status.** When a FREEZE is accepted, the
    controller applies the keep test to the weight in its status. If the
@@ -960,6 +1073,13 @@ in section Tap link and rules 8 to 10 in section Estimates.
     The two-lane model checks its bounds with whole-turn disables only, and
     the eight-lane model has no disables.
 
+11. **No handoff starts while CONTROL.ENABLE is 0, and no report is held
+    then.** A clear drops a held report, and every report made while
+    ``ENABLE`` is 0 is skipped, counted and owed. The running handoff ends
+    as usual. Release 1.2 started a held report after a clear and took the
+    report of an estimate that finished after it (scenarios 16 and 17). The
+    fairness bounds hold from the last set of ``ENABLE`` on.
+
 
 Counterexample scenarios
 ------------------------
@@ -974,11 +1094,12 @@ status reports the tap after the command.
 The first four come from the specification itself. Scenario 1 is a hole in
 it, and scenarios 2 to 4 show what the timing bound and the ready rule protect
 against. Scenario 14 shows the lock that release 1.1's rule removes, and
-scenario 15 is a hole in that rule (rule 10). The others are planted faults
-that show the checks bite. Scenarios 13 to 15 are written for the owed rule
-without the held report. With the held report, a report of the lane in turn
-that meets a running handoff is held and runs next instead of being skipped
-for good, so their steps change. Pulses still leave both lanes without a
+scenario 15 is a hole in that rule (rule 10). Scenarios 16 and 17 show
+release 1.2's handling of ``CONTROL.ENABLE``, which rule 11 replaces. The
+others are planted faults that show the checks bite. Scenarios 13 to 15 are
+written for the owed rule without the held report. With the held report, a
+report of the lane in turn that meets a running handoff is held and runs next
+instead of being skipped for good, so their steps change. Pulses still leave both lanes without a
 handoff, and the counterexample of ``pulsed_enable`` then repeats a pulse of
 one lane before each of its reports.
 
@@ -1132,6 +1253,33 @@ Scenario 15, an enable bit pulsed between reports (setting ``pulsed_enable``)
       release 1.0's rule the report of lane 1 in step 4 is taken, because
       lane 1 is owed.
 
+Scenario 16, held report started after a clear of ENABLE (``held_ignores_enable``)
+   1. Enable lane 1 only in ``LANE_ENABLE``, and set ``CONTROL.ENABLE`` and
+      ``CONTROL.HANDOFF``. Lane 1 reports with no peaks. The block takes the
+      report and starts a handoff on lane 1.
+   2. Lane 1 reports again while the handoff runs. The report is skipped and
+      counted in ``HANDOFF_SKIPS``, lane 1 is owed and in turn, and the
+      report is held.
+   3. Clear ``CONTROL.ENABLE``.
+   4. The handoff runs to its end. QUERY lane 1 tap 0, tag 0, status IDLE,
+      weight small. QUERY lane 1 tap 1, tag 1, status IDLE, weight small.
+      With no peaks nothing is moved.
+   5. Expected: no tap command follows the second QUERY's status. The held
+      report was dropped at the clear and is not counted again, lane 1 stays
+      owed, and the last lane taken is still lane 1. Once ``ENABLE`` is set
+      again, the next report of lane 1 is taken. Under release 1.2's rule the
+      held handoff starts when the first one ends, and the block sends QUERY
+      lane 1 tap 0 with tag 2 while ``ENABLE`` is 0.
+
+Scenario 17, report taken after a clear of ENABLE (``take_ignores_enable``)
+   1. Clear ``CONTROL.ENABLE`` while the block is idle and lane 1's estimate
+      loads its last window.
+   2. The estimate finishes and lane 1 reports.
+   3. Expected: the report is published in ``PEAK``, skipped, counted in
+      ``HANDOFF_SKIPS``, and lane 1 is owed. No tap command follows. Under
+      release 1.2's rule the block takes the report and sends QUERY lane 1
+      tap 0 with tag 0.
+
 
 What the two-lane model leaves out
 ----------------------------------
@@ -1161,6 +1309,14 @@ not in this model. The eight-lane report model covers them. With ``LANES``
 set to 2 and the setting ``no_hold`` it also covers the two-lane schedule in
 which every other estimate of one lane times out, and it passes with both of
 its bounds at 4. That size was not checked with the held report.
+
+A pause is modelled at the level of reports. In the block a clear takes
+effect in one cycle and drops the held report in the next, and a report or a
+held start in the same cycle may see either value. The model covers both
+orders at each of these edges, but not the cycle counts. The write
+acknowledge of ``CONTROL``, the bound of 20,480 cycles on the last tap command
+after a clear, and the loader's wait count during a pause are left to the
+testbench. The pause is not in the eight-lane model.
 
 The model has two lanes, two taps per lane and at most two peaks. It does not
 model the estimate that produces the peak list, the peak magnitudes beyond

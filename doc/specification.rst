@@ -689,6 +689,8 @@ Tap handoff protocol check
 
 The tap link was model-checked with Murphi before the handoff controller was written, at two lanes of two taps, with core resets at any point, stale status and taps that converge in the middle of a handoff. Because accumulation never waits for the controller, the model also makes peak reports in lane rotation at any point of a handoff, and it follows the skip and owed rules of section Estimate sequence, including disables through ``LANE_ENABLE``. The model, its properties, its results and its scenarios are described in the Penstemon-RFE tap handoff model, and the bench replays the first twelve scenarios. Its findings are the keep test on the ``FREEZE`` status, the handoff after every report that is taken, ``tap_sts_ready`` held high, and the timing bound that keeps stale status away from new commands, all stated in the interface guide's section Tap link. The controller reads its tap table only after the four queries of a handoff have written it, and nothing else writes it, so no cycle-level model of a table pipeline is needed.
 
-The two-lane model follows the rule of section Estimate sequence with the held report, and assumes that every handoff ends within three estimates, so that at most two reports find it running. Under that assumption no lane is skipped more than three times in a row while it is enabled, and a lane makes at most five reports while one of its taps is frozen before its next handoff releases the tap. The run explores 7,583,902 states in 76 s with no error. A planted fault that takes every report and holds none breaks the skip bound. It does not model abandoned estimates, and a ``LANE_ENABLE`` bit pulsed to 0 between two reports of its lane breaks the skip bound (planted setting ``pulsed_enable``), so software must leave a lane disabled for at least one of its estimates.
+The two-lane model follows the rule of section Estimate sequence with the held report and the pause of ``cfg_enable``, and assumes that every handoff ends within three estimates, so that at most two reports find it running. Under that assumption no lane is skipped more than three times in a row while it is enabled, and a lane makes at most five reports while one of its taps is frozen before its next handoff releases the tap, both counted from the last set of ``ENABLE``. A planted fault that takes every report and holds none breaks the skip bound. It does not model abandoned estimates, and a ``LANE_ENABLE`` bit pulsed to 0 between two reports of its lane breaks the skip bound (planted setting ``pulsed_enable``), so software must leave a lane disabled for at least one of its estimates.
 
-A second model, ``owed_turn``, follows the reports of eight lanes in steps of 0.05 estimates, with handoffs of 0.45, 1.05, 1.45, 2.05 or 2.45 estimates drawn at every handoff, which covers X7's schedule, abandoned estimates of 0.5 to 1.5 estimates with no two in a row on one lane, and one lane whose lane DSP may stop for good. It proves that an owed lane is skipped at most 10 times in a row before its handoff, and that at most 27 reports in a row get no handoff, both bounds tight. The run explores 15,792,502 states in 59 s with no error. With release 1.0's rule (planted fault ``any_owed``) lane 0 of X7's schedule is never served, and without the give-up after two abandoned estimates (``no_give_up``) a stopped lane in turn stops every handoff. The tap handoff model gives the counterexamples and what each model leaves out.
+The model clears ``CONTROL.ENABLE`` before or after any report and sets it again before the next estimate reports, so a pause holds at most one report, and it checks that no handoff starts while ``ENABLE`` is 0. Release 1.2's rule fails this check in two ways, each kept as a planted setting. A report held before a clear starts its handoff when the running one ends (``held_ignores_enable``), and an idle controller takes the report of an estimate that finishes after a clear (``take_ignores_enable``). The tap handoff model gives both counterexamples as scenarios 16 and 17, written so that the bench can replay them. The fairness bounds need ``ENABLE`` to return to 1, because a clear at every estimate of the lane in turn leaves both lanes without a handoff. Counted through a pause that only drops a held report, the bounds rise to five skips and six reports. ``bash formal/run_models.sh`` explores 11,940,821 states of the two-lane model in 148 s with no error, and ``bash formal/run_models.sh --check-faults`` catches each of the 22 planted faults and settings of both models.
+
+A second model, ``owed_turn``, follows the reports of eight lanes in steps of 0.05 estimates, with handoffs of 0.45, 1.05, 1.45, 2.05 or 2.45 estimates drawn at every handoff, which covers X7's schedule, abandoned estimates of 0.5 to 1.5 estimates with no two in a row on one lane, and one lane whose lane DSP may stop for good. It proves that an owed lane is skipped at most 10 times in a row before its handoff, and that at most 27 reports in a row get no handoff, both bounds tight. The same run explores 15,792,502 states in 68 s with no error. With release 1.0's rule (planted fault ``any_owed``) lane 0 of X7's schedule is never served, and without the give-up after two abandoned estimates (``no_give_up``) a stopped lane in turn stops every handoff. The tap handoff model gives the counterexamples and what each model leaves out.

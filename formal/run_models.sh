@@ -3,17 +3,18 @@
 set -euo pipefail
 
 root=$(cd "${BASH_SOURCE[0]%/*}/.." && pwd)
-build="$root/build/formal"
+build=${RUN_MODELS_BUILD:-$root/build/formal}
 limit=${RUN_MODELS_LIMIT:-300}
 threads=4
 models=(tap_link owed_turn)
 
 # Each planted fault names one constant FAULT_NAME in one model. A setting
-# that widens a model's environment names a constant NAME.
+# that widens a model's environment or gives an earlier rule names a
+# constant NAME.
 known_faults=(stale_match no_settle tag_kept no_drain no_release no_keep_check
               no_skip wrong_seed seed_first no_wait drop_valid keep_by_state
               status_before no_owed any_owed no_give_up)
-known_settings=(pulsed_enable no_hold)
+known_settings=(pulsed_enable no_hold held_ignores_enable take_ignores_enable)
 
 usage() {
   cat <<'EOF'
@@ -24,9 +25,11 @@ Without options every model is checked, owed_turn also with the setting
 no_hold, and the script exits non-zero on an error, a deadlock, a liveness
 violation or the 300 s limit. --fault builds the model that holds a planted
 fault or setting (repeat it to combine them within one model) and prints the
-counterexample. --check-faults runs every planted fault and the setting
-pulsed_enable, and passes only if each one is caught by the property it
-breaks. RUN_MODELS_LIMIT overrides the time limit in seconds.
+counterexample. --check-faults runs every planted fault, the setting
+pulsed_enable and the settings of release 1.2's rule for CONTROL.ENABLE, and
+passes only if each one is caught by the property it breaks.
+RUN_MODELS_LIMIT overrides the time limit in seconds, and RUN_MODELS_BUILD
+the folder for scratch files and logs (build/formal).
 EOF
   echo "faults: ${known_faults[*]}"
   echo "settings: ${known_settings[*]}"
@@ -97,7 +100,7 @@ check() {
   say "$name: compiling"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
-  say "$name: checking, limit ${limit} s, log in build/formal/$name.log"
+  say "$name: checking, limit ${limit} s, log in $build/$name.log"
   start=$SECONDS
   set +e
   timeout "$limit" "$build/$name" 2>&1 | tee "$build/$name.log" | awk '
@@ -191,6 +194,9 @@ if $check_faults; then
     "status_before|stuttering|accepted FREEZE"
     "no_owed|stuttering|fairness:"
     "pulsed_enable|stuttering|fairness: lane skipped"
+    "held_ignores_enable|stuttering|enable: handoff started"
+    "take_ignores_enable|stuttering|enable: handoff started"
+    "held_ignores_enable take_ignores_enable|stuttering|enable: handoff started"
     "any_owed|stuttering|fairness: watched lane"
     "no_give_up|stuttering|service:"
     "no_hold no_give_up|stuttering|service:"

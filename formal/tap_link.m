@@ -21,6 +21,13 @@ const
   -- then, so the fairness checks assume whole-turn disables only.
   PULSED_ENABLE: false;
 
+  -- Release 1.2's controller did not read CONTROL.ENABLE. Hold and start a
+  -- held report whatever ENABLE is (run_models.sh --fault
+  -- held_ignores_enable), and take a report on an idle controller whatever
+  -- ENABLE is (take_ignores_enable).
+  HELD_IGNORES_ENABLE: false;
+  TAKE_IGNORES_ENABLE: false;
+
   -- planted faults (run_models.sh --fault)
   FAULT_STALE_MATCH: false;
   FAULT_NO_SETTLE: false;
@@ -120,6 +127,10 @@ var
   holding: boolean;
   held_lane: Lane;
 
+  -- CONTROL.ENABLE, which a core reset leaves as it is. Between steps it is
+  -- 0 only while release 1.2's rule keeps a held report through a clear.
+  enable: boolean;
+
   -- estimates
   last: Lane;
 
@@ -202,6 +213,22 @@ begin
   end;
 end;
 
+-- Clear CONTROL.ENABLE. The held report is dropped, and its lane stays owed.
+-- Both fairness counts start again, because a pause that software repeats
+-- can hold a lane off for as long as it goes on.
+procedure clear_enable();
+begin
+  enable := false;
+  if !HELD_IGNORES_ENABLE then
+    holding := false;
+    undefine held_lane;
+  end;
+  for l: Lane do
+    skips[l] := 0;
+    waits[l] := 0;
+  end;
+end;
+
 function find_job(want: Job): TapScan;
 begin
   for t: Tap do
@@ -232,6 +259,7 @@ end;
 
 procedure start_handoff(l: Lane);
 begin
+  assert enable "enable: handoff started while CONTROL.ENABLE is 0";
   owed[l] := false;
   turn := l;
   skips[l] := 0;
@@ -489,6 +517,7 @@ begin
   undefine turn;
   holding := false;
   undefine held_lane;
+  enable := true;
 end;
 
 -- Reset the core
@@ -537,11 +566,23 @@ begin
 end;
 
 -- Stop resets from here on, so the liveness check cannot lean on a reset.
+-- Stop the fairness counts and forget the owed bits, the turn and the last
+-- lane too, and make reports only while the controller is idle and never in
+-- a pause. No step of a handoff reads them, and every run from here on can
+-- also be made without calm, where every other check is made, so the
+-- liveness check works on far fewer states and loses nothing.
 rule "last core reset"
   !calm
 ==>
 begin
   calm := true;
+  for l: Lane do
+    skips[l] := 0;
+    waits[l] := 0;
+    owed[l] := false;
+  end;
+  undefine last;
+  undefine turn;
 end;
 
 -- End the first estimate after reset
@@ -559,14 +600,25 @@ end;
 -- and counters, which nothing reads until the next report, so it is drawn
 -- with that report, and for the other lane only where the controller reads
 -- it (idle, or busy with nothing held).
-ruleset l: Lane; drop_self: boolean; drop_other: boolean do
+--
+-- CONTROL.ENABLE is read only when a report is judged and when a held
+-- handoff starts, so a clear and a set are drawn with the report that reads
+-- them. With paused, ENABLE is 0 at this report, and it is set again before
+-- the next one, because no estimate starts during the pause. With
+-- cleared_after, ENABLE is cleared after this report and set again before
+-- the next one, which drops a held report.
+ruleset l: Lane; drop_self: boolean; drop_other: boolean;
+        paused: boolean; cleared_after: boolean; first: boolean do
   rule "peak report"
-    ctl.phase != Settle
+    ctl.phase != Settle & (!calm | (ctl.phase = Waiting & !paused))
     & ((drop_self | drop_other) -> PULSED_ENABLE)
     & (ctl.phase = Waiting | ctl.reports < BUSY_REPORTS)
     & (drop_self -> (owed[l] | waits[l] != 0))
     & (drop_other -> ((ctl.phase = Waiting | !holding)
                       & exists m: Lane do m != l & (owed[m] | waits[m] != 0) end))
+    & (paused -> enable)
+    & (cleared_after -> (!paused & ctl.phase != Waiting))
+    & (first -> (isundefined(turn) & (paused | !enable)))
   ==>
   begin
     -- apply lane disables since the last report
@@ -580,33 +632,63 @@ ruleset l: Lane; drop_self: boolean; drop_other: boolean do
     end;
     last := l;
 
+    if paused then
+      clear_enable();
+    end;
+
     -- count the lane's reports while one of its taps is frozen
-    if has_frozen(l) then
+    if has_frozen(l) & enable & !calm then
       assert waits[l] < WAIT_BOUND "fairness: frozen tap not released within WAIT_BOUND reports of its lane";
       waits[l] := waits[l] + 1;
     end;
 
-    if ctl.phase = Waiting
+    if ctl.phase = Waiting & (enable | TAKE_IGNORES_ENABLE)
        & ((!owed[l] & !owed_other(l)) | in_turn(l) | FAULT_NO_OWED)
     then
       -- take the report and start its handoff
       start_handoff(l);
     else
+      -- Pick the turn for a report that an idle controller skips while
+      -- ENABLE is 0. The model forgets the turn while no lane is owed, so
+      -- either lane may come first once both are.
+      if isundefined(turn) then
+        turn := l;
+        if first then
+          for m: Lane do
+            if m != l then
+              turn := m;
+            end;
+          end;
+        end;
+      end;
+
       -- skip it, HANDOFF_SKIPS counts it
       owed[l] := true;
-      assert skips[l] < SKIP_BOUND "fairness: lane skipped more than SKIP_BOUND reports in a row";
-      skips[l] := skips[l] + 1;
+      if enable & !calm then
+        assert skips[l] < SKIP_BOUND "fairness: lane skipped more than SKIP_BOUND reports in a row";
+        skips[l] := skips[l] + 1;
+      end;
       if ctl.phase != Waiting then
         ctl.reports := ctl.reports + 1;
 
         -- Hold it when in turn, replacing a held report of its lane. The
         -- no_owed fault drops the hold with the rest of the owed rule,
         -- because at two lanes the hold alone keeps the skip bound.
-        if holds(l) & !FAULT_NO_OWED then
+        if holds(l) & (enable | HELD_IGNORES_ENABLE) & !FAULT_NO_OWED then
           holding := true;
           held_lane := l;
         end;
       end;
+    end;
+
+    if cleared_after & holding then
+      clear_enable();
+    end;
+
+    -- Set ENABLE again. With nothing held no step reads it before the next
+    -- report.
+    if !enable & !holding then
+      enable := true;
     end;
   end;
 end;
@@ -803,6 +885,9 @@ ruleset l: Lane; t: Tap do
     end;
   end;
 end;
+
+invariant "order: report held only while a handoff runs"
+  holding -> (ctl.phase != Waiting & ctl.phase != Settle)
 
 invariant "order: controller waits only for a live command"
   ctl.waiting -> ((cmd.valid & cmd.live) | (held.valid & held.live) | (sts.valid & sts.live))
