@@ -69,13 +69,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure,single_lane",
+      "+test=backpressure,single_lane,pause_held",
       "+test=malformed,wincount,status_edge",
-      "+test=lanechange,lane_disable",
+      "+test=lanechange,lane_disable,pause_brief",
       "+test=live_writes,owed_rotation,x7_alternate_timeouts",
-      "+test=reset_core,reset_idle",
-      "+test=reset_ring,reset_read",
-      "+test=converged,scale,enable_edge",
+      "+test=reset_core,reset_idle,pause_reset",
+      "+test=reset_ring,reset_read,pause_edge",
+      "+test=converged,scale,enable_edge,pause_idle",
       "+test=peaks,guard_chain,limit_live",
       "+test=handoff,slow_status,x7_long_handoffs",
       "+test=handoff_reset,lanes_none,held_replace",

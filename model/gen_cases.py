@@ -36,6 +36,10 @@ READY = 0x0C
 COMMANDS = 0x0D
 CYCLES = 0x0E
 MARK = 0x0F
+WITHHOLD = 0x10
+ANSWER = 0x11
+DELAY = 0x12
+EDGE = 0x13
 
 
 def log(text):
@@ -91,6 +95,17 @@ def clock_windows(rng, count):
 
 # run description
 @dataclass
+class Timing:
+    # When the testbench writes ENABLE, gives a withheld status and releases the held source, for the
+    # handoff schedule. A time is ("report", n, cycles), that many cycles after STATUS counts report
+    # n. An edge write, ("edge", n, 0), clears ENABLE as the handoff of report n ends, in the cycle in
+    # which the held handoff would start. Answers and releases are keyed by report number.
+    controls: list = field(default_factory=list)
+    answers: dict = field(default_factory=dict)
+    releases: dict = field(default_factory=dict)
+
+
+@dataclass
 class Phase:
     setup: list
     windows: list = field(default_factory=list)
@@ -105,6 +120,7 @@ class Phase:
     trace: bool = False
     handoffs: list = None
     block: object = None
+    timing: Timing = field(default_factory=Timing)
 
 
 class Script:
@@ -115,6 +131,9 @@ class Script:
         self.windows = []
         self.actions = {}
         self.steps = []
+        self.timing = Timing()
+        self.marked = None
+        self.when = None
 
     def add(self, windows):
         self.windows += windows
@@ -125,8 +144,8 @@ class Script:
     def step(self, op, lane=0, address=0, value=0):
         self.steps.append(op << 56 | (lane & 0xFF) << 48 | (address & 0xFFFF) << 32 | (value & 0xFFFFFFFF))
 
-    def hold(self):
-        self.step(HOLD, value=len(self.windows))
+    def hold(self, window=None):
+        self.step(HOLD, value=len(self.windows) if window is None else window)
 
     def taken(self):
         self.step(TAKEN, value=len(self.windows))
@@ -138,8 +157,42 @@ class Script:
     def move(self, source, target, earliest, latest):
         self.step(MOVE, lane=source << 4 | target, address=earliest, value=latest)
 
+    # Time the next steps from a report, after the given number of windows is taken.
+    def after(self, report, cycles, taken=None):
+        if self.marked != report:
+            self.step(REPORTS, value=report)
+            self.marked = report
+        if taken is not None:
+            self.step(TAKEN, value=taken)
+        self.step(UNTIL, value=cycles)
+        self.when = ("report", report, cycles)
+
+    def control(self, data):
+        self.write(rm.CONTROL, data)
+        self.timing.controls.append(self.when)
+
+    # the estimate of the report starts as the held source is released
+    def release(self, report):
+        self.step(GO)
+        self.timing.releases[report] = self.when
+
+    # withhold the status of a tap command, counted in the phase, until answer()
+    def withhold(self, command):
+        self.step(WITHHOLD, value=command)
+
+    def answer(self, report):
+        self.step(ANSWER)
+        self.timing.answers[report] = self.when
+
+    # Clear ENABLE in the cycle in which the held handoff would start after the handoff of the report.
+    # The testbench gives the withheld status of that handoff at the moment that places it there.
+    def edge(self, report):
+        self.step(EDGE)
+        self.model("write", rm.CONTROL, 2)
+        self.timing.controls.append(("edge", report, 0))
+
     def phase(self, setup):
-        return Phase(setup, self.windows, actions=self.actions, steps=self.steps, trace=True)
+        return Phase(setup, self.windows, actions=self.actions, steps=self.steps, trace=True, timing=self.timing)
 
 
 def setup_writes(windows=4, max_lag=256, span=12, guard=3, peak_floor=0x00004000,
@@ -174,6 +227,7 @@ def simulate(phase, dsp):
     block = rm.Block(dsp)
     for address, data in phase.setup:
         block.write(address, data)
+    block.controls.clear()
     for word in phase.stale_status:
         block.offer_status(word)
     block.controller.inject = {k: list(v) for k, v in phase.inject.items()}
@@ -939,6 +993,10 @@ WINDOW_CYCLES = 1874
 TIMEOUT_LEAD = 300
 CLEAR_CYCLES = 1000
 
+# An estimate released from a held source starts with an empty capture bank, and its report comes about
+# 300 cycles later than in the steady state.
+RELEASE_CYCLES = 300
+
 
 def handoff_cycles(commands, delay):
     # Every command waits for its status and three edges more. The plan after the queries adds
@@ -954,6 +1012,7 @@ def timeout_cycles(window_limit):
 
 
 HELD_START_CYCLES = 3
+ANSWER_CYCLES = 3
 
 
 @dataclass
@@ -962,6 +1021,9 @@ class Slot:
     outcome: str
     margin: int
     mark: str = "."
+    start: float = None
+    cycles: int = 0
+    paused: bool = False
 
     @property
     def taken(self):
@@ -971,66 +1033,138 @@ class Slot:
 class Schedule:
     # Reports in time order with the handoff that runs. The margin runs from the end of the last
     # handoff started to the report and is negative while that handoff runs. A held handoff starts
-    # as the running one ends, ahead of a report in the same cycle.
+    # as the running one ends, ahead of a report in the same cycle. A handoff whose last status the
+    # testbench withholds ends when it gives that status, and until the report that the answer is
+    # timed from has been made, its end lies beyond every event.
 
-    def __init__(self, delay, turn, window_limit, enable, windows):
+    def __init__(self, delay, turn, window_limit, enable, windows, timing=None, moved=None, edge=0):
         self.delay = delay
         self.estimate = ESTIMATE_CYCLES + WINDOW_CYCLES * (windows - 4)
         self.turn = turn
         self.window_limit = window_limit
         self.enable = enable
+        self.timing = timing or Timing()
+        self.moved = moved
+        self.edge = edge
         self.time = 0
-        self.free = None
+        self.written = 0
         self.running = None
         self.held = None
         self.slots = []
+        self.reports = []
 
     def timeout(self, lane):
         self.time += timeout_cycles(self.window_limit)
         self.turn.timeout(lane)
 
+    def time_of(self, when, key):
+        # None until the report that the time counts from is made
+        base, number, cycles = when
+        if base == "edge":
+            return self.end_of(number - 1) + self.edge
+        if number > len(self.reports):
+            return None
+        time = self.reports[number - 1] + cycles
+        if self.moved is not None and self.moved[:2] == key:
+            time += self.moved[2]
+        return time
+
+    def end_of(self, index):
+        slot = self.slots[index]
+        end = slot.start + slot.cycles
+        if index + 1 in self.timing.answers:
+            answer = self.time_of(self.timing.answers[index + 1], ("answer", index + 1))
+            end = float("inf") if answer is None else max(end, answer + ANSWER_CYCLES)
+        return end
+
+    @property
+    def free(self):
+        return None if self.running is None else self.end_of(self.running)
+
     def settle(self, time):
-        while self.held is not None and time - self.free >= 2:
-            index, cycles = self.held
+        while self.held is not None and self.turn.can_start():
+            start = self.free
+            if time - start < 2:
+                break
+            slot = self.slots[self.held]
             self.turn.start_held()
-            self.slots[index].mark = "h"
-            self.free += HELD_START_CYCLES + cycles
-            self.running = index
+            slot.mark = "h"
+            slot.start = start + HELD_START_CYCLES
+            slot.paused = not self.turn.enabled
+            self.running = self.held
             self.held = None
+
+    def control(self, enabled, time):
+        self.settle(time)
+        self.turn.control(enabled)
+        if self.turn.held is None:
+            self.held = None
+        self.written = time
 
     def report(self, lane, commands, time):
         self.settle(time)
-        idle = self.free is None or time - self.free >= 2
-        margin = None if self.free is None else time - self.free
+        free = self.free
+        idle = free is None or time - free >= 2
+        margin = None if free is None else time - free
         outcome = self.turn.report(lane, idle, self.enable)
-        slot = Slot(lane, outcome, margin)
-        cycles = handoff_cycles(commands, self.delay)
+        slot = Slot(lane, outcome, margin, cycles=handoff_cycles(commands, self.delay))
         if outcome == rm.TAKEN:
             slot.mark = "H"
-            self.free = time + cycles
+            slot.start = time
+            slot.paused = not self.turn.enabled
             self.running = len(self.slots)
         elif outcome == rm.HELD:
-            self.held = (len(self.slots), cycles)
+            self.held = len(self.slots)
         self.slots.append(slot)
+        self.reports.append(time)
 
     def state(self):
         turn = self.turn
-        return (turn.owed, turn.last, turn.held, self.held and self.held[0], self.running,
+        return (turn.owed, turn.last, turn.held, self.held, self.running,
                 [slot.mark for slot in self.slots], self.slots[-1].outcome)
 
 
-def handoff_schedule(block, delay, release="1.1", hold=True, window_limit=0, enable=0xFF, windows=4,
-                     turn=None, clear=None):
-    # With clear, every report must come out the same when it comes that many cycles earlier or
-    # later, so that the outcome does not hang on the timing model's error.
-    schedule = Schedule(delay, turn or rm.HandoffTurn(release, hold), window_limit, enable, windows)
+def handoff_schedule(block, delay, release="1.3", hold=True, window_limit=0, enable=0xFF, windows=4,
+                     turn=None, clear=None, timing=None, moved=None, edge=0):
+    # With clear, every report, and every step timed from a report, must come out the same when it
+    # comes that many cycles earlier or later, so that the outcome does not hang on the timing model's
+    # error. Moved shifts one step, ("control", index), ("answer", report) or ("release", report), by
+    # a number of cycles. Edge gives the cycles from the end of a handoff to an edge write, 0 for a
+    # write that comes first and 2 for one that comes after the held handoff has started.
+    timing = timing or Timing()
+    require(len(block.controls) == len(timing.controls),
+            f"{len(block.controls)} changes of ENABLE, but {len(timing.controls)} timed writes")
+    fresh = copy.deepcopy(turn)
+    schedule = Schedule(delay, turn or rm.HandoffTurn(release, hold), window_limit, enable, windows,
+                        timing, moved, edge)
     estimates = iter(block.estimates)
-    for kind, lane in block.events:
+    controls = list(enumerate(block.controls))
+    for position, event in enumerate(block.events + [None]):
+        # apply the writes of ENABLE made before the event
+        while controls and controls[0][1][0] == position:
+            index, (_, value) = controls.pop(0)
+            time = schedule.time_of(timing.controls[index], ("control", index))
+            require(time is not None and time >= schedule.time,
+                    f"write {index + 1} of ENABLE comes before report {len(schedule.slots)}")
+            schedule.control(value, time)
+        if event is None:
+            break
+
+        kind, lane = event
         if kind == "timeout":
             schedule.timeout(lane)
             continue
+
+        # An estimate whose windows the testbench holds back starts at their release.
         commands = len(next(estimates).handoff)
-        schedule.time += schedule.estimate
+        number = len(schedule.slots) + 1
+        start = schedule.time
+        if number in timing.releases:
+            released = schedule.time_of(timing.releases[number], ("release", number))
+            require(released is not None, f"the source is released for report {number} before the report it waits for")
+            start = max(start, released + RELEASE_CYCLES)
+        schedule.time = start + schedule.estimate
+        require(schedule.time > schedule.written, f"report {number} comes before the write of ENABLE ahead of it")
         if clear is not None:
             outcomes = []
             for shift in (-clear, 0, clear):
@@ -1038,9 +1172,24 @@ def handoff_schedule(block, delay, release="1.1", hold=True, window_limit=0, ena
                 trial.report(lane, commands, schedule.time + shift)
                 outcomes.append(trial.state())
             require(outcomes[0] == outcomes[1] == outcomes[2],
-                    f"report {len(schedule.slots) + 1} of lane {lane} comes within {clear} cycles of the end of a handoff")
+                    f"report {number} of lane {lane} comes within {clear} cycles of the end of a handoff")
         schedule.report(lane, commands, schedule.time)
     schedule.settle(float("inf"))
+
+    # move each step timed from a report both ways, and compare the handoffs
+    if clear is not None and moved is None:
+        steps = [("control", index) for index, when in enumerate(timing.controls) if when[0] == "report"]
+        steps += [("answer", number) for number in timing.answers]
+        steps += [("release", number) for number in timing.releases]
+        for key in steps:
+            for shift in (-clear, clear):
+                try:
+                    other = pattern(handoff_schedule(block, delay, release, hold, window_limit, enable, windows,
+                                                     copy.deepcopy(fresh), None, timing, key + (shift,), edge))
+                except CaseError:
+                    other = None
+                require(other == pattern(schedule.slots),
+                        f"{key[0]} {key[1] + (key[0] == 'control')} comes within {clear} cycles of a report or of the end of a handoff")
     return schedule.slots
 
 
@@ -1049,7 +1198,7 @@ def pattern(slots):
 
 
 def outcomes(name, block, delay, **options):
-    # the handoffs under the rule of release 1.1, checked clear of every edge, and under the older rules
+    # the handoffs under the rule of release 1.3, checked clear of every edge, and under the older rules
     try:
         slots = handoff_schedule(block, delay, clear=CLEAR_CYCLES, **options)
     except CaseError as error:
@@ -1549,6 +1698,182 @@ def run_reset_idle(rng):
     return [first, second.phase(setup_writes())], [0] * 32
 
 
+# clear of CONTROL.ENABLE (design review items V22 and E1)
+PAUSE_DELAY = 825
+PAUSE_IDLE_DELAY = 300
+PAUSE_CHANNELS = [
+    Channel([(32, 2.1), (87, -1.8), (144, 1.6), (221, -1.5)]),
+    Channel([(26, -2.0), (75, 1.7), (163, 1.5), (238, -1.4)]),
+    Channel([(41, 1.9), (102, -1.7), (176, 1.5), (243, 1.4)]),
+]
+
+
+def pause_estimates(rng, lanes):
+    # four windows for each report, in the order of the lanes given
+    streams = {lane: iter(lane_windows(rng, PAUSE_CHANNELS[lane], 4 * lanes.count(lane))) for lane in set(lanes)}
+    return [good(lane, [next(streams[lane]) for _ in range(4)]) for lane in lanes]
+
+
+def pause_outcomes(name, phase, delay, enable, expected, edge=False):
+    # Release 1.3's handoffs, clear of every edge, and release 1.2's, which must differ or start a
+    # handoff while ENABLE is 0. An edge write gives both outcomes, which differ only in whether the
+    # held report is handed off.
+    block = phase.block
+    require_reseats(name, block)
+    options = {"enable": enable, "timing": phase.timing}
+    try:
+        slots = handoff_schedule(block, delay, clear=CLEAR_CYCLES, **options)
+        started = handoff_schedule(block, delay, clear=CLEAR_CYCLES, edge=2, **options) if edge else slots
+    except CaseError as error:
+        raise CaseError(f"{name}: {error}") from None
+    old = handoff_schedule(block, delay, release="1.2", edge=2, **options)
+    log(f"  {name} handoffs {pattern(slots)}" + (f" or {pattern(started)}" if edge else "")
+        + f", release 1.2 {pattern(old)}" + (", starting one with ENABLE 0" if any(slot.paused for slot in old) else ""))
+    require(pattern(slots) == expected[0] and pattern(started) == expected[-1],
+            f"{name}: handoffs {pattern(slots)} and {pattern(started)}, {' and '.join(expected)} expected")
+    require(not any(slot.paused for slot in slots + started), f"{name}: a handoff starts while ENABLE is 0")
+    require(pattern(old) not in expected or any(slot.paused for slot in old),
+            f"{name}: release 1.2 hands off as release 1.3 does")
+    lines = handoff_lines(slots)
+    if edge:
+        # 3 lets the testbench accept the report as handed off or not
+        changed = [index for index, (one, two) in enumerate(zip(slots, started)) if one.mark != two.mark]
+        require(len(changed) == 1 and slots[changed[0]].outcome == rm.HELD,
+                f"{name}: the edge changes the handoffs of reports {[index + 1 for index in changed]}")
+        lines[changed[0]] = 3
+    phase.handoffs = lines
+
+
+def pause_phase(script, lanes, delay, **setup):
+    taps = [tap_word(flags=rm.FLAG_IDLE_AFTER_RELEASE)] * 32
+    phase = script.phase(setup_writes(lane_enable=sum(1 << lane for lane in set(lanes)), **setup))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp(taps))
+    phase.block = block
+    require(report_lanes(block) == lanes, f"reports of lanes {report_lanes(block)}, {lanes} expected")
+    return phase, taps
+
+
+PAUSE_HELD_LANES = [0, 1, 2, 0, 1]
+
+
+def run_pause_held(rng):
+    # Lane 1's report is held while lane 0's handoff runs and is dropped at the clear. Lane 2 reports
+    # during the pause while that handoff still runs, whose last status is withheld until then.
+    estimates = pause_estimates(rng, PAUSE_HELD_LANES)
+    script = Script()
+    script.hold(window=12)
+    script.withhold(20)
+    script.add(estimates[0] + estimates[1])
+    script.after(2, 5000, taken=12)
+    script.control(2)
+    script.add(estimates[2])
+
+    # End the handoff during the pause, then set ENABLE and let lane 0's next estimate run.
+    script.after(3, 2000)
+    script.answer(1)
+    script.after(3, 4000)
+    script.control(3)
+    script.release(4)
+    script.add(estimates[3] + estimates[4])
+
+    # Lane 1 stays owed and lane 0 stays the last lane taken, so lane 1 is in turn after the set.
+    phase, taps = pause_phase(script, PAUSE_HELD_LANES, PAUSE_DELAY, status_limit=0)
+    pause_outcomes("pause_held", phase, PAUSE_DELAY, 0x07, ["H...H"])
+    return [phase], taps
+
+
+PAUSE_BRIEF_LANES = [0, 1, 0, 1, 0]
+
+
+def run_pause_brief(rng):
+    # ENABLE is cleared and set again while lane 0's first handoff runs, and lane 1's held report is
+    # dropped. No report comes until that handoff has ended, so no held handoff follows it.
+    estimates = pause_estimates(rng, PAUSE_BRIEF_LANES)
+    script = Script()
+    script.hold(window=8)
+    script.add(estimates[0] + estimates[1])
+    script.after(2, 1500)
+    script.control(2)
+    script.after(2, 3000)
+    script.control(3)
+    script.release(3)
+    script.add(estimates[2] + estimates[3] + estimates[4])
+
+    phase, taps = pause_phase(script, PAUSE_BRIEF_LANES, PAUSE_DELAY)
+    pause_outcomes("pause_brief", phase, PAUSE_DELAY, 0x03, ["H..Hh"])
+    return [phase], taps
+
+
+PAUSE_EDGE_LANES = [0, 1, 0, 1]
+
+
+def run_pause_edge(rng):
+    # Lane 1's held handoff follows lane 0's, and lane 0's next report is held in turn. The testbench
+    # withholds the last status of lane 1's handoff and clears ENABLE in the cycle in which lane 0's
+    # held handoff would start. Lane 1's next estimate has all its windows before the clear and
+    # reports during the pause.
+    estimates = pause_estimates(rng, PAUSE_EDGE_LANES)
+    script = Script()
+    script.hold(window=0)
+    script.step(DELAY)
+    script.hold(window=12)
+    script.withhold(40)
+    script.add(estimates[0] + estimates[1] + estimates[2])
+    script.after(3, 5500)
+    script.release(4)
+    script.step(TAKEN, value=16)
+    script.edge(2)
+    script.add(estimates[3])
+
+    phase, taps = pause_phase(script, PAUSE_EDGE_LANES, PAUSE_DELAY, status_limit=0)
+    pause_outcomes("pause_edge", phase, PAUSE_DELAY, 0x03, ["Hh..", "Hhh."], edge=True)
+    return [phase], taps
+
+
+def run_pause_reset(rng):
+    # Phase one clears ENABLE while lane 0's handoff runs and lane 1's report is held, and the core is
+    # reset once that handoff has ended. Phase two finds every claim cleared.
+    estimates = pause_estimates(rng, [0, 1, 0, 1])
+    script = Script()
+    script.add(estimates[0] + estimates[1])
+    script.after(2, 2000)
+    script.control(2)
+    first, taps = pause_phase(script, [0, 1], PAUSE_DELAY)
+    pause_outcomes("pause_reset", first, PAUSE_DELAY, 0x03, ["H."])
+
+    second = Phase(setup_writes(lane_enable=0x03), estimates[2] + estimates[3])
+    block = simulate(copy.deepcopy(second), rm.LaneDsp(taps))
+    require_reseats("pause_reset phase two", block)
+    slots = handoff_schedule(block, PAUSE_DELAY, enable=0x03, clear=CLEAR_CYCLES)
+    require(pattern(slots) == "Hh", f"pause_reset phase two: handoffs {pattern(slots)}")
+    log(f"  pause_reset phase two handoffs {pattern(slots)}")
+    second.handoffs = handoff_lines(slots)
+    return [first, second], taps
+
+
+PAUSE_IDLE_LANES = [0, 1, 0, 1]
+
+
+def run_pause_idle(rng):
+    # Lane 0's handoff ends before ENABLE is cleared, and lane 1 reports during the pause. After the
+    # set lane 1 is in turn, so lane 0's report is skipped and lane 1's next report is taken.
+    estimates = pause_estimates(rng, PAUSE_IDLE_LANES)
+    script = Script()
+    script.hold(window=8)
+    script.add(estimates[0])
+    script.after(1, 8000, taken=8)
+    script.control(2)
+    script.add(estimates[1])
+    script.after(2, 3000)
+    script.control(3)
+    script.release(3)
+    script.add(estimates[2] + estimates[3])
+
+    phase, taps = pause_phase(script, PAUSE_IDLE_LANES, PAUSE_IDLE_DELAY)
+    pause_outcomes("pause_idle", phase, PAUSE_IDLE_DELAY, 0x03, ["H..H"])
+    return [phase], taps
+
+
 RUNS = [
     ("workload", run_workload, 11),
     ("backpressure", run_backpressure, 12),
@@ -1580,6 +1905,11 @@ RUNS = [
     ("x7_alternate_timeouts", run_x7_alternate_timeouts, 38),
     ("held_replace", run_held_replace, 39),
     ("stopped_lane", run_stopped_lane, 40),
+    ("pause_held", run_pause_held, 41),
+    ("pause_brief", run_pause_brief, 42),
+    ("pause_edge", run_pause_edge, 43),
+    ("pause_reset", run_pause_reset, 44),
+    ("pause_idle", run_pause_idle, 45),
 ]
 
 

@@ -729,21 +729,31 @@ SKIPPED = "skipped"
 class HandoffTurn:
     # Release 1.0 took the report of any owed lane, and at eight lanes a lane could then go unserved
     # for ever (design review item X7). Release 1.1 serves the owed lanes in turn and holds the
-    # skipped report of the lane in turn (item V12). Both older rules are kept so that the cases can
-    # show the difference.
+    # skipped report of the lane in turn (item V12), and release 1.2 kept that rule. Both let a held
+    # report start while CONTROL.ENABLE was 0 (item V22). Release 1.3 takes no report, starts no held
+    # handoff and holds no report while ENABLE is 0 (item E1). The older rules are kept so that the
+    # cases can show the difference.
 
-    def __init__(self, release="1.1", hold=True):
-        if release not in ("1.0", "1.1"):
+    RELEASES = ("1.0", "1.1", "1.2", "1.3")
+
+    def __init__(self, release="1.3", hold=True):
+        if release not in self.RELEASES:
             raise ValueError(f"no handoff rule of release {release}")
         self.release = release
-        self.hold = hold and release == "1.1"
+        self.hold = hold and release != "1.0"
+        self.gated = release == "1.3"
+        self.enabled = True
         self.reset()
 
     def reset(self):
+        # ENABLE belongs to the register file, so the schedule sets it with control()
         self.owed = [False] * 8
         self.missed = [False] * 8
         self.last = 7
         self.held = None
+
+    def paused(self):
+        return self.gated and not self.enabled
 
     def owed_lanes(self, enable=0xFF):
         return [lane for lane in range(8) if self.owed[lane] and enable >> lane & 1]
@@ -765,18 +775,22 @@ class HandoffTurn:
         return lane == self.lane_in_turn(enable)
 
     def report(self, lane, idle, enable=0xFF):
-        # The controller is idle only with no handoff running and no report held.
-        idle = idle and self.held is None
+        # The controller is idle only with no handoff running, no report held and, from release 1.3,
+        # ENABLE at 1. A report made while ENABLE is 0 is skipped and owed, and never held.
+        idle = idle and self.held is None and not self.paused()
         self.missed[lane] = False
         if idle and self.eligible(lane, enable):
             self.owed[lane] = False
             self.last = lane
             return TAKEN
         self.owed[lane] = bool(enable >> lane & 1)
-        if self.hold and not idle and self.lane_in_turn(enable) == lane:
+        if self.hold and not idle and not self.paused() and self.lane_in_turn(enable) == lane:
             self.held = lane
             return HELD
         return SKIPPED
+
+    def can_start(self):
+        return self.held is not None and not self.paused()
 
     def start_held(self):
         # the held handoff starts as soon as the running one ends, and counts as taken
@@ -785,6 +799,13 @@ class HandoffTurn:
         self.owed[lane] = False
         self.last = lane
         return lane
+
+    def control(self, enabled):
+        # A clear drops the held report under release 1.3. Its lane stays owed and the last lane
+        # taken stays as it is, so the lane is served from its next report.
+        self.enabled = bool(enabled)
+        if self.paused():
+            self.held = None
 
     def timeout(self, lane):
         # A lane whose estimates time out twice in a row gives up its claim, but not a held report.
@@ -856,6 +877,7 @@ class Block:
         self.reports = []
         self.estimates = []
         self.events = []
+        self.controls = []
 
     # snap_req_lane, with every value it takes in turn
     @property
@@ -877,6 +899,10 @@ class Block:
         value = clamp_write(address, data)
         if value is None:
             return
+
+        # note each change of ENABLE with the number of reports and time-outs before it
+        if address == CONTROL and (value ^ self.registers[CONTROL]) & 1:
+            self.controls.append((len(self.events), value & 1))
         self.registers[address] = value
         if address == STATUS_LIMIT:
             self.controller.status_limit = value

@@ -663,6 +663,138 @@ def test_cases_refuse_older_rules():
             rm.HandoffTurn = kept
 
 
+def test_clear_drops_the_held_report():
+    turn = rm.HandoffTurn()
+    assert turn.report(0, True) == rm.TAKEN and turn.report(1, False) == rm.HELD
+
+    # the clear drops the held report, leaves its lane owed and the last lane taken as it was
+    turn.control(False)
+    assert turn.held is None and turn.owed[1] and turn.last == 0 and not turn.can_start()
+
+    # a report made during the pause is skipped and owed, never held, with a handoff running or not
+    assert turn.report(1, False) == rm.SKIPPED and turn.held is None
+    assert turn.report(2, True) == rm.SKIPPED and turn.owed[2] and turn.held is None
+    assert turn.lane_in_turn() == 1
+
+    # after the set the idle controller takes the next report of the lane in turn only
+    turn.control(True)
+    assert turn.report(0, True) == rm.SKIPPED and turn.owed[0]
+    assert turn.report(1, True) == rm.TAKEN and turn.last == 1 and turn.lane_in_turn() == 2
+
+    # release 1.2 keeps the held report through the pause and starts it
+    old = rm.HandoffTurn("1.2")
+    assert old.report(0, True) == rm.TAKEN and old.report(1, False) == rm.HELD
+    old.control(False)
+    assert old.held == 1 and old.can_start() and old.start_held() == 1
+    assert old.report(2, True) == rm.TAKEN
+
+
+def test_core_reset_keeps_enable():
+    # ENABLE is the register file's, so a core reset of the controller leaves it to the schedule
+    turn = rm.HandoffTurn()
+    turn.control(False)
+    turn.reset()
+    assert turn.paused() and turn.last == 7 and not any(turn.owed)
+    assert turn.report(0, True) == rm.SKIPPED and turn.owed[0]
+    turn.control(True)
+    assert turn.report(1, True) == rm.SKIPPED and turn.report(0, True) == rm.TAKEN
+
+
+def schedule_block(lanes, controls, commands=20):
+    # a stand-in for the model's run: reports of the lanes given, and changes of ENABLE placed among them
+    block = rm.Block()
+    for lane in lanes:
+        estimate = rm.Estimate(rm.Parameters(lane=lane))
+        estimate.handoff = [0] * commands
+        block.estimates.append(estimate)
+        block.events.append(("report", lane))
+    block.controls = list(controls)
+    return block
+
+
+def test_no_handoff_starts_while_enable_is_0():
+    # Lane 1 is held while lane 0's handoff runs, ENABLE is cleared, lane 2 reports during the pause, and
+    # lane 0's handoff ends during the pause. Lane 1 is then in turn.
+    block = schedule_block([0, 1, 2, 0, 1], [(2, 0), (3, 1)])
+    timing = gen_cases.Timing(controls=[("report", 2, 5000), ("report", 3, 4000)],
+                              answers={1: ("report", 3, 2000)}, releases={4: ("report", 3, 4000)})
+    turn = rm.HandoffTurn()
+    slots = gen_cases.handoff_schedule(block, 825, enable=0x07, timing=timing, turn=turn, clear=1000)
+    assert gen_cases.pattern(slots) == "H...H"
+    assert [slot.outcome for slot in slots] == [rm.TAKEN, rm.HELD, rm.SKIPPED, rm.SKIPPED, rm.TAKEN]
+    assert not any(slot.paused for slot in slots)
+    assert turn.owed == [True, False, True] + [False] * 5 and turn.last == 1
+
+    # release 1.2 starts the held handoff with ENABLE at 0
+    old = gen_cases.handoff_schedule(block, 825, release="1.2", enable=0x07, timing=timing)
+    assert old[1].mark == "h" and old[1].paused
+
+
+def test_report_during_pause_with_idle_controller():
+    # with no handoff running, a report made during the pause is skipped and owed, and nothing starts at the set
+    block = schedule_block([0, 1, 0, 1], [(1, 0), (2, 1)])
+    timing = gen_cases.Timing(controls=[("report", 1, 8000), ("report", 2, 3000)], releases={3: ("report", 2, 3000)})
+    slots = gen_cases.handoff_schedule(block, 300, enable=0x03, timing=timing, clear=1000)
+    assert gen_cases.pattern(slots) == "H..H"
+    old = gen_cases.handoff_schedule(block, 300, release="1.2", enable=0x03, timing=timing)
+    assert old[1].mark == "H" and old[1].paused
+
+
+def test_clear_and_set_within_one_handoff():
+    block = schedule_block([0, 1, 0, 1, 0], [(2, 0), (2, 1)])
+    timing = gen_cases.Timing(controls=[("report", 2, 1500), ("report", 2, 3000)], releases={3: ("report", 2, 3000)})
+    slots = gen_cases.handoff_schedule(block, 825, enable=0x03, timing=timing, clear=1000)
+    assert gen_cases.pattern(slots) == "H..Hh"
+    old = gen_cases.handoff_schedule(block, 825, release="1.2", enable=0x03, timing=timing)
+    assert gen_cases.pattern(old)[:2] == "Hh"
+
+
+def test_clear_at_the_held_start():
+    # a clear before the held start drops the report, one after it lets the handoff run
+    block = schedule_block([0, 1, 0, 1], [(3, 0)])
+    timing = gen_cases.Timing(controls=[("edge", 2, 0)], releases={4: ("report", 3, 5500)})
+    first = gen_cases.handoff_schedule(block, 825, enable=0x03, timing=timing, clear=1000)
+    second = gen_cases.handoff_schedule(block, 825, enable=0x03, timing=timing, clear=1000, edge=2)
+    assert gen_cases.pattern(first) == "Hh.." and gen_cases.pattern(second) == "Hhh."
+    assert not any(slot.paused for slot in first + second)
+
+
+def test_schedule_refuses_a_write_near_an_edge():
+    # a clear 400 cycles before the report of the estimate that it must come ahead of
+    block = schedule_block([0, 1, 0, 1], [(1, 0), (2, 1)])
+    timing = gen_cases.Timing(controls=[("report", 1, 9470), ("report", 2, 3000)], releases={3: ("report", 2, 3000)})
+    with pytest.raises(gen_cases.CaseError, match="control 1 comes within 1000 cycles"):
+        gen_cases.handoff_schedule(block, 300, enable=0x03, timing=timing, clear=1000)
+
+
+def test_pause_cases():
+    # the generator's handoffs of the V22 cases, with the held report of pause_edge left open
+    seeds = {name: seed for name, _, seed in gen_cases.RUNS}
+    expected = {"pause_held": [[1, 0, 0, 0, 1]], "pause_brief": [[1, 0, 0, 1, 2]], "pause_edge": [[1, 2, 3, 0]],
+                "pause_reset": [[1, 0], [1, 2]], "pause_idle": [[1, 0, 0, 1]]}
+    for name, lines in expected.items():
+        phases, _ = getattr(gen_cases, f"run_{name}")(np.random.default_rng(seeds[name]))
+        assert [phase.handoffs for phase in phases] == lines, name
+
+
+def test_pause_cases_refuse_release_1_2():
+    # the generator stops when the model's rule is release 1.2's
+    seeds = {name: seed for name, _, seed in gen_cases.RUNS}
+    kept = rm.HandoffTurn
+
+    class OlderTurn(kept):
+        def __init__(self, *args, **options):
+            super().__init__("1.2")
+
+    rm.HandoffTurn = OlderTurn
+    try:
+        for name in ("pause_held", "pause_brief", "pause_edge", "pause_reset", "pause_idle"):
+            with pytest.raises(gen_cases.CaseError, match=name):
+                getattr(gen_cases, f"run_{name}")(np.random.default_rng(seeds[name]))
+    finally:
+        rm.HandoffTurn = kept
+
+
 def test_time_outs_seen_between_reports():
     assert gen_cases.inferred_events([0, 1, 2]) == [("report", 0), ("report", 1), ("report", 2)]
     assert gen_cases.inferred_events([1, 1, 0], 0x03) == [("timeout", 0), ("report", 1), ("timeout", 0),
@@ -1238,7 +1370,7 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 30
+    assert len(folders) == 35
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
     assert len(folders) == 22
     for folder in folders:

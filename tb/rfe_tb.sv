@@ -262,6 +262,53 @@ module rfe_tb;
         $display("BENCH FAIL [%t] %s", $time, message);
     endtask
 
+    // Writes of CONTROL in the phase, each with its ENABLE bit and the times at which its ring access began
+    // and its acknowledge returned, between which it takes effect
+    bit      control_value [$];
+    realtime control_issued [$];
+    realtime control_acked [$];
+
+    // ENABLE known to be 0, since when and why
+    bit      enable_off = 1'b0;
+    realtime enable_off_time = 0;
+    string   enable_off_cause = "the power-up reset";
+
+    function automatic void control_issue(input logic [31:0] value);
+        control_value.push_back(value[0]);
+        control_issued.push_back($realtime);
+        control_acked.push_back(1.0e18);
+        if (value[0]) enable_off = 1'b0;
+    endfunction
+
+    function automatic void control_ack(input logic [31:0] value);
+        control_acked[control_acked.size() - 1] = $realtime;
+        if (!value[0]) begin
+            enable_off = 1'b1;
+            enable_off_time = $realtime;
+            enable_off_cause = "the acknowledge of a clear of ENABLE";
+        end
+    endfunction
+
+    // No handoff may open once the acknowledge of a clear has returned, or the core has been reset, until a
+    // write sets ENABLE again. A handoff opens with a QUERY of tap 0 that was not already waiting at the
+    // last edge. A handoff that starts as the clear takes effect offers that QUERY before the acknowledge.
+    bit command_waiting = 1'b0;
+
+    always @(negedge core_rst_n) begin
+        enable_off = 1'b1;
+        enable_off_time = $realtime;
+        enable_off_cause = "the core reset";
+    end
+
+    always @(posedge core_clk) begin
+        if (core_armed && core_rst_n === 1'b1 && enable_off && tap_cmd_valid === 1'b1 && !command_waiting
+            && tap_cmd_data[31:29] == 3'd5 && tap_cmd_data[25:24] == 2'd0) begin
+            fail($sformatf("a handoff opens with QUERY lane %0d tap 0 after %s at %0.1f ns, with ENABLE still 0",
+                           tap_cmd_data[28:26], enable_off_cause, enable_off_time));
+        end
+        command_waiting = tap_cmd_valid === 1'b1 && tap_cmd_ready !== 1'b1;
+    end
+
     function automatic int total_errors();
         return errors + u_source.errors + u_ring.errors + u_dsp.errors + u_monitor.errors
              + u_check_snap.errors + u_check_cmd.errors + u_check_sts.errors
@@ -578,7 +625,9 @@ module rfe_tb;
     endtask
 
     task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+        if (address == CONTROL) control_issue(value);
         u_ring.write(address, value);
+        if (address == CONTROL) control_ack(value);
         note_write(address, value);
     endtask
 
@@ -871,6 +920,29 @@ module rfe_tb;
         $display("[%t] PEAK_INFO read %0d times while the estimates ran", $time, held_reads);
     endtask
 
+    // ENABLE as report r found it, or -1 when a write of CONTROL that changed it was under way
+    function automatic int enable_at(input int r);
+        int value;
+        value = 0;
+        foreach (control_value[k]) begin
+            if (control_issued[k] > report_seen[r]) break;
+            if (control_acked[k] >= report_after[r] && control_value[k] != value) return -1;
+            value = control_value[k];
+        end
+        return value;
+    endfunction
+
+    // Reports of the phase made while ENABLE was 0, or -1 when one came as CONTROL was written
+    function automatic int paused_reports();
+        int count;
+        count = 0;
+        for (int r = 0; r < estimate_count; r++) begin
+            if (enable_at(r) < 0) return -1;
+            if (enable_at(r) == 0) count++;
+        end
+        return count;
+    endfunction
+
     // Wait for the last expected tap command and its answer
     task automatic await_commands();
         expect_within($sformatf("tap command %0d of %0d", u_dsp.received + 1, u_dsp.expected_count), 60000);
@@ -972,6 +1044,16 @@ module rfe_tb;
         while (handoff_count < MAX_ESTIMATES && handoff_lines[handoff_count][11:8] == 4'h0) handoff_count++;
     endtask
 
+    // Compare the handoffs with the model's, where ? stands for a held report handed off or dropped
+    function automatic bit patterns_match(input string seen, input string model);
+        if (seen.len() != model.len()) return 1'b0;
+        for (int i = 0; i < seen.len(); i++) begin
+            if (model[i] == "?" && (seen[i] == "h" || seen[i] == ".")) continue;
+            if (seen[i] != model[i]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     // Count a handoff against every other owed lane, which must be served before eight of them
     task automatic count_handoff(input int lane, input logic [7:0] enable, input int report);
         for (int i = 0; i < 8; i++) begin
@@ -988,12 +1070,15 @@ module rfe_tb;
 
     // Start the held handoffs that began before a point in time
     task automatic start_held_handoffs(input realtime start_limit, inout int next, input bit held_start [$],
-                                       input logic [7:0] enable);
+                                       input logic [7:0] enable, input bit enable_now);
         int report;
         while (next < u_dsp.handoffs_started && u_dsp.started_time[next] < start_limit) begin
             report = u_dsp.started_handoff[next];
             if (held_start[next]) begin
-                if (held_report < 0) begin
+                if (!enable_now) begin
+                    fail($sformatf("handoff %0d for report %0d started as handoff %0d ended, with ENABLE cleared", next + 1,
+                                   report + 1, next));
+                end else if (held_report < 0) begin
                     fail($sformatf("handoff %0d for report %0d started as handoff %0d ended, but no report was held", next + 1,
                                    report + 1, next));
                 end else if (report != held_report) begin
@@ -1010,6 +1095,29 @@ module rfe_tb;
             next++;
         end
     endtask
+
+    // Follow a write of CONTROL: a clear drops the held report, whose lane stays owed
+    task automatic apply_control(input int k, inout bit enable_now);
+        if (control_value[k] && !enable_now) begin
+            $display("[%t] ENABLE set at %0.1f ns", $time, control_issued[k]);
+        end else if (!control_value[k] && enable_now) begin
+            if (held_report >= 0) begin
+                $display("[%t] ENABLE cleared at %0.1f ns: the held report %0d is dropped, and lane %0d stays owed", $time,
+                         control_acked[k], held_report + 1, held_lane);
+            end else begin
+                $display("[%t] ENABLE cleared at %0.1f ns with no report held", $time, control_acked[k]);
+            end
+            held_lane = -1;
+            held_report = -1;
+        end
+        enable_now = control_value[k];
+    endtask
+
+    // A clear counts from its acknowledge, so a handoff that starts as it takes effect comes first. A set counts
+    // from the start of its access.
+    function automatic realtime control_time(input int k);
+        return control_value[k] ? control_issued[k] : control_acked[k];
+    endfunction
 
     task automatic check_handoffs(input string suffix);
         int         report;
@@ -1032,6 +1140,9 @@ module rfe_tb;
         int         expected_marked;
         int         percent;
         int         gap;
+        int         control;
+        int         state;
+        bit         enable_now;
         logic [7:0] enable;
         string      pattern;
         string      expected_pattern;
@@ -1073,8 +1184,9 @@ module rfe_tb;
 
         // A report that finds the controller idle must be handed off when no lane is owed one or its lane is the lane
         // in turn, and no other report may be. A report that finds a handoff running is held when its lane is then the
-        // lane in turn, and the held report's handoff starts as the running one ends. The lanes passed over between two
-        // reports timed out, since the lane mask stays as the setup writes it.
+        // lane in turn, and the held report's handoff starts as the running one ends. While ENABLE is 0 no report is
+        // taken or held, and a clear drops the held report. The lanes passed over between two reports timed out, since
+        // the lane mask stays as the setup writes it.
         foreach (owed[i]) begin
             owed[i] = 1'b0;
             missed[i] = 1'b0;
@@ -1086,6 +1198,8 @@ module rfe_tb;
         previous = 7;
         timeouts = 0;
         next = 0;
+        control = 0;
+        enable_now = 1'b0;
         enable = setup_lanes();
         pattern = "";
         for (int r = 0; r < estimate_count; r++) begin
@@ -1101,8 +1215,13 @@ module rfe_tb;
             end
             previous = lane;
 
-            // start the held handoffs that began before the report
-            start_held_handoffs(report_after[r], next, held_start, enable);
+            // follow the writes of CONTROL and the held handoffs that began before the report
+            while (control < control_value.size() && control_time(control) < report_after[r]) begin
+                start_held_handoffs(control_time(control), next, held_start, enable, enable_now);
+                apply_control(control, enable_now);
+                control++;
+            end
+            start_held_handoffs(report_after[r], next, held_start, enable, enable_now);
             if (next < u_dsp.handoffs_started && held_start[next] && u_dsp.started_time[next] <= report_seen[r]) begin
                 fail($sformatf("handoff %0d started as report %0d was made, so their order cannot be judged", next + 1, r + 1));
             end
@@ -1120,9 +1239,12 @@ module rfe_tb;
             turn = lane_in_turn(enable);
             eligible = turn < 0 || turn == lane;
             started = handed[r] == 1;
+            state = enable_at(r);
 
             // print what the report found
-            if (held_report >= 0) turn_text = $sformatf("report %0d held", held_report + 1);
+            if (state == 0) turn_text = "ENABLE 0";
+            else if (state < 0) turn_text = "CONTROL being written";
+            else if (held_report >= 0) turn_text = $sformatf("report %0d held", held_report + 1);
             else if (turn < 0) turn_text = "no lane owed a handoff";
             else turn_text = $sformatf("lane %0d in turn", turn);
             gap = 0;
@@ -1142,7 +1264,15 @@ module rfe_tb;
             else verdict = "skipped";
             $display("[%t] report %0d of lane %0d: %s, %s, %s", $time, r + 1, lane, verdict, turn_text, timing_text);
 
-            if (started && !eligible) begin
+            if (state < 0 && strict_owed) begin
+                fail($sformatf("report %0d of lane %0d came as CONTROL was written, so the rule cannot be judged", r + 1, lane));
+            end else if (state == 0 && handed[r] != 0) begin
+                fail($sformatf("report %0d of lane %0d was handed off although it came with ENABLE 0", r + 1, lane));
+            end else if (state == 0) begin
+                $display("[%t] report %0d came with ENABLE 0, so it is skipped, owed and not held", $time, r + 1);
+            end else if (state < 0) begin
+                $display("[%t] report %0d came as CONTROL was written, so it may go either way", $time, r + 1);
+            end else if (started && !eligible) begin
                 fail($sformatf("report %0d of lane %0d was handed off while %s", r + 1, lane, turn_text));
             end else if (started && busy) begin
                 fail($sformatf("report %0d of lane %0d was handed off although it came %0d cycles before the last handoff ended",
@@ -1162,7 +1292,7 @@ module rfe_tb;
             end else begin
                 if (!owed[lane]) owed_through[lane] = 0;
                 owed[lane] = enable[lane];
-                if (!idle && (held_lane == lane || (held_lane < 0 && lane_in_turn(enable) == lane))) begin
+                if (state != 0 && !idle && (held_lane == lane || (held_lane < 0 && lane_in_turn(enable) == lane))) begin
                     if (held_report >= 0) $display("[%t] report %0d replaces the held report %0d", $time, r + 1, held_report + 1);
                     else $display("[%t] report %0d is held", $time, r + 1);
                     held_lane = lane;
@@ -1172,7 +1302,12 @@ module rfe_tb;
             missed[lane] = 1'b0;
             pattern = {pattern, started ? "H" : (handed[r] == 2) ? "h" : "."};
         end
-        start_held_handoffs(1.0e18, next, held_start, enable);
+        while (control < control_value.size()) begin
+            start_held_handoffs(control_time(control), next, held_start, enable, enable_now);
+            apply_control(control, enable_now);
+            control++;
+        end
+        start_held_handoffs(1.0e18, next, held_start, enable, enable_now);
         if (held_report >= 0) fail($sformatf("report %0d was held, but its handoff never started", held_report + 1));
         if (suffix == "") phase_name = "";
         else phase_name = " of phase two";
@@ -1190,10 +1325,11 @@ module rfe_tb;
                     8'h00: expected_pattern = {expected_pattern, "."};
                     8'h01: expected_pattern = {expected_pattern, "H"};
                     8'h02: expected_pattern = {expected_pattern, "h"};
+                    8'h03: expected_pattern = {expected_pattern, "?"};
                     default: fail($sformatf("handoffs%s.hex line %0d reads %h", suffix, r + 1, handoff_lines[r][7:0]));
                 endcase
             end
-            if (pattern != expected_pattern) begin
+            if (!patterns_match(pattern, expected_pattern)) begin
                 fail($sformatf("reports%s handed off %s, the model has %s", phase_name, pattern, expected_pattern));
             end else begin
                 $display("[%t] reports%s handed off as the model has them", $time, phase_name);
@@ -1287,6 +1423,7 @@ module rfe_tb;
         logic [31:0] values [COUNTERS];
         logic [31:0] value;
         logic [31:0] expected;
+        int          paused;
         names = '{"DROP_LENGTH", "DROP_LANE", "DROP_STATUS", "TAP_FAULT", "TAP_SKIP", "WINDOW_TIMEOUTS", "STATUS_TIMEOUTS"};
         $display("[%t] phase: counters%s", $time, suffix);
         expect_within("the counter reads", 20000);
@@ -1312,12 +1449,18 @@ module rfe_tb;
 
         window_timeouts_read = values[WINDOW_TIMEOUTS_INDEX];
 
-        // A lane DSP that answers within a few cycles never finds the handoff controller busy.
+        // A lane DSP that answers within a few cycles never finds the handoff controller busy, so only the reports
+        // made while ENABLE is 0 are skipped.
         read_register(HANDOFF_SKIPS, value);
         handoff_skips = value;
-        if (u_dsp.answer_edge < 100 && value !== 32'h0) begin
-            fail($sformatf("HANDOFF_SKIPS reads %0d, 0 expected with a lane DSP that answers in %0d cycles", value,
-                           u_dsp.answer_edge));
+        paused = paused_reports();
+        if (u_dsp.answer_edge < 100 && paused < 0) begin
+            fail("a report came as CONTROL was written, so HANDOFF_SKIPS cannot be judged");
+        end else if (u_dsp.answer_edge < 100 && value !== 32'(paused)) begin
+            fail($sformatf("HANDOFF_SKIPS reads %0d, %0d expected with a lane DSP that answers in %0d cycles and %0d reports made while ENABLE was 0",
+                           value, paused, u_dsp.answer_edge, paused));
+        end else if (paused > 0) begin
+            $display("[%t]   %-15s %0d, %0d of them made while ENABLE was 0", $time, "HANDOFF_SKIPS", value, paused);
         end else begin
             $display("[%t]   %-15s %0d", $time, "HANDOFF_SKIPS", value);
         end
@@ -1752,10 +1895,12 @@ module rfe_tb;
         @(posedge ring_clk);
         while ($realtime + 2.0 * ring_period < take_at - 0.01) @(posedge ring_clk);
         #(0.5 * ring_period);
+        if (address == CONTROL) control_issue(value);
         u_ring.issue(WRITE_REQUEST, address, value, id);
         while (!u_ring.was_accepted(id)) @(posedge ring_clk);
         taken = u_ring.taken_at(id);
         u_ring.await_result(id, kind, unused);
+        if (address == CONTROL) control_ack(value);
         if (kind != WRITE_ACK) fail($sformatf("timed write of %h to %h got %s", value, address, u_ring.kind_name(kind)));
     endtask
 
@@ -2184,6 +2329,10 @@ module rfe_tb;
     localparam logic [7:0] STEP_COMMANDS = 8'h0D;
     localparam logic [7:0] STEP_CYCLES   = 8'h0E;
     localparam logic [7:0] STEP_MARK     = 8'h0F;
+    localparam logic [7:0] STEP_WITHHOLD = 8'h10;
+    localparam logic [7:0] STEP_ANSWER   = 8'h11;
+    localparam logic [7:0] STEP_DELAY    = 8'h12;
+    localparam logic [7:0] STEP_EDGE     = 8'h13;
     localparam int         MAX_STEPS     = 128;
     localparam longint     STEP_LIMIT    = 400000;
 
@@ -2194,6 +2343,7 @@ module rfe_tb;
     int          taken_base = 0;
     bit          setup_done = 1'b0;
     realtime     mark_time = 0;
+    real         clear_delay = 0.0;
 
     function automatic longint cycles_since(input realtime then);
         return longint'(($realtime - then) / core_period + 0.5);
@@ -2236,6 +2386,115 @@ module rfe_tb;
         end
         if (value !== expected) fail($sformatf("step: %s: %h reads %h after %0d cycles, %h expected", what, address,
                                                value, cycles_since(start), expected));
+    endtask
+
+    // Time a clear of ENABLE from its take to the fall of snap_ready, with no window offered, and set ENABLE again
+    // The ring node's handshake of the last access must have ended, or the clear reaches the core later. A clear
+    // takes effect at the edge two before the one at which the testbench sees snap_ready low.
+    localparam int SETTLE_RING_CYCLES = 20;
+
+    task automatic measure_clear(input int index);
+        realtime begin_time;
+        realtime taken;
+        begin_time = $realtime;
+        while (ready_seen !== 1'b1 && cycles_since(begin_time) < 1000) @(posedge core_clk);
+        if (ready_seen !== 1'b1) begin
+            fail($sformatf("step %0d: snap_ready is low, so the clear of ENABLE cannot be timed", index + 1));
+            return;
+        end
+        u_ring.acquire();
+        repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
+        timed_write(CONTROL, 32'h2, 0, taken);
+        u_ring.release_bus();
+        while (ready_seen !== 1'b0 && cycles_since(taken) < 300) @(posedge core_clk);
+        if (ready_seen !== 1'b0) begin
+            fail($sformatf("step %0d: snap_ready still high 300 cycles after ENABLE was cleared", index + 1));
+        end else if (ready_time < taken) begin
+            fail($sformatf("step %0d: snap_ready fell at %0.1f ns, before the clear of ENABLE was taken at %0.1f ns", index + 1,
+                           ready_time, taken));
+        end else begin
+            clear_delay = (ready_time - taken) / core_period;
+            $display("[%t] step %0d: a clear of ENABLE lowers snap_ready %0.2f cycles after the ring takes it", $time, index + 1,
+                     clear_delay);
+        end
+        write_register(CONTROL, 32'h3);
+    endtask
+
+    // Clear ENABLE in the cycle in which the held handoff would start, with the status of the running handoff's
+    // last command withheld
+    // The held handoff would start in the cycle latency - 3 after the edge at which the block takes the last status
+    // of the running handoff, where latency runs to the edge at which the lane DSP takes the first QUERY. It comes
+    // from the last held handoff that started with ENABLE at 1. The status is given so that the clear takes effect
+    // at the edge that opens that cycle, where the interface guide leaves the order free: the held handoff either
+    // starts and runs to its end, or is dropped. snap_ready, high with no window waiting, shows the edge.
+    task automatic clear_at_start(input int index);
+        int      latency;
+        int      prior;
+        realtime begin_time;
+        realtime take;
+        realtime give;
+        realtime taken;
+        realtime planned;
+        realtime effect;
+        string   outcome;
+        latency = -1;
+        for (int h = u_dsp.handoffs_started - 1; h > 0 && latency < 0; h--) begin
+            if (h - 1 < u_dsp.ended_time.size() && u_dsp.started_time[h] >= u_dsp.ended_time[h - 1]
+                && u_dsp.started_time[h] <= u_dsp.ended_time[h - 1] + real'(HELD_START_CYCLES) * core_period) begin
+                latency = cycles_between(u_dsp.ended_time[h - 1], u_dsp.started_time[h]);
+            end
+        end
+        if (latency < 0 || clear_delay <= 0.0) begin
+            fail($sformatf("step %0d: no held handoff and no timed clear before, so the clear cannot be placed", index + 1));
+            return;
+        end
+        begin_time = $realtime;
+        while (!u_dsp.holding && cycles_since(begin_time) < STEP_LIMIT) @(posedge core_clk);
+        if (!u_dsp.holding) begin
+            fail($sformatf("step %0d: no tap command status withheld after %0d cycles", index + 1, STEP_LIMIT));
+            return;
+        end
+        prior = u_dsp.handoffs_started;
+
+        // The status offered after edge k is taken at edge k + 2, so the held handoff would start in the cycle
+        // after edge k + latency - 1. The clear takes effect clear_delay - 2 cycles after its take.
+        u_ring.acquire();
+        repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
+        take = $realtime + 8.0 * ring_period;
+        give = take + (clear_delay - real'(latency) - 1.0) * core_period;
+        planned = give + real'(latency - 1) * core_period;
+        if (ready_seen !== 1'b1) begin
+            fail($sformatf("step %0d: snap_ready is low, so the edge at which the clear takes effect cannot be seen", index + 1));
+        end
+        fork
+            timed_write(CONTROL, 32'h2, take, taken);
+            begin
+                while ($realtime < give - 0.01) @(posedge core_clk);
+                #(0.3 * core_period);
+                u_dsp.release_answer();
+            end
+        join
+        u_ring.release_bus();
+        while (ready_seen !== 1'b0 && cycles_since(taken) < 300) @(posedge core_clk);
+        effect = ready_time - 2.0 * core_period;
+        repeat (latency + 20) @(posedge core_clk);
+
+        // judge the placing, then accept either outcome
+        if (ready_seen !== 1'b0 || effect < planned - 0.01 || effect > planned + 0.01) begin
+            fail($sformatf("step %0d: the clear of ENABLE took effect at %0.1f ns, %0.1f ns planned", index + 1, effect, planned));
+        end
+        if (u_dsp.ended_time.size() == 0 || cycles_between(give, u_dsp.ended_time[u_dsp.ended_time.size() - 1]) != 2) begin
+            fail($sformatf("step %0d: the withheld status was not taken two edges after it was given at %0.1f ns", index + 1, give));
+        end
+        if (u_dsp.handoffs_started > prior
+            && cycles_between(u_dsp.ended_time[u_dsp.ended_time.size() - 1], u_dsp.started_time[prior]) != latency) begin
+            fail($sformatf("step %0d: the held handoff opened %0d cycles after the last status, %0d expected", index + 1,
+                           cycles_between(u_dsp.ended_time[u_dsp.ended_time.size() - 1], u_dsp.started_time[prior]), latency));
+        end
+        if (u_dsp.handoffs_started > prior) outcome = "the held handoff started";
+        else outcome = "the held report was dropped";
+        $display("[%t] step %0d: ENABLE cleared with effect at the edge at %0.1f ns, which opens the cycle in which the held handoff would start: %s, either is allowed",
+                 $time, index + 1, effect, outcome);
     endtask
 
     task automatic run_steps();
@@ -2399,6 +2658,21 @@ module rfe_tb;
                 end
                 STEP_CYCLES: repeat (value) @(posedge core_clk);
                 STEP_MARK: mark_time = $realtime;
+                STEP_WITHHOLD: begin
+                    u_dsp.hold_command = int'(value);
+                    $display("[%t] step %0d: withhold the status of tap command %0d", $time, i + 1, value);
+                end
+                STEP_ANSWER: begin
+                    while (!u_dsp.holding && cycles_since(start) < STEP_LIMIT) @(posedge core_clk);
+                    if (!u_dsp.holding) begin
+                        fail($sformatf("step %0d: no tap command status withheld after %0d cycles", i + 1, cycles_since(start)));
+                    end else begin
+                        $display("[%t] step %0d: give the withheld status of tap command %0d", $time, i + 1, u_dsp.received);
+                    end
+                    u_dsp.release_answer();
+                end
+                STEP_DELAY: measure_clear(i);
+                STEP_EDGE: clear_at_start(i);
                 default: fail($sformatf("step %0d has the unknown code %h", i + 1, op));
             endcase
         end
@@ -2410,6 +2684,9 @@ module rfe_tb;
 
     task automatic run_phase(input string suffix, input int first_write);
         foreach (counter_adjust[i]) counter_adjust[i] = 0;
+        control_value.delete();
+        control_issued.delete();
+        control_acked.delete();
         lane_trace.delete();
         lane_trace.push_back(lane_seen);
         trace_on = 1'b1;
@@ -2482,7 +2759,7 @@ module rfe_tb;
         collect_estimates(suffix);
         expect_within("the writes beside the estimates", 400000);
         wait (side_done);
-        if (two_phase && u_dsp.handoff_mode && suffix == "") await_held_command();
+        if (two_phase && !idle_reset && u_dsp.handoff_mode && suffix == "") await_held_command();
         else if (u_dsp.handoff_mode) await_handoffs();
         else await_commands();
         expect_within("the counters and the tap table", 100000);
@@ -2890,6 +3167,11 @@ module rfe_tb;
         skips_at_mark = 32'h0;
         strict_owed = 1'b0;
         frozen_entry = -1;
+        clear_delay = 0.0;
+        command_waiting = 1'b0;
+        control_value.delete();
+        control_issued.delete();
+        control_acked.delete();
         foreach (counter_adjust[i]) counter_adjust[i] = 0;
     endtask
 
@@ -2940,9 +3222,19 @@ module rfe_tb;
             u_dsp.handoff_mode = 1'b1;
             strict_owed = 1'b1;
         end
+        if (test_name == "pause_held" || test_name == "pause_brief" || test_name == "pause_edge" || test_name == "pause_reset") begin
+            u_dsp.answer_edge = 825;
+            u_dsp.handoff_mode = 1'b1;
+            strict_owed = 1'b1;
+        end
+        if (test_name == "pause_idle") begin
+            u_dsp.answer_edge = 300;
+            u_dsp.handoff_mode = 1'b1;
+            strict_owed = 1'b1;
+        end
 
         // The sweeps time their writes to the core cycle, so no passing flit may go ahead of them.
-        if (test_name == "disable_edge" || test_name == "enable_edge") u_ring.pass_period = 0;
+        if (test_name == "disable_edge" || test_name == "enable_edge" || test_name == "pause_edge") u_ring.pass_period = 0;
 
         // read the case files of phase one
         if (test_name != "reset_read") begin
@@ -2951,6 +3243,7 @@ module rfe_tb;
             read_phase_files("");
             u_source.load(case_dir, "", loaded);
             $display("[%t] %0d windows queued", $time, loaded);
+            read_steps("");
             if (test_name == "handoff") u_source.hold_beat = 0;
             if (test_name == "live_writes") begin
                 u_source.hold_beat = u_source.window_first_beat[4];
@@ -2962,7 +3255,7 @@ module rfe_tb;
                 u_source.hold_beat = u_source.window_first_beat[4];
             end
             two_phase = file_exists({case_dir, "/setup_2.hex"});
-            idle_reset = two_phase && test_name == "reset_idle";
+            idle_reset = two_phase && (test_name == "reset_idle" || test_name == "pause_reset");
             if (two_phase && !idle_reset && u_dsp.handoff_mode) u_dsp.hold_last = 1'b1;
             else if (two_phase && !idle_reset) u_dsp.hold_command = command_count;
         end

@@ -4,9 +4,10 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 models=$build/models
 logs=$build/logs
-jobs=3
+jobs=${BENCH_JOBS:-3}
 period_ns=1.0
 
 # check the tools
@@ -49,7 +50,7 @@ endmodule
 EOF
 
 # collect the sources and the runs
-design_files=(rtl/*.sv)
+design_files=("$rtl"/*.sv)
 bench_files=(tb/tb_link_check.sv tb/tb_snap_source.sv tb/tb_ring_master.sv tb/tb_lane_dsp.sv tb/tb_tap_monitor.sv tb/rfe_tb.sv)
 if [ $# -gt 0 ]; then
     runs=()
@@ -64,7 +65,7 @@ else
 fi
 
 # build
-echo "run_bench: building with ${#design_files[@]} design files"
+echo "run_bench: building with ${#design_files[@]} design files from $rtl"
 start=$(date +%s)
 if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --top-module rfe_tb -j "$jobs" \
         -Mdir "$build/obj" -o rfe_tb \
