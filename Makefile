@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 
 # physical flow stages
 include flow/flow.mk
+include flow/base.mk
 include flow/route.mk
 include flow/views.mk
 include flow/bank_paths.mk
