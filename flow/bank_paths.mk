@@ -32,7 +32,7 @@ endef
 
 # routed block on extracted parasitics
 bank-paths:
-	$(call BANK_TABLE,$(BANK_DIR)/final,$(RESULTS)/6_final.odb,$(BANK_VIEWS)/rfe.spef,$(BANK_VIEWS)/rfe.spef,$(or $(BANK_RUN),bank-paths))
+	$(call BANK_TABLE,$(BANK_DIR)/final,$(BLOCK).odb,$(BANK_VIEWS)/rfe.spef,$(BANK_VIEWS)/rfe.spef,$(or $(BANK_RUN),bank-paths))
 
 # globally routed block on estimated parasitics, before detailed routing ends
 bank-paths-grt:

@@ -2,10 +2,10 @@
 
 # These targets read what the flow left and rebuild nothing. Point them at another stage with,
 # for example, make check-layout LAYOUT_ODB=build/flow/results/5_1_grt.odb.
-LAYOUT_ODB ?= $(RESULTS)/6_final.odb
-SPARES_ODB ?= $(RESULTS)/6_final.odb
-ROUTED_DEF ?= $(RESULTS)/6_final.def
-RESET_NETLIST ?= $(RESULTS)/6_final.v
+LAYOUT_ODB ?= $(BLOCK).odb
+SPARES_ODB ?= $(BLOCK).odb
+ROUTED_DEF ?= $(BLOCK).def
+RESET_NETLIST ?= $(BLOCK).v
 ABSTRACT_LEF ?= $(RFE_ROOT)/build/views/rfe.lef
 CHECKS_DIR = $(RFE_ROOT)/build/checks
 CASES = $(RFE_ROOT)/tests/cases

@@ -91,14 +91,15 @@ check-floorplan-bad: floorplan
 
 # scan flush of the placed netlist, or of another database given as SCAN_FLUSH_ODB
 SCAN_FLUSH_ODB ?= $(PLACED_ODB)
-SCAN_FLUSH = python3 $(RFE_ROOT)/scripts/scan_flush.py --odb $(SCAN_FLUSH_ODB) --chains $(RESULTS)/scan_chains.txt \
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_FLUSH = python3 $(RFE_ROOT)/scripts/scan_flush.py --odb $(SCAN_FLUSH_ODB) --chains $(SCAN_CHAINS) \
     --threads $(FLOW_THREADS)
 
-scan-flush: place
+scan-flush: $(if $(filter $(PLACED_ODB),$(SCAN_FLUSH_ODB)),place)
 	$(SCAN_FLUSH) --work $(FLOW_DIR)/scan_flush
 
 # The flush must fail on exactly the chain whose link the case file cuts.
-scan-flush-bad: place
+scan-flush-bad: $(if $(filter $(PLACED_ODB),$(SCAN_FLUSH_ODB)),place)
 	@$(SCAN_FLUSH) --work $(FLOW_DIR)/scan_flush_bad --case $(RFE_ROOT)/tests/cases/scan_broken_link.txt \
 	    > $(FLOW_DIR)/logs/scan_flush_bad.log 2>&1; status=$$?; \
 	grep -E '(cut|FAIL|ERROR)' $(FLOW_DIR)/logs/scan_flush_bad.log; \
@@ -109,6 +110,7 @@ scan-flush-bad: place
 	    echo "scan_flush did not single out the cut link (exit $$status)"; exit 1; \
 	fi
 
-# floorplan targets on the routed block
+# floorplan targets on the signed-off block, whose floorplan is the base's
 check-floorplan-final:
-	$(CHECK_FLOORPLAN) --placed $(FINAL_ODB) --settings $(RFE_ROOT)/flow/settings.mk
+	openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py --floorplan $(BASE_RESULTS)/2_1_floorplan.odb \
+	    --placed $(BLOCK).odb --settings $(RFE_ROOT)/flow/settings.mk

@@ -1,7 +1,8 @@
 # Routed block picture
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-read_db $results/6_final.odb
+set name [file rootname [file tail $::env(PICTURE_DB)]]
+read_db $::env(PICTURE_DB)
 
 # every layer, macros and cells, without fill and the track blockages
 proc draw {file} {
@@ -17,11 +18,11 @@ proc draw {file} {
     save_image -resolution 0.15 $file
 }
 
-gui::show "draw $results/6_final.png" false
-if {![file exists $results/6_final.png]} {
+gui::show "draw $results/$name.png" false
+if {![file exists $results/$name.png]} {
     error "no picture written"
 }
-progress "wrote 6_final.png"
+progress "wrote $name.png"
 
 # dump the cell area per 2 um bin and the macros for the small picture
 set block [ord::get_db_block]
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set dump [open $results/6_final_density.txt w]
+set dump [open $results/${name}_density.txt w]
 puts $dump "die [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]"
 foreach key [lsort -dictionary [array names area]] {
     lassign [split $key ,] column row
@@ -69,4 +70,4 @@ foreach macro $macros {
         [expr {double([$box yMin]) / $units}] [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
 }
 close $dump
-progress "wrote 6_final_density.txt"
+progress "wrote ${name}_density.txt"

@@ -4,11 +4,9 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 set ::clock_tree_built 1
 set start $::env(METAL_START)
-set scope $::env(METAL_SCOPE)
-set setup_floor $::env(METAL_SETUP_SLACK)
-set hold_floor $::env(METAL_HOLD_SLACK)
+set patch_file $::env(METAL_PATCH)
 
-# load the routed block with its own extraction
+# load the base block with its own extraction
 set sdc $::env(RFE_ROOT)/constraints/rfe_func.sdc
 load_corners $start $sdc
 set block [ord::get_db_block]
@@ -18,212 +16,352 @@ foreach corner {ss ff} {
 read_constraints $sdc
 report_corner_timing metal_before_func
 
-# worst path through a pin at one corner, as slack and endpoint
-proc worst_through {pin corner path_delay} {
-    set ends [find_timing_paths -through [get_pins $pin] -path_delay $path_delay -corner $corner]
-    if {![llength $ends]} {
-        error "no $path_delay path through $pin at [string toupper $corner]"
+# Find an instance or net by its netlist name. The database keeps some names with their
+# brackets escaped.
+proc find_object {kind name} {
+    global block
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
     }
-    set end [lindex $ends 0]
-    return [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    error "no [string tolower $kind] $name in the base block"
 }
 
-proc pin_name_of {iterm} {
-    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# STA pin of an instance pin. STA and the database escape brackets differently, so each
+# spelling is tried.
+proc sta_pin {inst pin} {
+    set name [$inst getName]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\[ [ \\] ]} $name]] {
+        set found [get_pins -quiet $candidate/$pin]
+        if {[llength $found]} {
+            return $found
+        }
+    }
+    error "no STA pin for $name/$pin"
 }
 
-# centre of an instance in database units
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# List the candidate nets. Each is a signal net inside the block with one logic gate as its
-# driver, one to four data loads and at least one pin on a register of the scope. Register
-# outputs are left out, because the last register of a chain drives its scan_out port through
-# logic. Repeaters, ties and clock gates are left out, because buffer trees carry the clocks,
-# scan enables and resets.
-set candidates {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]
-            || [regexp -nocase {spare|rst|reset|scan|clk|clock} $name]} {
+# worst slack through a list of pins at one corner, or "none"
+proc worst_through {pins corner path_delay} {
+    set ends [find_timing_paths -through $pins -path_delay $path_delay -corner $corner]
+    if {![llength $ends]} {
+        return none
+    }
+    return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+# read the patch
+set patches [dict create]
+set line_number 0
+set input [open $patch_file]
+while {[gets $input line] >= 0} {
+    incr line_number
+    if {[regexp {^\s*(#|$)} $line]} {
         continue
     }
-    set drivers {}
-    set loads {}
-    set usable 1
-    set in_scope 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isDoNotTouch] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
-            set usable 0
-            break
+    set fields [split [regsub -all {\s+} [string trim $line] " "]]
+    set number [lindex $fields 1]
+    switch -- [lindex $fields 0] {
+        patch {
+            dict set patches $number function [lindex $fields 3]
+            dict set patches $number register [lindex $fields 5]
+            dict set patches $number cells {}
+            dict set patches $number loads {}
         }
-        if {[$master isSequential] && [string match $scope* [$inst getName]]} {
-            set in_scope 1
+        signal {
+            dict set patches $number signal [lindex $fields 2]
         }
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
+        literal {
+            dict set patches $number literal [lindex $fields 2]
+        }
+        cell {
+            dict with patches $number {
+                lappend cells [lrange $fields 3 end]
+            }
+        }
+        load {
+            dict with patches $number {
+                lappend loads [lrange $fields 2 4]
+            }
+        }
+        default {
+            error "$patch_file:$line_number: unparsed line: $line"
         }
     }
-    if {!$usable || !$in_scope || [llength $drivers] != 1 || [llength $loads] < 1 || [llength $loads] > 4} {
-        continue
-    }
-    set driver_master [[[lindex $drivers 0] getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB|TIE|ICG)} [$driver_master getName]] || [$driver_master isSequential]} {
-        continue
-    }
-    lappend candidates [list $name [pin_name_of [lindex $drivers 0]]]
 }
-progress "[llength $candidates] candidate nets at registers of $scope"
+close $input
+if {![dict size $patches]} {
+    error "$patch_file holds no patch"
+}
+progress "[dict size $patches] patches in [file tail $patch_file]"
 
-# Rank by the worst setup slack through the driver, then by name, and keep the nets that clear
-# both floors and carry no clock. Slack is the worst over both corners. The inverter pair only
-# adds delay, so setup is the margin that the edit spends.
-set ranked {}
-foreach candidate $candidates {
-    lassign $candidate name driver_pin
-    set pin [get_pins $driver_pin]
-    if {[sta::is_clock $pin]} {
-        continue
-    }
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup < $setup_floor || $hold < $hold_floor || $setup > 1e6 || $hold > 1e6} {
-        continue
-    }
-    lappend ranked [list $setup $name $driver_pin]
-}
-if {![llength $ranked]} {
-    error "no net at registers of $scope has $setup_floor ps of setup and $hold_floor ps of hold slack"
-}
-set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
-progress "[llength $ranked] nets clear $setup_floor ps of setup and $hold_floor ps of hold"
-
-# take the first net whose worst setup and hold paths both end at a register
-set net_name ""
-foreach entry $ranked {
-    lassign $entry -> name driver_pin
-    lassign [worst_through $driver_pin ss max] setup_before setup_end
-    lassign [worst_through $driver_pin ff min] hold_before hold_end
-    if {[string first / $setup_end] >= 0 && [string first / $hold_end] >= 0} {
-        set net_name $name
-        break
-    }
-}
-if {$net_name eq ""} {
-    error "every ranked net has its worst path at a port"
-}
-set net [$block findNet $net_name]
-progress "chose $net_name driven by $driver_pin"
-progress [format "before: setup %.1f ps at SS into %s, hold %.1f ps at FF into %s" \
-    $setup_before $setup_end $hold_before $hold_end]
-set paths $flow_dir/reports/metal_eco_paths.txt
-file mkdir $flow_dir/reports
-report_checks -through [get_pins $driver_pin] -path_delay max -corner ss -fields {slew cap fanout} -digits 1 > $paths
-report_checks -through [get_pins $driver_pin] -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $paths
-
-# centre of the net's pins
-set loads {}
-set x 0.0
-set y 0.0
-foreach iterm [$net getITerms] {
-    lassign [centre_of [$iterm getInst]] pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-    if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-    }
-}
-set net_x [expr {$x / [llength [$net getITerms]]}]
-set net_y [expr {$y / [llength [$net getITerms]]}]
-
-# Find the nearest cluster with both inverters free. A spare is free while its input sits on
-# the cluster's tie net and its output drives nothing.
+# spare clusters and their free cells
 set clusters [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
-        dict lappend clusters $number $inst
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster $inst
     }
 }
 if {![dict size $clusters]} {
     error "no spare_* instances in [file tail $start]"
 }
-set microns [expr {double([$block getDbUnitsPerMicron])}]
-set nearest {}
-foreach number [lsort [dict keys $clusters]] {
-    set tie [$block findNet spare_${number}_tie]
-    set free 1
-    foreach k {0 1} {
-        set spare [$block findInst spare_${number}_INVx2_$k]
-        if {$spare eq "NULL" || $tie eq "NULL" || ![string match INVx2_* [[$spare getMaster] getName]]
-                || [[$spare findITerm A] getNet] ne $tie || [[$spare findITerm Y] getNet] ne "NULL"} {
-            set free 0
+
+# A spare is free while every input sits on its cluster's tie net and its output drives nothing.
+proc is_free {inst tie} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
         }
     }
-    if {!$free} {
-        continue
+    return 1
+}
+
+# Pick the free spares of one cluster for a list of cell types, or return nothing.
+proc pick_spares {cluster types used} {
+    global block clusters
+    set tie [$block findNet spare_${cluster}_tie]
+    if {$tie eq "NULL"} {
+        return {}
     }
+    set picked {}
+    foreach type $types {
+        set found ""
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
+            if {[string match spare_${cluster}_${type}_* [$inst getName]] && [$inst getName] ni $used
+                    && [$inst getName] ni $picked && [is_free $inst $tie]} {
+                set found [$inst getName]
+                break
+            }
+        }
+        if {$found eq ""} {
+            return {}
+        }
+        lappend picked $found
+    }
+    return $picked
+}
+
+# Move a pin to another net. Spares, their tie nets and some loads carry dont_touch, which
+# refuses any new connection, so it is lifted for the edit and set again.
+set touched [dict create]
+proc move_pin {inst pin net} {
+    global touched
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    set locked [list]
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend locked $object
+        }
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] $old
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+    foreach object $locked {
+        $object setDoNotTouch 1
+    }
+}
+
+# timing of the loads to be moved, before the edit
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set paths $flow_dir/reports/metal_eco_paths.txt
+file mkdir $flow_dir/reports
+set report [open $paths w]
+close $report
+dict for {number patch} $patches {
+    set pins {}
+    foreach load [dict get $patch loads] {
+        lassign $load net_name inst_name pin
+        lappend pins [sta_pin [find_object Inst $inst_name] $pin]
+    }
+    dict set patches $number load_pins $pins
+    dict set patches $number setup_before [worst_through $pins ss max]
+    dict set patches $number hold_before [worst_through $pins ff min]
+    report_checks -through $pins -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $paths
+}
+
+# Edit the netlist, patch by patch, from the nearest cluster with the spares free.
+global_route -start_incremental
+set used {}
+set summary [open $flow_dir/reports/metal_eco.txt w]
+
+# nearest cluster to a point that has every cell type of a list free
+proc nearest_cluster {point_x point_y types} {
+    global clusters used microns
+    set nearest {}
+    foreach cluster [lsort [dict keys $clusters]] {
+        set picked [pick_spares $cluster $types $used]
+        if {![llength $picked]} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach inst [dict get $clusters $cluster] {
+            lassign [centre_of $inst] cell_x cell_y
+            set x [expr {$x + $cell_x}]
+            set y [expr {$y + $cell_y}]
+        }
+        set size [llength [dict get $clusters $cluster]]
+        set distance [expr {(abs($x / $size - $point_x) + abs($y / $size - $point_y)) / $microns}]
+        if {![llength $nearest] || $distance < [lindex $nearest 1]} {
+            set nearest [list $cluster $distance $picked]
+        }
+    }
+    return $nearest
+}
+
+# centre of a list of instances
+proc centre_of_all {instances} {
     set x 0.0
     set y 0.0
-    foreach inst [dict get $clusters $number] {
-        lassign [centre_of $inst] cell_x cell_y
-        set x [expr {$x + $cell_x}]
-        set y [expr {$y + $cell_y}]
+    foreach inst $instances {
+        lassign [centre_of $inst] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
     }
-    set count [llength [dict get $clusters $number]]
-    set distance [expr {(abs($x / $count - $net_x) + abs($y / $count - $net_y)) / $microns}]
-    if {![llength $nearest] || $distance < [lindex $nearest 1]} {
-        set nearest [list $number $distance]
-    }
+    return [list [expr {$x / [llength $instances]}] [expr {$y / [llength $instances]}]]
 }
-if {![llength $nearest]} {
-    error "no cluster of [dict size $clusters] has both INVx2 spares free"
-}
-lassign $nearest number distance
-set tie [$block findNet spare_${number}_tie]
-set first [$block findInst spare_${number}_INVx2_0]
-set second [$block findInst spare_${number}_INVx2_1]
-progress [format "cluster %s of %d is nearest with both inverters free, %.1f um from the net" \
-    $number [dict size $clusters] $distance]
 
-# Splice the inverter pair between the driver and every load. The spares and their tie net
-# carry dont_touch, which refuses any new connection, so it is lifted for the edit and set again.
-global_route -start_incremental
-foreach object [list $first $second $tie] {
-    $object setDoNotTouch 0
+# Repeat each register that the patches read. The register sits among its own logic, often far
+# from the patches, and a scan flop cannot drive that wire within the cycle, so spare buffers carry
+# it: one beside the register, one beside the patches, and one every 60 um between.
+set repeated [dict create]
+dict for {number patch} $patches {
+    dict lappend repeated [dict get $patch literal] $number
 }
-foreach name {metal_eco_net_0 metal_eco_net_1} {
-    if {[$block findNet $name] ne "NULL"} {
-        error "net $name already exists in [file tail $start]"
+dict for {literal_name numbers} $repeated {
+    set literal [find_object Net $literal_name]
+    set driver ""
+    foreach iterm [$literal getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
+    if {$driver eq ""} {
+        error "net $literal_name has no driver"
+    }
+    set instances {}
+    foreach number $numbers {
+        foreach load [dict get $patches $number loads] {
+            lappend instances [find_object Inst [lindex $load 1]]
+        }
+    }
+    lassign [centre_of_all $instances] target_x target_y
+    lassign [centre_of $driver] start_x start_y
+    set length [expr {(abs($target_x - $start_x) + abs($target_y - $start_y)) / $microns}]
+    set stages [expr {max(2, int(ceil($length / 60.0)) + 1)}]
+    set net $literal
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / ($stages - 1)}]
+        set point_x [expr {$start_x + $fraction * ($target_x - $start_x)}]
+        set point_y [expr {$start_y + $fraction * ($target_y - $start_y)}]
+        set nearest [nearest_cluster $point_x $point_y BUFx4]
+        if {![llength $nearest]} {
+            error "no cluster has a BUFx4 free to repeat $literal_name"
+        }
+        lassign $nearest cluster distance picked
+        lappend used {*}$picked
+        set buffer [$block findInst [lindex $picked 0]]
+        set repeated_name metal_eco_repeat_[string trim $literal_name _]_$stage
+        if {[$block findNet $repeated_name] ne "NULL"} {
+            error "net $repeated_name already exists in [file tail $start]"
+        }
+        set next [odb::dbNet_create $block $repeated_name]
+        move_pin $buffer A $net
+        move_pin $buffer Y $next
+        dict set touched spare_${cluster}_tie [$block findNet spare_${cluster}_tie]
+        puts $summary [format "repeat %s stage %d cluster %s distance_um %.1f spare %s" \
+            $literal_name $stage $cluster $distance [lindex $picked 0]]
+        set net $next
+    }
+    foreach number $numbers {
+        dict set patches $number literal_net $net
+    }
+    progress [format "repeated %s (%s) over %.0f um with %d spare buffers" $literal_name [$driver getName] \
+        $length $stages]
 }
-set inner_net [odb::dbNet_create $block metal_eco_net_0]
-set load_net [odb::dbNet_create $block metal_eco_net_1]
-[$first findITerm A] disconnect
-[$first findITerm A] connect $net
-[$first findITerm Y] connect $inner_net
-[$second findITerm A] disconnect
-[$second findITerm A] connect $inner_net
-[$second findITerm Y] connect $load_net
-foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $load_net
+
+dict for {number patch} $patches {
+    set source [find_object Net [dict get $patch signal]]
+    set literal [dict get $patch literal_net]
+
+    # nearest cluster to the source's driver and the loads, with every cell type of the patch free
+    set instances {}
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend instances [$iterm getInst]
+        }
+    }
+    foreach load [dict get $patch loads] {
+        lappend instances [find_object Inst [lindex $load 1]]
+    }
+    lassign [centre_of_all $instances] patch_x patch_y
+    set types {}
+    foreach cell [dict get $patch cells] {
+        lappend types [lindex $cell 0]
+    }
+    set nearest [nearest_cluster $patch_x $patch_y $types]
+    if {![llength $nearest]} {
+        error "patch $number: no cluster of [dict size $clusters] has $types free"
+    }
+    lassign $nearest cluster distance picked
+    lappend used {*}$picked
+    progress [format "patch %s: %s of %s from cluster %s, %.1f um from its loads" \
+        $number [dict get $patch function] [dict get $patch signal] $cluster $distance]
+
+    # create the patch nets and wire the spares
+    set nets [dict create [dict get $patch signal] $source [dict get $patch literal] $literal]
+    foreach cell [dict get $patch cells] spare_name $picked {
+        foreach connection [lrange $cell 1 end] {
+            lassign [split $connection =] pin net_name
+            if {![dict exists $nets $net_name]} {
+                if {[$block findNet $net_name] ne "NULL"} {
+                    error "net $net_name already exists in [file tail $start]"
+                }
+                dict set nets $net_name [odb::dbNet_create $block $net_name]
+            }
+        }
+    }
+    foreach cell [dict get $patch cells] spare_name $picked {
+        set spare [$block findInst $spare_name]
+        foreach connection [lrange $cell 1 end] {
+            lassign [split $connection =] pin net_name
+            move_pin $spare $pin [dict get $nets $net_name]
+        }
+        dict set touched spare_${cluster}_tie [$block findNet spare_${cluster}_tie]
+    }
+
+    # move the loads
+    foreach load [dict get $patch loads] {
+        lassign $load net_name inst_name pin
+        move_pin [find_object Inst $inst_name] $pin [dict get $nets $net_name]
+    }
+    puts $summary [format "patch %s function %s signal %s register %s loads %d cluster %s distance_um %.1f spares %s" \
+        $number [dict get $patch function] [dict get $patch signal] [dict get $patch register] \
+        [llength [dict get $patch loads]] $cluster $distance [join $picked ,]]
 }
-foreach object [list $first $second $tie] {
-    $object setDoNotTouch 1
-}
-set touched [list $net $inner_net $load_net $tie]
-progress "spliced [$first getName] and [$second getName] ahead of [llength $loads] loads of $net_name"
+progress "edited [dict size $patches] patches with [llength $used] spare cells, [dict size $touched] nets touched"
 
 # route the touched nets, keeping every other wire
-foreach touched_net $touched {
-    if {[$touched_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$touched_net getWire]
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
@@ -235,9 +373,9 @@ progress "route done, $violations violations left"
 if {$violations} {
     error "$violations router violations after the metal ECO"
 }
-foreach touched_net $touched {
-    if {[llength [$touched_net getITerms]] > 1 && [$touched_net getWire] eq "NULL"} {
-        error "net [$touched_net getName] has no wire after the route"
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+        error "net $name has no wire after the route"
     }
 }
 
@@ -247,31 +385,29 @@ write_def $results/6_metal.def
 write_verilog $results/6_metal.v
 progress "wrote 6_metal.odb, 6_metal.def and 6_metal.v"
 
-# extract the edited block
+# extract the changed block
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_metal.spef
 progress "wrote 6_metal.spef"
 
-# time the chosen net again on the new extraction
+# time the moved loads again on the new extraction
 foreach corner {ss ff} {
     read_spef -corner $corner $results/6_metal.spef
 }
 read_constraints $sdc
 report_corner_timing metal_after_func
-lassign [worst_through [$second getName]/Y ss max] setup_after setup_end_after
-lassign [worst_through [$second getName]/Y ff min] hold_after hold_end_after
-progress [format "after: setup %.1f ps at SS into %s, hold %.1f ps at FF into %s" \
-    $setup_after $setup_end_after $hold_after $hold_end_after]
-report_checks -through [get_pins [$second getName]/Y] -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $paths
-report_checks -through [get_pins [$second getName]/Y] -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $paths
-
-# summary of the trial
-set summary [open $flow_dir/reports/metal_eco.txt w]
-puts $summary "net $net_name driver $driver_pin loads [llength $loads]"
-puts $summary [format "cluster %s distance_um %.1f spares %s %s" $number $distance [$first getName] [$second getName]]
-puts $summary [format "setup_ss_ps before %.1f after %.1f" $setup_before $setup_after]
-puts $summary [format "hold_ff_ps before %.1f after %.1f" $hold_before $hold_after]
-puts $summary "nets_routed [llength $touched]"
+dict for {number patch} $patches {
+    set pins [dict get $patch load_pins]
+    set setup_after [worst_through $pins ss max]
+    set hold_after [worst_through $pins ff min]
+    puts $summary "patch $number setup_ss_ps before [dict get $patch setup_before] after $setup_after\
+        hold_ff_ps before [dict get $patch hold_before] after $hold_after"
+    progress "patch $number: setup at SS [dict get $patch setup_before] -> $setup_after ps,\
+        hold at FF [dict get $patch hold_before] -> $hold_after ps"
+    report_checks -through $pins -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $paths
+}
+puts $summary "spares_used [llength $used] [join $used ,]"
+puts $summary "nets_routed [dict size $touched] [join [lsort [dict keys $touched]] ,]"
 close $summary
 progress "summary in metal_eco.txt, paths in [file tail $paths]"

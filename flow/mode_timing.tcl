@@ -17,7 +17,7 @@ if {$::env(TIMING_PARASITICS) eq "global_routing"} {
 }
 if {$::env(TIMING_PARASITICS) eq "spef"} {
     foreach corner {ss ff} {
-        read_spef -corner $corner $results/6_final.spef
+        read_spef -corner $corner $results/[file rootname $::env(TIMING_DB)].spef
     }
 } else {
     estimate_parasitics -$::env(TIMING_PARASITICS)

@@ -81,12 +81,12 @@ gds: final
 	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(FINAL_GDS) \
 	        -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
-# picture of the routed block
-layout-picture: final
-	@STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) layout_picture $(RESULTS)/6_final.png \
-	    $(FLOW_DIR)/stamps/final.hash $(FLOW_SCRIPTS)/layout_picture.tcl $(RFE_ROOT)/scripts/small_picture.py -- \
-	    sh -c 'env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/layout_picture.tcl && \
-	    python3 $(RFE_ROOT)/scripts/small_picture.py $(RESULTS)/6_final_density.txt $(RESULTS)/6_final_small.png'
+# picture of the signed-off block
+layout-picture: metal
+	@FLOW_DIR=$(METAL_DIR) STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) layout_picture $(BLOCK).png \
+	    $(METAL_DIR)/stamps/metal_eco.hash $(FLOW_SCRIPTS)/layout_picture.tcl $(RFE_ROOT)/scripts/small_picture.py -- \
+	    sh -c 'env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BLOCK).odb $(OPENROAD) $(FLOW_SCRIPTS)/layout_picture.tcl && \
+	    python3 $(RFE_ROOT)/scripts/small_picture.py $(BLOCK)_density.txt $(BLOCK)_small.png'
 
 # leakage at SS and TT by flavour, of the final block or of LEAKAGE_ODB
 LEAKAGE_ODB ?= $(FINAL_ODB)

@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 
-VIEWS_FROM ?= $(RESULTS)/6_final
+VIEWS_FROM ?= $(BLOCK)
 VIEWS_DIR ?= $(RFE_ROOT)/build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 # extract on the routed block, estimate from placement on an earlier stage

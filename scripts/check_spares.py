@@ -173,6 +173,7 @@ def check_ties(plan, block, clusters):
     open_outputs = outputs = 0
     wrong_inputs = []
     used_outputs = []
+    used = []
     net_problems = []
     bad_nets = set()
     for cluster, members in sorted(clusters.items()):
@@ -200,38 +201,47 @@ def check_ties(plan, block, clusters):
             bad_nets.add(cluster)
             net_problems += problems
 
-        # spare inputs on the tie net, outputs open
+        # A free spare has every input on the tie net and its output open. A spare that a metal-only
+        # change used has no input there and drives a net; anything between is a broken edit.
         for inst in members.values():
             if inst is tie:
                 continue
-            for iterm in inst.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND"):
-                    continue
-                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            pins = [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+            ins = [iterm for iterm in pins if iterm.getIoType() == "INPUT"]
+            outs = [iterm for iterm in pins if iterm.getIoType() != "INPUT"]
+            on_tie = [iterm for iterm in ins if iterm.getNet() is not None and iterm.getNet().getName() == tie_name]
+            driving = [iterm for iterm in outs if iterm.getNet() is not None]
+            if ins and not on_tie and outs and len(driving) == len(outs):
+                used.append(inst.getName())
+                continue
+            for iterm in ins:
+                inputs += 1
                 connected = iterm.getNet()
-                if iterm.getIoType() == "INPUT":
-                    inputs += 1
-                    if connected is not None and connected.getName() == tie_name:
-                        tied += 1
-                    else:
-                        wrong_inputs.append(f"{pin} on {connected.getName() if connected else 'no net'}")
+                if iterm in on_tie:
+                    tied += 1
                 else:
-                    outputs += 1
-                    if connected is None:
-                        open_outputs += 1
-                    else:
-                        used_outputs.append(f"{pin} on {connected.getName()}")
+                    pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                    wrong_inputs.append(f"{pin} on {connected.getName() if connected else 'no net'}")
+            for iterm in outs:
+                outputs += 1
+                if iterm.getNet() is None:
+                    open_outputs += 1
+                else:
+                    pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                    used_outputs.append(f"{pin} on {iterm.getNet().getName()}")
 
+    print(f"spares in use: {len(used)}" + (f" ({' '.join(sorted(used))})" if used else ""), flush=True)
     item("spare inputs tied", inputs and not wrong_inputs,
-         f"{tied} of {inputs} spare input pins on their own cluster's tie net"
+         f"{tied} of {inputs} input pins of the free spares on their own cluster's tie net"
          + (f", wrong {sorted(wrong_inputs)[:5]}" if wrong_inputs else ""))
     item("spare tie nets", clusters and not net_problems,
          f"{len(clusters) - len(bad_nets)} of {len(clusters)} tie nets driven by their own {plan.tie} "
          f"pin {TIE_OUTPUT} alone and reaching only their cluster"
          + (f", problems {net_problems[:5]}" if net_problems else ""))
     item("spare outputs open", outputs and not used_outputs,
-         f"{open_outputs} of {outputs} spare output pins unconnected"
+         f"{open_outputs} of {outputs} output pins of the free spares unconnected"
          + (f", connected {sorted(used_outputs)[:5]}" if used_outputs else ""))
+    return set(used)
 
 
 def check_placement(block, clusters):
@@ -264,12 +274,14 @@ def logic_cells(block):
     return names, numpy.array(points)
 
 
-def check_share(plan, clusters, logic):
-    spares = sum(1 for members in clusters.values() for member in members
-                 if member.rsplit("_", 1)[0] in plan.kinds)
-    share = spares / logic
+def check_share(plan, clusters, logic, used):
+    spares = [member for members in clusters.values() for name, member in members.items()
+              if name.rsplit("_", 1)[0] in plan.kinds]
+    free = sum(1 for member in spares if member.getName() not in used)
+    share = free / logic
     item("spare share", share >= plan.share,
-         f"{spares} spares (ties aside) over {logic} logic cells, {share:.2%}, at least {plan.share:.2%}")
+         f"{free} free spares (ties aside, {len(spares) - free} in use apart) over {logic} logic cells, "
+         f"{share:.2%}, at least {plan.share:.2%}")
 
 
 def check_distance(plan, block, clusters, names, points):
@@ -298,7 +310,7 @@ def check_distance(plan, block, clusters, names, points):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/results/6_final.odb"), help="final database")
+    parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/metal/results/6_metal.odb"), help="signed-off database")
     parser.add_argument("--settings", required=True, help="flow settings")
     parser.add_argument("--case", help="case file of edits made in memory before the check")
     args = parser.parse_args()
@@ -314,10 +326,10 @@ def main():
         print(f"found {sum(len(members) for members in clusters.values()) + len(strays)} spare_* instances "
               f"in {len(clusters)} clusters", flush=True)
         check_clusters(plan, clusters, strays)
-        check_ties(plan, block, clusters)
+        used = check_ties(plan, block, clusters)
         check_placement(block, clusters)
         names, points = logic_cells(block)
-        check_share(plan, clusters, len(names))
+        check_share(plan, clusters, len(names), used)
         check_distance(plan, block, clusters, names, points)
     except CannotCheck as error:
         print(f"FAIL cannot check: {error}", flush=True)

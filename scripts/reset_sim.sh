@@ -5,7 +5,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-netlist=$root/build/flow/results/6_final.v
+netlist=$root/build/flow/metal/results/6_metal.v
 work=$root/build/checks/reset_sim
 case_file=
 time_limit=1800

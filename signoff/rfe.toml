@@ -1,10 +1,17 @@
 include = "signoff/rfe.limits.toml"
 design = "design.json"
 
+# Release 1.3 is release 1.2's final block changed in the metal layers, judged against release
+# 1.3's resynthesized netlist and RTL.
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/metal/results/6_metal.odb"
+gds = "build/flow/metal/results/6_metal.gds"
+
+# The change keeps every cell of the base in its place, fill too, and the pins and outline.
+[frozen]
+start = "build/base/src/build/flow/results/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
 
 # Modes, one SDC each
 [[mode]]
