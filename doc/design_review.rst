@@ -369,7 +369,7 @@ The held report, the fix of V12, changed the plan again, and the changed specifi
      - Clearing ``ENABLE`` while a report is held: the held handoff still runs after the running one, so tap commands go on for up to about 40,500 cycles, and the running estimate's report is skipped.
      - medium
      - Fixed in release 1.3 by a metal-only change on release 1.2's base layers: no handoff starts while ``ENABLE`` is 0 and no report is held (review items E1 to E9).
-     - bench runs of the V22 cases on RTL and on the changed netlist; the tap handoff model's bound that no handoff starts while ``ENABLE`` is 0
+     - bench cases ``pause_held``, ``pause_brief``, ``pause_edge``, ``pause_reset`` and ``pause_idle``, which fail on release 1.2's RTL, on release 1.3's RTL and at gate level on the changed netlist (runs cm-13 and signoff-13-02); the tap handoff model's bound that no handoff starts while ``ENABLE`` is 0 (scenarios 16 and 17). The metal-only change misses setup at SS (run metal-13-03).
    * - V23
      - The core reset's effect on the held report and the owed and missed bits was not in the interface guide.
      - low
@@ -539,7 +539,7 @@ Release 1.3 fixes V22: once ``ENABLE`` is 0 no handoff starts, and the tap comma
      - Lane 2's handoff runs and lane 3's report is held. Software clears ``ENABLE``, retrains lane 3 and sets ``ENABLE`` again. The held handoff of lane 3 then starts at the set, with peaks measured before the retraining, however long the pause was.
      - high
      - No report is held while ``ENABLE`` is 0: a held report is dropped at the clear, its lane stays owed, and the last lane taken is unchanged, so the lane is served from its next report, which is made after the pause. One more term on the held report's valid bit, and no register.
-     - bench runs of the clear with a report held (V22 cases); the tap handoff model with the clear and set events
+     - bench case ``pause_held``; the tap handoff model with the clear and set events
    * - E2
      - No outcome was given for ``ENABLE`` set in the cycle in which a report is judged, and the sentence that the turn is the one without the clear is wrong when a report of another lane is skipped during the pause.
      - medium
@@ -554,7 +554,7 @@ Release 1.3 fixes V22: once ``ENABLE`` is 0 no handoff starts, and the tap comma
      - That no handoff starts after the acknowledge cannot be seen at the ports without the latency from a start to its first command.
      - low
      - The guide states that a write takes effect at least five core cycles before its acknowledge leaves the block and that the first ``QUERY`` comes at the second edge after the start, so every command offered after the acknowledge belongs to a handoff already running. The rows that meet a decision say order free.
-     - the bench's check that no new handoff starts after the acknowledge of a clear (V22 cases)
+     - the bench's check that no new handoff starts after the acknowledge of a clear, in every run
    * - E5
      - A lane disabled during the pause, with its estimate waiting, has two readings: abandoned at once, or waiting for ``ENABLE``.
      - low

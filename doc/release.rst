@@ -1,6 +1,77 @@
 Penstemon-RFE releases
 ======================
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block, as it would be fixed on a block already placed on 64 instances of a chip. It is not released: the change is made and keeps the base layers, but it does not meet timing. The work is on main from commit ``90fa633`` on, and the figures below come from runs base-12, metal-13-01 to metal-13-03, cm-13, signoff-13-01 and signoff-13-02 (``runs/metal-13.rst``), made with the RTL of ``9357534`` and the flow of ``78f151e``.
+
+Change of function
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 let a held report start its handoff after the running one even while ``CONTROL.ENABLE`` was 0, so tap commands went on for up to two handoffs after a clear. In release 1.3 no handoff starts and no report is held while ``ENABLE`` is 0. A report held at the clear is dropped and its lane stays owed, and every report made while ``ENABLE`` is 0 is published, counted in ``HANDOFF_SKIPS`` and owed. The interface guide's section Estimates and its table of requests that meet give every outcome, and the design review's section on the clear of ``ENABLE`` gives the findings E1 to E9 of the review of the changed sections. The RTL adds one term to the take of a report, one to the start of the held handoff and one to the held report's valid bit, and no register. Five bench cases (``pause_held``, ``pause_brief``, ``pause_edge``, ``pause_reset`` and ``pause_idle``) fail on release 1.2's RTL and pass on release 1.3's, and the tap handoff model's bound that no handoff starts while ``ENABLE`` is 0 fails under release 1.2's rule (scenarios 16 and 17 of the tap handoff model).
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds release 1.2's final block from commit ``06149a3`` by that commit's own flow under ``build/base`` and checks its final DEF, netlist and GDS against ``flow/base_hashes.txt``. ``make metal`` then synthesizes release 1.3's RTL, finds the patch with ``scripts/eco_patch.py``, builds it from spare cells and routes only the nets that it touched. Five patches replace five signals of the handoff controller by a NOR2 and an inverter of each signal and the enable, and four spare BUFx4 repeat the enable over the 140 um from its register. 14 spares in six clusters are used, no spare flop among them, and no cell is added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (base-12)
+     - release 1.3 (metal-13-03)
+   * - setup at SS, ``func``
+     - +23.0 ps
+     - -146.0 ps, 154 endpoints
+   * - hold at FF, ``func`` and ``shift``
+     - +10.1 ps
+     - +10.1 ps
+   * - setup at SS, ``shift``
+     - +190.6 ps
+     - +190.8 ps
+   * - spares used
+     - none of 819
+     - 14 (4 BUFx4, 5 NOR2x1, 5 INVx2)
+   * - LEF abstract
+     - ``657b677b10c6``
+     - ``657b677b10c6``, so the pin table is unchanged
+   * - Liberty arcs moved by more than 1 ps
+     - 
+     - 3 of 1,761 at SS and TT, 1 in the earliest models, 0 at FF: ``snap_ready`` from ``core_clk`` (+1.9 and +2.3 ps at SS) and from ``core_rst_n`` (+1.9 ps)
+
+The ``snap_ready`` arcs pass through the output net of the enable register, which now also drives the first repeater and was routed again. The ``core_rst_n`` arc's path was not traced further.
+
+The layers that a respin of release 1.3 would need are M1 to M7 and V1 to V6: ``make metal-layers`` found the top cell's shapes changed on M2 to M7 and via instances added or removed on V1 to V6, each V1 via with its M1 pad, every kit cell and every cell instance the base's, and no shape on a base layer (FEOL and V0) changed.
+
+Why it misses timing
+~~~~~~~~~~~~~~~~~~~~
+
+The enable register stands in the ring register file, 140 um from the handoff controller, and its clock arrives 75 ps after the controller's. The report's take drives 234 report registers through a tree of three buffer levels that takes 450 ps, so the patched take must leave its patch by about 655 ps, and the enable reaches the patch at 698 ps even through four repeaters. The next step is a spare flop beside the controller that copies the enable register, clocked by the specification's rule for spare flops (design review Y2), which needs the project check of that rule first. No base respin is planned for it: the flop and the buffers are already spares.
+
+Sign-off of the changed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run signoff-13-02 judged metal-13-03's block with ``signoff/rfe.toml``: ``frozen`` against the rebuilt base (``base_layers``, ``pins``, ``outline``), ``equiv`` against release 1.3's resynthesized netlist, ``rtl`` against its RTL, and every other check of release 1.2 in both modes at SS, TT and FF.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: slack, record; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``routing`` and ``gatesim`` pass, the last with the bench's runs, the five V22 cases among them, on the synthesized and the changed netlist from every start. ``slack`` fails on setup at SS in ``func`` alone (-146.0 ps, 154 of 29,263 endpoints), and ``record`` on that figure. Hold at FF is +10.2 ps, the bank path table's figures are unchanged, and the project's own twelve checks, the GDS compare against the base among them, pass on the changed block with their bad cases refused, the bank path table's bad case after a fix of its input (run record).
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS in ``func``, as above. Release 1.2's margins are not kept: the setup margin of 15 ps is missed by the same paths.
+* ``mutants`` stays open with its ``tool:`` row: 25 of 30 caught in run cm-13, the same five mutations as before under new numbers. The control draw passes with 17 of 20, and its survivors 92, 101 and 107 have no better test yet.
+* The bench's ``pause_edge`` case steers a CONTROL write to one edge from delays it measures inside the run, and the write's latency varies with the ring node's handshake (7.6 or 15.6 cycles were seen), so a change of ring timing can make it fail. It fails loudly when the edge moves.
+* Not run: the metal-only stage a second time on the same base for byte-equal outputs, ``make signoff`` from an empty build of one commit, ``signoff run --release``, and ``scripts/port_paths.py`` against release 1.2.
+* Base-layer item for the next base: the RVT swap leaves port buffers by their names, so 25 output drivers that placement counted as port buffers but that are not named ``port_buffer_N`` (the 16 ``scan_out_buffer_N`` and 9 repair buffers) moved to RVT against the specification's rule. No metal-only change can mend that.
+* Release 1.2's open items below stay open, V22 aside.
+
 Release 1.2
 -----------
 

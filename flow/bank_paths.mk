@@ -38,11 +38,13 @@ bank-paths:
 bank-paths-grt:
 	$(call BANK_TABLE,$(BANK_DIR)/grt,$(RESULTS)/5_1_grt.odb,,,$(or $(BANK_RUN),bank-paths-grt))
 
-# The script must refuse a copy of the database with an extra read stage in bank B2.
+# The script must refuse a copy of the database with an extra read stage in bank B2. The changed
+# block has no global route of its own, so the base's serves.
+BANK_BAD_DB ?= $(BASE_RESULTS)/5_1_grt.odb
 bank-paths-bad:
-	@[ -f $(RESULTS)/5_1_grt.odb ] || { echo "bank path table: missing input $(RESULTS)/5_1_grt.odb"; exit 1; }
+	@[ -f $(BANK_BAD_DB) ] || { echo "bank path table: missing input $(BANK_BAD_DB)"; exit 1; }
 	@rm -rf $(BANK_DIR)/bad && mkdir -p $(BANK_DIR)/bad
-	@$(call BANK_STEP,$(BANK_DIR)/bad/edit.log,BANK_STEP=edit BANK_DB=$(RESULTS)/5_1_grt.odb BANK_CASE=$(BANK_CASE) \
+	@$(call BANK_STEP,$(BANK_DIR)/bad/edit.log,BANK_STEP=edit BANK_DB=$(BANK_BAD_DB) BANK_CASE=$(BANK_CASE) \
 	    BANK_EDITED=$(BANK_DIR)/bad/5_1_grt_case.odb)
 	@$(call BANK_STEP,$(BANK_DIR)/bad/ss.log,BANK_STEP=corner BANK_CORNER=ss BANK_DB=$(BANK_DIR)/bad/5_1_grt_case.odb \
 	    BANK_OUT=$(BANK_DIR)/bad/ss.txt); status=$$?; \

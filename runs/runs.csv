@@ -69,3 +69,10 @@ trial-vt-floor,2026-12-24,06149a3,final,23.0,0,10.1,,0,,,RVT swap with a 5 ps ho
 closing-25,2026-12-24,06149a3,signoff,23.0,0,10.2,0,0,12608.8,87393,release 1.2 run from an empty build beside closing-26; SIGNOFF OPEN with only mutants (tool:); lock passes; 11 of 11 project checks; cells' leakage at SS 0.296 mW (release 1.1 0.648)
 closing-26,2026-12-24,06149a3,signoff,23.0,0,10.2,0,0,12608.8,87393,release 1.2 run from an empty build beside closing-25; final DEF netlist views equal to closing-25 and GDS equal but for dates; release bars FAIL on mutants alone with 28 passing
 metal-trial-02,2026-12-24,06149a3,metal-trial,23.0,0,10.1,,0,,,spare inverter pair spliced into a handoff net of closing-25 (release 1.2) with four nets rerouted; frozen and equiv pass
+base-12,2026-12-24,06149a3,final,23.0,0,10.1,,0,,,release 1.2's final block rebuilt from its commit under build/base in 1 h 46 min; hashes of final DEF netlist and GDS in flow/base_hashes.txt; LEF abstract hash 657b677b10c6 as closing-25
+metal-13-01,2026-12-24,9357534,metal,-301.8,-47769.0,10.1,,0,,,release 1.3 metal-only change from 10 spares with the enable unrepeated; 261 setup endpoints miss
+metal-13-02,2026-12-24,9357534,metal,-147.4,-13898.8,10.1,,0,,,enable repeated by 4 spare BUFx4 (14 spares); patch 0 wrong in a state with no lane owed; signoff-13-01 fails equiv gatesim rtl slack
+metal-13-03,2026-12-25,78f151e,metal,-146.0,-13682.0,10.1,,0,,,patch found on states of mixed density; 14 spares; 28 nets routed; setup misses because the enable arrives about 150 ps late
+cm-13,2026-12-25,9357534,coverage-mutants,,,,,,,,release 1.3 RTL and bench; coverage passes; mutants 25 of 30 (the same five mutations renumbered) and 17 of 20 in control
+signoff-13-01,2026-12-25,78f151e,signoff,-147.4,,10.2,,0,12608.8,87393,metal-13-02's block; SIGNOFF FAIL on gatesim equiv rtl power ir slack record; frozen passes; patch 0 wrong with no lane owed
+signoff-13-02,2026-12-25,78f151e,signoff,-146.0,-13680,10.2,,0,12608.8,87393,metal-13-03's block; SIGNOFF FAIL on slack and record alone with mutants open (tool:); frozen equiv rtl gatesim pass; project checks pass on the changed block

@@ -6,6 +6,8 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 The picture shows the routed block of runs closing-25 and closing-26 (release 1.2, commit `06149a3`): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
+**Release 1.3, the fix of design review item V22 in the metal layers of release 1.2's base, is in progress and not released.** Its rule, RTL, reference model, tap handoff model and bench are on main: once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12, its hashes in `flow/base_hashes.txt`), patches it from 14 spare cells with no cell added, removed, resized or moved, and signs the changed block off. The change keeps the base layers and the pins (sign-off's `frozen` passes, the LEF abstract is release 1.2's), but it misses setup at SS by 146.0 ps (run metal-13-03), because the enable reaches the handoff controller about 150 ps too late for its decisions, so release 1.3 does not meet timing with the spares used so far (runs/metal-13.rst). The figures of the table below stay release 1.2's.
+
 **Release 1.2, the tapeout base, is built from commit `06149a3`, and the block is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`. Every other check passes, the bench lock included. The release bars (`signoff run --release`) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. The figures below come from runs closing-25 and closing-26, two `make signoff` runs from empty build folders of that commit, which gave the same final DEF, netlist and views byte for byte, the same GDS but for its dates, and the same sign-off figures (runs/closing-25.rst). The release notes are in `doc/release.rst`. Release 1.1 (commit `a4893b5`) is the release before it.
 
 Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of function. Its base layers carry what a block taken to tapeout 64 times needs:
@@ -45,10 +47,16 @@ Release 1.1's figures and the changes between the releases are in the release no
 
 ## What is closed and what is open
 
+Release 1.3, on main and not released (runs base-12, metal-13-01 to metal-13-03, cm-13, signoff-13-01 and signoff-13-02, runs/metal-13.rst; figures from commit `78f151e`, whose flow and RTL are main's):
+
+* Closed: the rule for a clear of `CONTROL.ENABLE` in the interface guide and the specification, the review of the changed sections (E1 to E9), the RTL change, the reference model, the tap handoff model with clear and set events (its bound fails under release 1.2's rule), five bench cases that fail on release 1.2's RTL and pass on release 1.3's, coverage (3 of 3), the base rebuilt from `06149a3` with its hashes, the metal-only stage from spare cells, and the GDS compared with the base's layer by layer (`make metal-layers`, a twelfth project check). The project checks pass on the changed block.
+* Open: setup at SS in `func` on the changed block (-146.0 ps, 154 endpoints in the report copy of the handoff controller), because the enable arrives too late for the spares to carry it; the next step is a spare flop copy of the enable, which needs a check of the spare flop clock rule (Y2) first. Sign-off of the changed block gives SIGNOFF FAIL on `slack` and on `record` (that figure against release 1.2's row), with `mutants` open; `frozen`, `equiv`, `rtl` and `gatesim`, the V22 cases at gate level among them, pass. Three `snap_ready` Liberty arcs moved by 1.3 to 2.3 ps against release 1.2's; the LEF abstract and the pin table are release 1.2's.
+* Not run for release 1.3: the second metal-only run for byte-equal outputs, `make signoff` from an empty build, `signoff run --release`, and the port paths against release 1.2.
+
 Closed in release 1.2 (closing-25 and closing-26), on main:
 
 * The specification with the port buffer, spare cell, threshold voltage and decoupling plans, the interface guide, the design review table (R1 to R13, W1 to W7, S1 to S4, V1 to V29, X1 to X7, Y1 to Y5, T1 to T6 and Z1 to Z3), the integration guide with the pin table generated from the abstract and the spare cells, the bank path table, the tap handoff model and the release notes in `doc/`.
-* The whole RTL at full size with all 17 macros, and the self-checking testbench, locked for this release (sign-off's `lock` check). 30 cases in 12 bench runs pass on the RTL (sign-off's bench check, 16 of 16 items), and sign-off's gate-level simulation passes on the final netlist.
+* The whole RTL at full size with all 17 macros, and the self-checking testbench, locked for this release (sign-off's `lock` check). 30 cases in 12 bench runs passed on release 1.2's RTL (sign-off's bench check, 16 of 16 items), and 35 in 12 runs pass on release 1.3's, and sign-off's gate-level simulation passes on the final netlist.
 * The physical flow from synthesis to GDS in the frozen die, with the port buffers at placement, the spare clusters, the RVT swap and an ECO stage on the routed database (`make gds`), repeating from an empty build at the pinned thread counts (runs/closing-25.rst).
 * Sign-off on the routed block: every check but `mutants` passes. The figures are recorded in `runs/signoff.csv`.
 * The project's own checks, all eleven passing and each seen to refuse a bad case: gate enables, scan flush, four-state reset simulation, the floorplan and scan targets, cell count and SLVT share, reserved M7 tracks in the DEF and the LEF, the bank path table, the Liberty models against the flat block, the pin table (unchanged), the unit proofs of the mutant survivors, and the spare coverage.
@@ -77,18 +85,18 @@ You need the installed tools of the `chip` machine: OpenROAD, Yosys with `read_s
 | command | does |
 |---|---|
 | `make ci` | the test command: model unit tests, the bench and its coverage through `signoff run --only lock,design,bench,coverage`, the mutant check, synthesis to global placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
-| `make signoff` | the block from its sources to GDS and the views, `signoff run` in both modes at SS, TT and FF, then the project's own checks (hours) |
+| `make signoff` | release 1.2's final block rebuilt from its commit (`make base`), release 1.3's metal-only change on it (`make metal`), the views, `signoff run` in both modes at SS, TT and FF, then the project's own checks (hours) |
+| `make base`, `make metal`, `make metal-layers` | the base rebuilt and checked against `flow/base_hashes.txt`, the metal-only change from spare cells, and its GDS against the base's layer by layer (with a `-bad` target) |
 | `make` | synthesis, floorplan and placement into `build/flow` |
 | `make cts global-route detail-route eco final gds` | the stages after placement, each kept while its inputs' content is unchanged |
 | `make views` | the hand-off views in `build/views` |
 | `make liberty-check`, `make survivor-proofs` | the Liberty models against the flat block, and the unit proofs of the mutant survivors, each with a `-bad` target |
-| `make scan-flush SCAN_FLUSH_ODB=build/flow/results/6_final.odb` | the scan flush simulation on the routed netlist |
+| `make scan-flush SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb SCAN_CHAINS=build/base/src/build/flow/results/scan_chains.txt` | the scan flush simulation on the changed block's netlist |
 | `make reset-sim`, `make check-layout`, `make check-m7`, `make bank-paths` | the project's own checks of the routed block, each with a `-bad` target |
 | `make bench`, `make mutants` | the bench and the mutant check through sign-off |
 | `make model`, `make cases` | the Murphi model check, and the bench's expected results from the reference model |
 | `make picture`, `make layout-picture` | the placed and the routed block's pictures |
 | `make check-spares`, `make vt-swap`, `make leakage` | the spare coverage of the routed block (with a `-bad` target), the RVT swap stage, and the leakage at SS and TT by flavour |
-| `make metal-trial metal-trial-signoff` | the metal-only trial on a copy of the final block, judged by sign-off's `frozen` and `equiv` checks |
 | `python3 scripts/gds_compare.py A.gds B.gds`, `python3 scripts/port_paths.py OLD NEW --corner ss` | two GDS streams compared without their dates, and the ports' worst paths of two views folders split into clock arrival and data path |
 
 `build/` holds every generated file. Nothing in it is committed.
