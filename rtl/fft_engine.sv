@@ -22,6 +22,8 @@ module fft_engine #(
   input  logic        load_first,
   input  logic        load_last,
   input  logic [2:0]  load_lane,
+  input  logic        abandon_valid,
+  input  logic [2:0]  abandon_lane,
   output logic        xs_valid,
   output logic [9:0]  xs_bin,
   output logic [33:0] xs_si,
@@ -1087,9 +1089,28 @@ module fft_engine #(
     end
   end
 
-  assign status_busy = estimates_open != 2'd0;
-  assign status_lane = current_lane;
-  assign clock_enable = cfg_enable | running | loading | tw_req | twiddle_busy | tw_ack;
+  // Show an abandoned estimate as running until the next first window
+  // The pulse arrives five or more cycles before the first window of any estimate that starts after the abandonment, and
+  // long after the first window of the estimate it ends, so the two never come in the same cycle.
+  logic status_abandoned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_abandoned <= 1'b0;
+      status_lane <= 3'd0;
+    end else if (abandon_valid) begin
+      status_abandoned <= 1'b1;
+      status_lane <= abandon_lane;
+    end else if (estimate_begin) begin
+      status_abandoned <= 1'b0;
+      status_lane <= load_lane;
+    end
+  end
+
+  assign status_busy = status_abandoned | (estimates_open != 2'd0);
+
+  // Open the gate for the abandonment pulse, which can come after ENABLE is cleared
+  assign clock_enable = cfg_enable | running | loading | tw_req | twiddle_busy | tw_ack | abandon_valid;
 
   // Check the write distance of every stage write
   logic [WRITE_DISTANCE-1:0]      issued_valid;

@@ -151,6 +151,8 @@ module rfe #(
     logic [15:0]  window_timeouts;
     logic         timeout_valid;
     logic [2:0]   timeout_lane;
+    logic         abandon_valid;
+    logic [2:0]   abandon_lane;
     logic         snap_ready_reg;
 
     // Cross-spectrum products and normalizing pass
@@ -259,7 +261,9 @@ module rfe #(
         .drop_lane        (drop_lane),
         .window_timeouts  (window_timeouts),
         .timeout_valid    (timeout_valid),
-        .timeout_lane     (timeout_lane)
+        .timeout_lane     (timeout_lane),
+        .abandon_valid    (abandon_valid),
+        .abandon_lane     (abandon_lane)
     );
 
     fft_engine #(
@@ -285,6 +289,8 @@ module rfe #(
         .load_first       (load_first),
         .load_last        (load_last),
         .load_lane        (load_lane),
+        .abandon_valid    (abandon_valid),
+        .abandon_lane     (abandon_lane),
         .xs_valid         (xs_valid),
         .xs_bin           (xs_bin),
         .xs_si            (xs_si),

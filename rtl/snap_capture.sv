@@ -31,7 +31,9 @@ module snap_capture (
     output logic [15:0]  drop_lane,
     output logic [15:0]  window_timeouts,
     output logic         timeout_valid,
-    output logic [2:0]   timeout_lane
+    output logic [2:0]   timeout_lane,
+    output logic         abandon_valid,
+    output logic [2:0]   abandon_lane
 );
 
     // Find the next enabled lane, counting up
@@ -335,6 +337,21 @@ module snap_capture (
     always_ff @(posedge port_clk) begin
         if (window_timeout) begin
             timeout_lane <= loader_lane;
+        end
+    end
+
+    // Pass every abandonment and its lane to the engine's status
+    always_ff @(posedge port_clk) begin
+        if (!rst_n) begin
+            abandon_valid <= 1'b0;
+        end else begin
+            abandon_valid <= loader_abandon;
+        end
+    end
+
+    always_ff @(posedge port_clk) begin
+        if (loader_abandon) begin
+            abandon_lane <= loader_lane;
         end
     end
 
