@@ -70,13 +70,13 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure,single_lane,pause_held",
-      "+test=malformed,wincount,status_edge",
-      "+test=lanechange,lane_disable,pause_brief",
+      "+test=malformed,wincount,status_edge,abandon_timeout",
+      "+test=lanechange,lane_disable,pause_brief,lanes_restored",
       "+test=live_writes,owed_rotation,x7_alternate_timeouts",
       "+test=reset_core,reset_idle,pause_reset",
-      "+test=reset_ring,reset_read,pause_edge",
+      "+test=reset_ring,reset_read,pause_edge,abandon_disable",
       "+test=converged,scale,enable_edge,pause_idle",
-      "+test=peaks,guard_chain,limit_live",
+      "+test=peaks,guard_chain,limit_live,lane_added",
       "+test=handoff,slow_status,x7_long_handoffs",
       "+test=handoff_reset,lanes_none,held_replace",
       "+test=lane_stall,status_stall,disable_edge,stopped_lane"

@@ -176,20 +176,20 @@ Framing rules:
 * A window that reaches 32 beats without ``snap_last`` is long. The block goes on taking beats until ``snap_last`` and then drops the whole window, counted once in ``DROP_LENGTH``.
 * Dropped windows leave no trace in any result.
 
-The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is high while a bank is free or being filled, and low while both hold complete windows, while ``CONTROL.ENABLE`` is 0 and while the core is in reset. Windows of any lane are taken. Each captured window keeps its lane as a tag, and a window whose tag is not the lane of the estimate that loads it is dropped at load and counted in ``DROP_LANE``.
+The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is high while a bank is free or being filled, and low while both hold complete windows, while ``CONTROL.ENABLE`` is 0 and while the core is in reset. Windows of any lane are taken. Each captured window keeps its lane as a tag, and a window whose tag is not the lane of the estimate that loads it is dropped at load and counted in ``DROP_LANE``. This happens only to a window whose lane was not named by ``snap_req_lane`` when it was sent, or whose lane has been disabled since it was captured.
 
-``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again the collection goes on from ``snap_req_lane`` if that lane is enabled, or from the next enabled lane after it. The lane's estimate uses the same ``W``. A lane DSP should send windows only of the lane named, but the block stays correct if it does not.
+``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again the collection goes on from ``snap_req_lane`` if that lane is enabled, or from the next enabled lane after it. The lane's estimate uses the same ``W``. The collection alone chooses the lanes, and every estimate takes the lane of the collection (section Estimates). A lane DSP should send windows only of the lane named. It then loses no window at load, whatever you write to ``LANE_ENABLE`` and when, except the captured windows of a lane that you disable. The block stays correct if the lane DSP sends other lanes.
 
 Estimates
 ---------
 
-An estimate covers one lane and ``W`` windows. Estimates run in lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables, and each ends with a new peak report in the ``PEAK`` registers. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates, unless the handoff of an earlier report is still running. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
+An estimate covers one lane and ``W`` windows, and ends with a new peak report in the ``PEAK`` registers. Until it loads its first window, an estimate takes the lane that ``snap_req_lane`` names and follows it when it moves. From its first window on, it keeps its lane to its end. Estimates therefore run in the order of the collections, lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables. The capture banks hold at most two windows that the loader has not taken, and ``W`` is at least 4, so the windows that wait in them when an estimate starts belong to the collection that ``snap_req_lane`` names, unless the lane DSP sent a lane that was not named or the lane was disabled. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates, unless the handoff of an earlier report is still running. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
 
 The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and the running handoff finish, and starts no other estimate and no other handoff, so the last tap command after a clear belongs to the handoff that runs when the clear takes effect. A write of ``CONTROL`` takes effect in the core at least five core cycles before its write acknowledge leaves the block, and a handoff offers its first ``QUERY`` at the second edge after it starts, so every tap command offered after the acknowledge of a clear belongs to a handoff that was running before the acknowledge. That handoff sends at most 20 commands and ends within ``20 (STATUS_LIMIT + 6) + 360`` core cycles of the clear, 20,480 cycles at a limit of 1,000, provided that the lane DSP takes each command in the cycle in which it is offered. With ``STATUS_LIMIT`` at 0 a lane DSP that never answers holds the link for good. While ``ENABLE`` is 0, no report is held: a report held at the clear is dropped, and every report made while ``ENABLE`` is 0 is published in ``PEAK``, counted in ``HANDOFF_SKIPS`` and its lane is owed, as a report that finds a handoff running. The dropped report was counted when it was skipped, and is not counted again. Its lane keeps its claim and the last lane taken is unchanged, so once ``ENABLE`` is set again the controller is idle and takes the next report of the lane in turn, a report made after the pause. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues with the lane that ``snap_req_lane`` names, and the collection keeps its count and its ``W``.
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
-A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and both the loader and ``snap_req_lane`` move to the next enabled lane after the abandoned one, where a new collection and estimate start. A window of a disabled lane is never loaded. It is dropped at load and counted in ``DROP_LANE``, and an estimate of a disabled lane that still needs a window is abandoned as soon as it waits for one, without a count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
+A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and ``snap_req_lane`` moves to the next enabled lane after the abandoned one, where a new collection starts and the next estimate with it. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. A window of a disabled lane is never loaded. It is dropped at load and counted in ``DROP_LANE``, and an estimate of a disabled lane that still needs a window, its first included, is abandoned as soon as it waits for one, without a count. A collection that has moved on from the abandoned lane before the abandonment keeps its lane and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
 Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command.
 
@@ -377,7 +377,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``STATUS``
      - RO
      - 0
-     - 0 estimate running; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536; after an abandoned estimate, bits 3:0 show the abandoned lane as running until the next estimate loads its first window, and abandoned estimates are not counted
+     - 0 estimate running, from the load of its first window to its report; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. After every abandoned estimate, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, bits 3:0 show the abandoned lane as running until the next estimate loads its first window. Abandoned estimates are not counted
    * - 0x0011
      - ``DROP_LENGTH``
      - RO
@@ -498,7 +498,11 @@ Where requests meet
    * - a status word and a new command
      - no conflict: one command is outstanding at a time
    * - a write to ``LANE_ENABLE`` while a lane is collected or estimated
-     - a lane that stays enabled goes on; a disabled lane's collection ends at once, its captured windows are dropped at load, and its estimate is abandoned without a count when it next waits for a window; a report or handoff of the lane already made runs as usual
+     - a lane that stays enabled goes on; a disabled lane's collection ends at once, its captured windows are dropped at load, and its estimate is abandoned without a count when it next waits for a window, its first included; a report or handoff of the lane already made runs as usual
+   * - a write to ``LANE_ENABLE`` between the capture of a collection's last window and the load of its estimate's last window
+     - the next estimate takes the lane that ``snap_req_lane`` names, the lane of the next collection as the write leaves it, and loads that collection's windows
+   * - ``LANE_ENABLE`` written as 0, then with lanes enabled again
+     - ``snap_req_lane`` holds its lane, every window is dropped at load, and the estimate is abandoned without a count when it waits for a window. Once a lane is enabled, the collection goes on from ``snap_req_lane`` if that lane is enabled, or from the next enabled lane after it, and the next estimate takes the same lane
    * - a lane disabled in the cycle in which its window time-out expires
      - order free: the estimate is abandoned, counted or not
    * - a lane disabled in the cycle in which its collection captures a window

@@ -40,6 +40,7 @@ WITHHOLD = 0x10
 ANSWER = 0x11
 DELAY = 0x12
 EDGE = 0x13
+READ = 0x14
 
 
 def log(text):
@@ -117,6 +118,7 @@ class Phase:
     inject: dict = field(default_factory=dict)
     actions: dict = field(default_factory=dict)
     steps: list = None
+    reads: list = field(default_factory=list)
     trace: bool = False
     handoffs: list = None
     block: object = None
@@ -156,6 +158,11 @@ class Script:
 
     def move(self, source, target, earliest, latest):
         self.step(MOVE, lane=source << 4 | target, address=earliest, value=latest)
+
+    # read a register once, expecting what the model reads at this point
+    def read(self, address):
+        self.model("read", address, len(self.steps))
+        self.step(READ, address=address)
 
     # Time the next steps from a report, after the given number of windows is taken.
     def after(self, report, cycles, taken=None):
@@ -223,8 +230,9 @@ def held(lane, windows):
 
 
 # simulation
-def simulate(phase, dsp):
-    block = rm.Block(dsp)
+def simulate(phase, dsp, rules=None):
+    block = (rules or rm.Block)(dsp)
+    phase.reads = []
     for address, data in phase.setup:
         block.write(address, data)
     block.controls.clear()
@@ -238,17 +246,21 @@ def simulate(phase, dsp):
         if phase.live is not None and index == phase.live_after:
             for address, data in phase.live:
                 block.write(address, data)
-        act(block, phase.actions.get(index, []))
+        act(block, phase.actions.get(index, []), phase)
         block.send_window(kind, lane, symbols)
-    act(block, phase.actions.get(count, []))
+    act(block, phase.actions.get(count, []), phase)
     phase.block = block
     return block
 
 
-def act(block, actions):
+def act(block, actions, phase):
     for action in actions:
         if action[0] == "write":
             block.write(action[1], action[2])
+        elif action[0] == "read":
+            value = block.read(action[1])
+            phase.reads.append(value)
+            phase.steps[action[2]] = phase.steps[action[2]] & ~0xFFFFFFFF | value
         elif action[0] == "timeout":
             block.abandon(counted=True)
         elif action[0] == "defer":
@@ -1874,6 +1886,171 @@ def run_pause_idle(rng):
     return [phase], taps
 
 
+# lane of the next estimate, and STATUS after an abandoned estimate
+class LoaderLanes(rm.Block):
+    # The rules before: the loader chose its next lane itself as an estimate's last window loaded or as
+    # it abandoned one, reading LANE_ENABLE then, and STATUS did not show an abandoned estimate.
+    def follow(self):
+        pass
+
+    def finish_estimate(self):
+        lane = self.estimate_lane
+        super().finish_estimate()
+        self.estimate_lane = self.next_lane(lane)
+
+    def abandon(self, counted):
+        self.current = None
+        if counted:
+            self.counters.count("window_timeouts")
+            self.events.append(("timeout", self.estimate_lane))
+        self.estimate_lane = self.next_lane(self.estimate_lane)
+        if counted:
+            self.request_lane = self.estimate_lane
+            self.begin_collection()
+
+
+def lane_outcome(block):
+    return report_lanes(block), block.requests, block.counters.drop_lane, block.counters.window_timeouts
+
+
+def older_rules(name, phase):
+    # the same run under the rules before, which must come out otherwise
+    old = copy.deepcopy(phase)
+    block = simulate(old, rm.LaneDsp(), LoaderLanes)
+    reads = "".join(f", reads {value:08x}" for value in old.reads)
+    log(f"  {name} under the rules before: reports of lanes {report_lanes(block)}, DROP_LANE "
+        f"{block.counters.drop_lane}{reads}")
+    return block, old.reads
+
+
+ABANDON_LANE_ENABLE = 0xA0
+
+
+def run_abandon_timeout(rng):
+    lane5 = lane_windows(rng, Channel([(48, 2.1), (133, -1.7), (207, 1.4)]), 8)
+
+    # Lane 7 sends nothing, so its estimate waits 512 cycles for its first window and is abandoned.
+    # The limit is then turned off, so that lane 5 waits for its windows without another time-out.
+    script = Script()
+    script.hold(window=4)
+    script.add(good(5, lane5[:4]))
+    script.step(LANE, lane=7, value=20000)
+    script.step(REPORTS, value=1)
+    script.step(LANE, lane=5, value=2000)
+    script.model("timeout")
+    script.write(rm.WINDOW_LIMIT, 0)
+    script.read(rm.STATUS)
+    script.step(GO)
+    script.add(good(5, lane5[4:]))
+    script.step(REPORTS, value=2)
+    script.step(UNTIL, value=1000)
+    script.read(rm.STATUS)
+
+    phase = script.phase(setup_writes(lane_enable=ABANDON_LANE_ENABLE, window_limit=2, control=1))
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([5, 5], [0, 5, 7, 5, 7], 0, 1), f"abandon_timeout: {lane_outcome(block)}")
+    require(probe.reads == [0x0001000F, 0x0002000A], f"abandon_timeout: STATUS reads {probe.reads}")
+    old, old_reads = older_rules("abandon_timeout", phase)
+    require(old_reads[0] == 0x0001000A and lane_outcome(old) == lane_outcome(block),
+            "abandon_timeout: the rules before must differ in STATUS alone")
+    return [phase], [0] * 32
+
+
+def run_abandon_disable(rng):
+    lane5 = lane_windows(rng, Channel([(37, -2.0), (119, 1.8), (190, -1.3)]), 8)
+
+    # Lane 7's estimate waits for its first window with no limit, and lane 7 is disabled.
+    script = Script()
+    script.hold(window=4)
+    script.add(good(5, lane5[:4]))
+    script.step(LANE, lane=7, value=20000)
+    script.step(REPORTS, value=1)
+    script.step(UNTIL, value=1000)
+    script.read(rm.STATUS)
+    script.write(rm.LANE_ENABLE, 0x20)
+    script.step(LANE, lane=5, value=32)
+    script.read(rm.STATUS)
+    script.step(GO)
+    script.add(good(5, lane5[4:]))
+    script.step(REPORTS, value=2)
+    script.step(UNTIL, value=1000)
+    script.read(rm.STATUS)
+
+    phase = script.phase(setup_writes(lane_enable=ABANDON_LANE_ENABLE, window_limit=0, control=1))
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([5, 5], [0, 5, 7, 5], 0, 0), f"abandon_disable: {lane_outcome(block)}")
+    require(probe.reads == [0x0001000A, 0x0001000F, 0x0002000A], f"abandon_disable: STATUS reads {probe.reads}")
+    old, old_reads = older_rules("abandon_disable", phase)
+    require(old_reads[1] == 0x0001000A and lane_outcome(old) == lane_outcome(block),
+            "abandon_disable: the rules before must differ in STATUS alone")
+    return [phase], [0] * 32
+
+
+def run_lane_added(rng):
+    lane1 = lane_windows(rng, Channel([(29, 2.2), (104, -1.6), (176, 1.5)]), 16)
+    lane4 = lane_windows(rng, Channel([(55, -2.1), (142, 1.7)]), 4)
+
+    # Enable lane 4 once lane 1's second collection has ended and before its estimate loads the last
+    # window, which waits in a capture bank with the one before it.
+    script = Script()
+    script.add(good(1, lane1[:6]))
+    script.model("defer")
+    script.add(good(1, lane1[6:8]))
+    script.taken()
+    script.write(rm.LANE_ENABLE, 0x12)
+    script.model("resume")
+    script.step(STAY, lane=1, value=1000)
+    script.add(good(1, lane1[8:12]) + held(4, lane4))
+    script.step(REPORTS, value=4)
+    script.read(rm.DROP_LANE)
+    script.add(held(1, lane1[12:]))
+
+    phase = script.phase(setup_writes(lane_enable=0x02, window_limit=0, control=1))
+    block = simulate(copy.deepcopy(phase), rm.LaneDsp())
+    require(lane_outcome(block) == ([1, 1, 1, 4, 1], [0, 1, 4, 1, 4], 0, 0), f"lane_added: {lane_outcome(block)}")
+    old, old_reads = older_rules("lane_added", phase)
+    require(report_lanes(old) == [1, 1, 4, 1] and old_reads == [4],
+            "lane_added: the rules before must drop lane 1's third collection")
+    return [phase], [0] * 32
+
+
+def run_lanes_restored(rng):
+    lane0 = lane_windows(rng, Channel([(62, 2.0), (151, -1.8)]), 8)
+    lane1 = lane_windows(rng, Channel([(44, -2.2), (97, 1.6), (230, -1.4)]), 8)
+
+    # Clear the mask once lane 0's collection has ended and its estimate still has two windows to load,
+    # and enable lanes 0 and 1 again 20,000 cycles later.
+    script = Script()
+    script.hold(window=4)
+    script.add(good(0, lane0[:2]))
+    script.model("defer")
+    script.add(good(0, lane0[2:4]))
+    script.taken()
+    script.write(rm.LANE_ENABLE, 0x00)
+    script.model("resume")
+    script.step(STAY, lane=1, value=20000)
+    script.read(rm.DROP_LANE)
+    script.write(rm.LANE_ENABLE, 0x03)
+    script.step(STAY, lane=1, value=1000)
+    script.step(GO)
+    script.add(held(1, lane1[:4]) + held(0, lane0[4:]))
+    script.step(REPORTS, value=2)
+    script.read(rm.DROP_LANE)
+    script.add(held(1, lane1[4:]))
+
+    phase = script.phase(setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([1, 0, 1], [0, 1, 0, 1, 0], 2, 0), f"lanes_restored: {lane_outcome(block)}")
+    require(probe.reads == [2, 2], f"lanes_restored: DROP_LANE reads {probe.reads}")
+    old, old_reads = older_rules("lanes_restored", phase)
+    require(report_lanes(old) == [0, 1] and old_reads == [2, 6],
+            "lanes_restored: the rules before must drop lane 1's collection after the pause")
+    return [phase], [0] * 32
+
+
 RUNS = [
     ("workload", run_workload, 11),
     ("backpressure", run_backpressure, 12),
@@ -1910,6 +2087,10 @@ RUNS = [
     ("pause_edge", run_pause_edge, 43),
     ("pause_reset", run_pause_reset, 44),
     ("pause_idle", run_pause_idle, 45),
+    ("abandon_timeout", run_abandon_timeout, 46),
+    ("abandon_disable", run_abandon_disable, 47),
+    ("lane_added", run_lane_added, 48),
+    ("lanes_restored", run_lanes_restored, 49),
 ]
 
 

@@ -874,6 +874,7 @@ class Block:
         self.captured = []
         self.estimate_lane = 0
         self.current = None
+        self.abandoned = None
         self.reports = []
         self.estimates = []
         self.events = []
@@ -889,6 +890,12 @@ class Block:
         if lane != self._request_lane:
             self.requests.append(lane)
         self._request_lane = lane
+        self.follow()
+
+    # An estimate that has loaded no window waits on the lane of the collection.
+    def follow(self):
+        if self.current is None:
+            self.estimate_lane = self._request_lane
 
     # register ring
     def write(self, address, data):
@@ -907,13 +914,13 @@ class Block:
         if address == STATUS_LIMIT:
             self.controller.status_limit = value
 
-        # A disabled lane's collection ends at once, and its estimate is given up without a count.
-        # With no lane enabled both hold their lane.
+        # A disabled lane's estimate is given up without a count, also before its first window, and its
+        # collection ends at once. With no lane enabled the collection holds its lane.
+        if address == LANE_ENABLE and not self.enabled(self.estimate_lane):
+            self.abandon(counted=False)
         if address == LANE_ENABLE and not self.enabled(self.request_lane):
             self.request_lane = self.next_lane(self.request_lane)
             self.begin_collection()
-        if address == LANE_ENABLE and not self.enabled(self.estimate_lane):
-            self.abandon(counted=False)
 
     def read(self, address):
         if address in self.registers:
@@ -925,9 +932,13 @@ class Block:
         if address == HANDOFF_SKIPS:
             return 0
         if address == STATUS:
-            running = self.current is not None
-            lane = self.current.params.lane if running else self.reports[-1].lane if self.reports else 0
-            return int(running) | lane << 1 | (len(self.reports) & 0xFFFF) << 16
+            if self.current is not None:
+                running, lane = 1, self.current.params.lane
+            elif self.abandoned is not None:
+                running, lane = 1, self.abandoned
+            else:
+                running, lane = 0, self.reports[-1].lane if self.reports else 0
+            return running | lane << 1 | (len(self.reports) & 0xFFFF) << 16
         if TAP_TABLE_BASE <= address < TAP_TABLE_BASE + 32:
             status = self.controller.table[address - TAP_TABLE_BASE]
             if status is None:
@@ -954,14 +965,25 @@ class Block:
                 return (lane + step) % 8
         return lane
 
+    # STATUS shows the abandoned lane as running until the next estimate loads its first window.
     def abandon(self, counted):
+        lane = self.estimate_lane
         self.current = None
+        self.abandoned = lane
         if counted:
             self.counters.count("window_timeouts")
-            self.events.append(("timeout", self.estimate_lane))
-        self.estimate_lane = self.next_lane(self.estimate_lane)
-        self.request_lane = self.estimate_lane
-        self.begin_collection()
+            self.events.append(("timeout", lane))
+
+        # A collection still on the abandoned lane starts again on the next enabled lane. One that has moved
+        # on already keeps its lane and its count.
+        if self.request_lane == lane:
+            self.request_lane = self.next_lane(lane)
+            self.begin_collection()
+        self.follow()
+
+        # With no lane enabled the next estimate waits on the held lane, itself disabled, and is given up too.
+        if not self.registers[LANE_ENABLE]:
+            self.abandoned = self.estimate_lane
 
     def wait_for(self, lane):
         # Every lane that the lane DSP leaves without windows is given up after WINDOW_LIMIT,
@@ -1010,6 +1032,7 @@ class Block:
                 continue
             if self.current is None:
                 self.current = Estimate(self.parameters(lane))
+                self.abandoned = None
             self.current.windows.append(symbols)
             if len(self.current.windows) == self.current.params.windows:
                 self.finish_estimate()
@@ -1032,7 +1055,7 @@ class Block:
         self.estimates.append(estimate)
         self.events.append(("report", params.lane))
         self.current = None
-        self.estimate_lane = self.next_lane(self.estimate_lane)
+        self.follow()
         first = len(self.commands)
         if params.handoff:
             try:

@@ -1221,12 +1221,16 @@ def test_lane_mask_ends_the_collection():
     block.write(rm.LANE_ENABLE, 0xFE)
     assert (block.request_lane, block.estimate_lane) == (1, 1)
     block = block_with(gen_cases.setup_writes(control=1))
-    for symbols in windows[:4]:
+    for symbols in windows[:2]:
         block.send_window(rm.GOOD, 0, symbols)
-    block.estimate_lane = 0
+    block.defer_loads()
+    for symbols in windows[2:4]:
+        block.send_window(rm.GOOD, 0, symbols)
     block.write(rm.LANE_ENABLE, 0xFD)
     assert (block.request_lane, block.estimate_lane) == (2, 0)
     assert block.requests == [0, 1, 2]
+    block.resume_loads()
+    assert [r.lane for r in block.reports] == [0] and block.estimate_lane == 2
 
 
 def test_no_lane_enabled():
@@ -1283,6 +1287,87 @@ def test_window_time_out():
     assert block.counters.window_timeouts == 3
     assert [r.lane for r in block.reports] == [0, 3, 0, 0]
     assert [len(e.windows) for e in block.estimates] == [4] * 4
+
+
+def test_status_after_abandonment():
+    rng = np.random.default_rng(23)
+    windows = [random_window(rng) for _ in range(5)]
+
+    # a time-out before the first window shows the lane that snap_req_lane named
+    block = block_with(gen_cases.setup_writes(lane_enable=0xA0, window_limit=2, control=1))
+    send_estimate(block, 5, windows[:4])
+    assert block.request_lane == 7 and block.read(rm.STATUS) == 0x0001000A
+    block.abandon(counted=True)
+    assert block.request_lane == 5 and block.read(rm.STATUS) == 0x0001000F
+    block.send_window(rm.GOOD, 5, windows[4])
+    assert block.read(rm.STATUS) == 0x0001000B
+
+    # so does a disable while the estimate waits for its first window, without a count
+    block = block_with(gen_cases.setup_writes(lane_enable=0xA0, control=1))
+    send_estimate(block, 5, windows[:4])
+    block.write(rm.LANE_ENABLE, 0x20)
+    assert block.read(rm.STATUS) == 0x0001000F and block.counters.window_timeouts == 0
+
+    # an estimate abandoned after a window keeps its lane, until a report of the next one
+    block = block_with(gen_cases.setup_writes(lane_enable=0x03, control=1))
+    block.send_window(rm.GOOD, 0, windows[0])
+    block.write(rm.LANE_ENABLE, 0x02)
+    assert block.read(rm.STATUS) == 0x00000001
+    send_estimate(block, 1, windows[1:5])
+    assert block.read(rm.STATUS) == 0x00010002
+
+
+def test_next_estimate_takes_the_collection_lane():
+    rng = np.random.default_rng(24)
+    windows = [random_window(rng) for _ in range(8)]
+
+    # a lane enabled between the last capture and the last load of lane 1's estimate waits its turn
+    block = block_with(gen_cases.setup_writes(lane_enable=0x02, window_limit=0, control=1))
+    send_estimate(block, 1, windows[:2])
+    block.defer_loads()
+    send_estimate(block, 1, windows[2:4])
+    block.write(rm.LANE_ENABLE, 0x12)
+    block.resume_loads()
+    assert (block.request_lane, block.estimate_lane) == (1, 1)
+    send_estimate(block, 1, windows[4:8])
+    assert [r.lane for r in block.reports] == [1, 1] and block.request_lane == 4
+
+    # after a cleared mask the next estimate goes on from the lane that snap_req_lane held
+    block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    send_estimate(block, 0, windows[2:4])
+    block.write(rm.LANE_ENABLE, 0x00)
+    block.resume_loads()
+    assert (block.request_lane, block.estimate_lane) == (1, 1) and block.counters.drop_lane == 2
+    block.write(rm.LANE_ENABLE, 0x03)
+    send_estimate(block, 1, windows[4:8])
+    assert [r.lane for r in block.reports] == [1] and block.counters.drop_lane == 2
+
+    # an estimate abandoned behind a collection that has moved on leaves that collection's count
+    block = block_with(gen_cases.setup_writes(lane_enable=0x07, window_limit=0, control=1))
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    send_estimate(block, 0, windows[2:4])
+    block.send_window(rm.GOOD, 1, windows[4])
+    block.write(rm.LANE_ENABLE, 0x06)
+    block.resume_loads()
+    assert (block.request_lane, block.collected) == (1, 1)
+    send_estimate(block, 1, windows[5:8])
+    assert [r.lane for r in block.reports] == [1] and block.request_lane == 2
+
+
+def test_lane_cases_refuse_older_rules():
+    # the generator stops when the model chooses lanes and shows STATUS by the rules before
+    seeds = {name: seed for name, _, seed in gen_cases.RUNS}
+    kept = rm.Block
+    rm.Block = gen_cases.LoaderLanes
+    try:
+        for name in ("abandon_timeout", "abandon_disable", "lane_added", "lanes_restored"):
+            with pytest.raises(gen_cases.CaseError, match=name):
+                getattr(gen_cases, f"run_{name}")(np.random.default_rng(seeds[name]))
+    finally:
+        rm.Block = kept
 
 
 def test_window_wait_that_never_ends():
@@ -1370,7 +1455,7 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 35
+    assert len(folders) == 39
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
     assert len(folders) == 22
     for folder in folders:

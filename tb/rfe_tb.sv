@@ -2333,6 +2333,7 @@ module rfe_tb;
     localparam logic [7:0] STEP_ANSWER   = 8'h11;
     localparam logic [7:0] STEP_DELAY    = 8'h12;
     localparam logic [7:0] STEP_EDGE     = 8'h13;
+    localparam logic [7:0] STEP_READ     = 8'h14;
     localparam int         MAX_STEPS     = 128;
     localparam longint     STEP_LIMIT    = 400000;
 
@@ -2673,6 +2674,16 @@ module rfe_tb;
                 end
                 STEP_DELAY: measure_clear(i);
                 STEP_EDGE: clear_at_start(i);
+                STEP_READ: begin
+                    read_register(address, read);
+                    if (read !== value) begin
+                        fail($sformatf("step %0d: %h reads %h %0d cycles after the mark, the model has %h", i + 1, address,
+                                       read, cycles_since(mark_time), value));
+                    end else begin
+                        $display("[%t] step %0d: %h reads %h %0d cycles after the mark, equal to the model", $time, i + 1,
+                                 address, read, cycles_since(mark_time));
+                    end
+                end
                 default: fail($sformatf("step %0d has the unknown code %h", i + 1, op));
             endcase
         end
