@@ -167,36 +167,37 @@ module snap_capture (
     logic [10:0] collect_windows;
     logic [10:0] collect_target;
     logic        collect_done;
+    logic        collect_restart;
+    logic        collect_move;
+    logic [2:0]  request_lane_next;
     logic        loader_abandon;
     logic [2:0]  loader_lane;
-    logic        loader_lane_on;
-    logic [2:0]  loader_next;
 
     assign collect_hit = in_good & (window_lane == snap_req_lane);
     assign collect_skip = ~lane_enable[snap_req_lane];
     assign collect_target = (collect_count == 11'd0) ? cfg_windows : collect_windows;
     assign collect_done = (collect_count + 11'd1) == collect_target;
 
-    // An estimate abandoned on a time-out restarts the collection on the loader's next lane. The
-    // collection of a disabled lane has already ended, and the lane it went on to keeps its count.
+    // Move the collection after its W-th window, off a disabled lane, or when its lane is abandoned
+    // An abandonment leaves a collection that has already moved on with its lane and its count.
+    assign collect_restart = collect_skip | (loader_abandon & (loader_lane == snap_req_lane));
+    assign collect_move = collect_restart | (collect_hit & collect_done);
+    assign request_lane_next = collect_move ? next_lane(snap_req_lane, lane_enable) : snap_req_lane;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             snap_req_lane <= '0;
             collect_count <= '0;
             collect_windows <= '0;
-        end else if (loader_abandon && loader_lane_on) begin
-            collect_count <= '0;
-            snap_req_lane <= loader_next;
-        end else if (collect_skip) begin
-            collect_count <= '0;
-            snap_req_lane <= next_lane(snap_req_lane, lane_enable);
-        end else if (collect_hit) begin
-            collect_windows <= collect_target;
-            if (collect_done) begin
+        end else begin
+            snap_req_lane <= request_lane_next;
+            if (collect_move) begin
                 collect_count <= '0;
-                snap_req_lane <= next_lane(snap_req_lane, lane_enable);
-            end else begin
+            end else if (collect_hit) begin
                 collect_count <= collect_count + 11'd1;
+            end
+            if (collect_hit) begin
+                collect_windows <= collect_target;
             end
         end
     end
@@ -240,24 +241,41 @@ module snap_capture (
     logic [10:0] loader_count;
     logic [10:0] loader_windows;
     logic [10:0] loader_target;
+    logic        loader_fresh;
     logic        loader_final;
+    logic        loader_lane_on;
+    logic        loader_lane_lost;
+    logic        loader_live;
     logic        head_ready;
     logic        lane_drop;
     logic        stream_start;
     logic        stream_end;
 
     // Drop a window of a disabled lane at the head, as for a window of another lane
-    // While the loader's own lane is disabled it moves on first, so that a window of the lane it
-    // moves to is not dropped in the same cycle.
+    // An estimate whose lane is or has been disabled is abandoned before a window of another lane is
+    // dropped, because that window can be the next estimate's.
+    assign loader_fresh = loader_count == 11'd0;
     assign loader_lane_on = lane_enable[loader_lane];
-    assign loader_next = next_lane(loader_lane, lane_enable);
+    assign loader_live = loader_lane_on & ~loader_lane_lost;
     assign head_ready = load_pending & ~stream_active & bank_full[read_select];
-    assign lane_drop = head_ready & (~lane_enable[bank_lane[read_select]] | (loader_lane_on & (bank_lane[read_select] != loader_lane)));
+    assign lane_drop = head_ready & (~lane_enable[bank_lane[read_select]] | (loader_live & (bank_lane[read_select] != loader_lane)));
     assign stream_start = head_ready & (bank_lane[read_select] == loader_lane) & loader_lane_on;
     assign stream_end = stream_active & (stream_index == 8'd255);
     assign bank_release = lane_drop | stream_end;
-    assign loader_target = (loader_count == 11'd0) ? bank_windows[read_select] : loader_windows;
+    assign loader_target = loader_fresh ? bank_windows[read_select] : loader_windows;
     assign loader_final = (loader_count + 11'd1) == loader_target;
+
+    // Mark an estimate whose lane is disabled after its first window
+    // The mark stays when the lane is enabled again, so the estimate is abandoned at its next wait and
+    // cannot stay on a lane that the collection has left. It needs no clock request, because a disable
+    // that the closed gate misses finds the collection past the lane and its windows all captured.
+    always_ff @(posedge clk) begin
+        if (!rst_n || loader_abandon || (stream_start && loader_final)) begin
+            loader_lane_lost <= 1'b0;
+        end else if (!loader_fresh && !loader_lane_on) begin
+            loader_lane_lost <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -291,8 +309,8 @@ module snap_capture (
     logic        window_timeout;
 
     assign loader_waiting = load_pending & cfg_enable & ~stream_start;
-    assign loader_abandon = loader_waiting & (wait_expired | ~loader_lane_on);
-    assign window_timeout = loader_waiting & wait_expired & loader_lane_on;
+    assign loader_abandon = loader_waiting & (wait_expired | ~loader_live);
+    assign window_timeout = loader_waiting & wait_expired & loader_live;
 
     // Hold the count while ENABLE is 0, and start it again for every window and after an abandonment
     always_ff @(posedge clk) begin
@@ -356,6 +374,8 @@ module snap_capture (
     end
 
     // Step the loader through the estimate's windows
+    // Until its first window an estimate takes snap_req_lane's next value, not its present one, so the
+    // two lanes never differ for a cycle in which a window of the old lane could start to load.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             loader_lane <= '0;
@@ -367,19 +387,21 @@ module snap_capture (
             stream_last <= 1'b0;
         end else if (loader_abandon) begin
             loader_count <= '0;
-            loader_lane <= loader_next;
+            loader_lane <= request_lane_next;
         end else if (stream_start) begin
             loader_windows <= loader_target;
             stream_bank <= read_select;
             stream_lane <= loader_lane;
-            stream_first <= loader_count == 11'd0;
+            stream_first <= loader_fresh;
             stream_last <= loader_final;
             if (loader_final) begin
                 loader_count <= '0;
-                loader_lane <= loader_next;
+                loader_lane <= request_lane_next;
             end else begin
                 loader_count <= loader_count + 11'd1;
             end
+        end else if (loader_fresh) begin
+            loader_lane <= request_lane_next;
         end
     end
 
@@ -540,5 +562,8 @@ module snap_capture (
     assert property (@(posedge clk) disable iff (!rst_n) full_count != 2'd3);
     assert property (@(posedge clk) disable iff (!rst_n) !(stream_active && !bank_full[stream_bank]));
     assert property (@(posedge clk) disable iff (!rst_n) !load_first || (load_valid && load_index == 8'd0));
+
+    // Check the lane of an estimate before its first window
+    assert property (@(posedge clk) disable iff (!rst_n) !loader_fresh || loader_lane == snap_req_lane);
 
 endmodule
