@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure,single_lane,pause_held",
+      "+test=backpressure,single_lane,pause_held,lane_pulse",
       "+test=malformed,wincount,status_edge,abandon_timeout",
       "+test=lanechange,lane_disable,pause_brief,lanes_restored",
       "+test=live_writes,owed_rotation,x7_alternate_timeouts",

@@ -1887,7 +1887,14 @@ def run_pause_idle(rng):
 
 
 # lane of the next estimate, and STATUS after an abandoned estimate
-class LoaderLanes(rm.Block):
+class UnmarkedLanes(rm.Block):
+    # The rule before for a disabled lane: an estimate was given up at its wait only if its lane was
+    # disabled at that moment, so a disable that had ended by then was forgotten.
+    def gives_up(self):
+        return not self.enabled(self.estimate_lane)
+
+
+class LoaderLanes(UnmarkedLanes):
     # The rules before: the loader chose its next lane itself as an estimate's last window loaded or as
     # it abandoned one, reading LANE_ENABLE then, and STATUS did not show an abandoned estimate.
     def follow(self):
@@ -1900,6 +1907,7 @@ class LoaderLanes(rm.Block):
 
     def abandon(self, counted):
         self.current = None
+        self.lane_disabled = False
         if counted:
             self.counters.count("window_timeouts")
             self.events.append(("timeout", self.estimate_lane))
@@ -2051,6 +2059,55 @@ def run_lanes_restored(rng):
     return [phase], [0] * 32
 
 
+def run_lane_pulse(rng):
+    lane0 = lane_windows(rng, Channel([(39, 2.0), (117, -1.8), (212, 1.2)]), 6)
+    lane1 = lane_windows(rng, Channel([(51, -2.1), (163, 1.6)]), 4)
+
+    # Let lane 0's second window go once its estimate waits for it, so that it loads at once.
+    script = Script()
+    script.hold(window=1)
+    script.add(good(0, lane0[:1]))
+    script.taken()
+    script.step(CYCLES, value=3000)
+    script.hold(window=2)
+    script.add(good(0, lane0[1:2]))
+    script.taken()
+
+    # Pulse lane 0 off and on after that load and well before the estimate asks for its third window.
+    script.step(CYCLES, value=500)
+    script.model("defer")
+    script.write(rm.LANE_ENABLE, 0x02)
+    script.write(rm.LANE_ENABLE, 0x03)
+    script.model("resume")
+    script.step(STAY, lane=1, value=3000)
+    script.read(rm.STATUS)
+
+    # Lane 1's collection must give the next estimate, then lane 0's.
+    script.step(GO)
+    script.add(held(1, lane1[:2]))
+    script.taken()
+    script.step(CYCLES, value=300)
+    script.read(rm.STATUS)
+    script.add(good(1, lane1[2:]) + held(0, lane0[2:]))
+    script.step(REPORTS, value=2)
+    script.read(rm.DROP_LANE)
+
+    phase = script.phase(setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([1, 0], [0, 1, 0, 1], 0, 0), f"lane_pulse: {lane_outcome(block)}")
+    require(probe.reads == [0x00000001, 0x00000003, 0], f"lane_pulse: reads {probe.reads}")
+
+    # Under the rule before, lane 0's estimate outlives the pulse and drops lane 1's windows at load.
+    old = copy.deepcopy(phase)
+    before = simulate(old, rm.LaneDsp(), UnmarkedLanes)
+    log(f"  lane_pulse without the mark: reports of lanes {report_lanes(before)}, DROP_LANE "
+        f"{before.counters.drop_lane}, reads {', '.join(f'{value:08x}' for value in old.reads)}")
+    require(report_lanes(before) == [0] and old.reads == [0x00000001, 0x00000001, 4],
+            "lane_pulse: the rule before must keep lane 0's estimate and drop lane 1's collection")
+    return [phase], [0] * 32
+
+
 RUNS = [
     ("workload", run_workload, 11),
     ("backpressure", run_backpressure, 12),
@@ -2091,6 +2148,7 @@ RUNS = [
     ("abandon_disable", run_abandon_disable, 47),
     ("lane_added", run_lane_added, 48),
     ("lanes_restored", run_lanes_restored, 49),
+    ("lane_pulse", run_lane_pulse, 50),
 ]
 
 

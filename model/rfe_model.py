@@ -875,6 +875,7 @@ class Block:
         self.estimate_lane = 0
         self.current = None
         self.abandoned = None
+        self.lane_disabled = False
         self.reports = []
         self.estimates = []
         self.events = []
@@ -914,10 +915,16 @@ class Block:
         if address == STATUS_LIMIT:
             self.controller.status_limit = value
 
-        # A disabled lane's estimate is given up without a count, also before its first window, and its
-        # collection ends at once. With no lane enabled the collection holds its lane.
+        # A disabled lane's estimate is given up without a count, before its first window at once and
+        # after it at its next wait, and its collection ends at once. With no lane enabled the collection
+        # holds its lane.
         if address == LANE_ENABLE and not self.enabled(self.estimate_lane):
-            self.abandon(counted=False)
+            if self.current is None:
+                self.abandon(counted=False)
+            else:
+                self.lane_disabled = True
+                if not self.deferred:
+                    self.load()
         if address == LANE_ENABLE and not self.enabled(self.request_lane):
             self.request_lane = self.next_lane(self.request_lane)
             self.begin_collection()
@@ -970,6 +977,7 @@ class Block:
         lane = self.estimate_lane
         self.current = None
         self.abandoned = lane
+        self.lane_disabled = False
         if counted:
             self.counters.count("window_timeouts")
             self.events.append(("timeout", lane))
@@ -1017,15 +1025,32 @@ class Block:
 
     # loader and engine
     def defer_loads(self):
-        # The loader is busy elsewhere, so captured windows wait in their banks.
+        # The engine works on a window or the loader is busy elsewhere, so no window is asked for and
+        # captured windows wait in their banks.
         self.deferred = True
 
     def resume_loads(self):
         self.deferred = False
         self.load()
 
+    # An estimate whose lane was disabled at any time while it ran is given up at its next wait, even if
+    # the lane has been enabled again since.
+    def gives_up(self):
+        return self.lane_disabled
+
+    # no window at the head that the estimate can load
+    def waits(self):
+        if not self.captured:
+            return True
+        lane = self.captured[0][0]
+        return lane != self.estimate_lane or not self.enabled(lane)
+
     def load(self):
-        while self.captured:
+        while True:
+            if self.current is not None and self.waits() and self.gives_up():
+                self.abandon(counted=False)
+            if not self.captured:
+                break
             lane, symbols = self.captured.pop(0)
             if lane != self.estimate_lane or not self.enabled(lane):
                 self.counters.count("drop_lane")
@@ -1055,6 +1080,7 @@ class Block:
         self.estimates.append(estimate)
         self.events.append(("report", params.lane))
         self.current = None
+        self.lane_disabled = False
         self.follow()
         first = len(self.commands)
         if params.handoff:

@@ -1357,6 +1357,73 @@ def test_next_estimate_takes_the_collection_lane():
     assert [r.lane for r in block.reports] == [1] and block.request_lane == 2
 
 
+def test_lane_pulse_during_an_estimate():
+    rng = np.random.default_rng(25)
+    windows = [random_window(rng) for _ in range(8)]
+
+    # a pulse that ends before the wait still gives the estimate up there, without a count
+    block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    block.write(rm.LANE_ENABLE, 0x02)
+    block.write(rm.LANE_ENABLE, 0x03)
+    assert block.current is not None and block.request_lane == 1
+    block.resume_loads()
+    assert block.current is None and block.estimate_lane == 1 and block.read(rm.STATUS) == 0x00000001
+    assert block.counters.window_timeouts == 0
+
+    # the collection that the pulse moved on gives the next estimate, with nothing dropped
+    send_estimate(block, 1, windows[2:6])
+    send_estimate(block, 0, windows[:4])
+    assert [r.lane for r in block.reports] == [1, 0] and block.requests == [0, 1, 0, 1]
+    assert block.counters.drop_lane == 0
+
+    # a window of the next collection behind the pulse goes to the next estimate
+    block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    block.write(rm.LANE_ENABLE, 0x02)
+    block.write(rm.LANE_ENABLE, 0x03)
+    block.send_window(rm.GOOD, 1, windows[2])
+    block.resume_loads()
+    assert block.read(rm.STATUS) == 0x00000003 and block.counters.drop_lane == 0
+
+    # an estimate that loads its remaining windows without a wait reports, and the mark ends with it
+    block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    send_estimate(block, 0, windows[2:4])
+    block.write(rm.LANE_ENABLE, 0x02)
+    block.write(rm.LANE_ENABLE, 0x03)
+    block.resume_loads()
+    assert [r.lane for r in block.reports] == [0] and block.counters.drop_lane == 0
+    send_estimate(block, 1, windows[4:6])
+    assert block.current is not None and block.read(rm.STATUS) == 0x00010003
+
+    # without the mark the estimate outlives the pulse and lane 1's windows are dropped at load
+    block = gen_cases.UnmarkedLanes(rm.LaneDsp())
+    for address, data in gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1):
+        block.write(address, data)
+    send_estimate(block, 0, windows[:2])
+    block.defer_loads()
+    block.write(rm.LANE_ENABLE, 0x02)
+    block.write(rm.LANE_ENABLE, 0x03)
+    block.resume_loads()
+    send_estimate(block, 1, windows[2:6])
+    assert block.estimate_lane == 0 and block.counters.drop_lane == 4 and block.reports == []
+
+
+def test_lane_pulse_case_refuses_the_rule_before():
+    seeds = {name: seed for name, _, seed in gen_cases.RUNS}
+    kept = rm.Block
+    rm.Block = gen_cases.UnmarkedLanes
+    try:
+        with pytest.raises(gen_cases.CaseError, match="lane_pulse"):
+            gen_cases.run_lane_pulse(np.random.default_rng(seeds["lane_pulse"]))
+    finally:
+        rm.Block = kept
+
+
 def test_lane_cases_refuse_older_rules():
     # the generator stops when the model chooses lanes and shows STATUS by the rules before
     seeds = {name: seed for name, _, seed in gen_cases.RUNS}
@@ -1455,7 +1522,7 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 39
+    assert len(folders) == 40
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
     assert len(folders) == 22
     for folder in folders:
