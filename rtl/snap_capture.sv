@@ -204,18 +204,35 @@ module snap_capture (
 
     // Bank tags, seen by the loader once the last beat is on its way to the bank
     logic [1:0]  bank_full;
+    logic [1:0]  bank_stale;
+    logic [1:0]  bank_dead;
     logic [2:0]  bank_lane [0:1];
     logic [10:0] bank_windows [0:1];
+
+    // Mark a window whose lane is disabled before it loads
+    // The mark stays when the lane is enabled again, because the lane's collection restarted at the
+    // disable and counts only the windows captured after it. A window that completes in a cycle with its
+    // lane disabled is marked at once, as the collection does not count it either.
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            bank_dead[b] = bank_stale[b] | ~lane_enable[bank_lane[b]];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bank_full <= '0;
+            bank_stale <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
                 if (in_good && in_bank == b[0]) begin
                     bank_full[b] <= 1'b1;
-                end else if (bank_release && read_select == b[0]) begin
-                    bank_full[b] <= 1'b0;
+                    bank_stale[b] <= ~lane_enable[window_lane];
+                end else begin
+                    bank_stale[b] <= bank_dead[b];
+                    if (bank_release && read_select == b[0]) begin
+                        bank_full[b] <= 1'b0;
+                    end
                 end
             end
         end
@@ -247,28 +264,31 @@ module snap_capture (
     logic        loader_lane_lost;
     logic        loader_live;
     logic        head_ready;
+    logic        head_match;
     logic        lane_drop;
     logic        stream_start;
     logic        stream_end;
 
-    // Drop a window of a disabled lane at the head, as for a window of another lane
-    // An estimate whose lane is or has been disabled is abandoned before a window of another lane is
-    // dropped, because that window can be the next estimate's.
+    // Drop a marked window at the head, as for a window of another lane
+    // An estimate whose lane is or has been disabled loads no further window. It is abandoned before a
+    // window of another lane is dropped, because that window can be the next estimate's.
     assign loader_fresh = loader_count == 11'd0;
     assign loader_lane_on = lane_enable[loader_lane];
     assign loader_live = loader_lane_on & ~loader_lane_lost;
     assign head_ready = load_pending & ~stream_active & bank_full[read_select];
-    assign lane_drop = head_ready & (~lane_enable[bank_lane[read_select]] | (loader_live & (bank_lane[read_select] != loader_lane)));
-    assign stream_start = head_ready & (bank_lane[read_select] == loader_lane) & loader_lane_on;
+    assign head_match = bank_lane[read_select] == loader_lane;
+    assign lane_drop = head_ready & (bank_dead[read_select] | (loader_live & ~head_match));
+    assign stream_start = head_ready & ~bank_dead[read_select] & head_match & ~loader_lane_lost;
     assign stream_end = stream_active & (stream_index == 8'd255);
     assign bank_release = lane_drop | stream_end;
     assign loader_target = loader_fresh ? bank_windows[read_select] : loader_windows;
     assign loader_final = (loader_count + 11'd1) == loader_target;
 
     // Mark an estimate whose lane is disabled after its first window
-    // The mark stays when the lane is enabled again, so the estimate is abandoned at its next wait and
-    // cannot stay on a lane that the collection has left. It needs no clock request, because a disable
-    // that the closed gate misses finds the collection past the lane and its windows all captured.
+    // The mark stays when the lane is enabled again, so the estimate is abandoned at its next request,
+    // even with a window of its lane waiting, and never reports from two collections. Neither this mark nor
+    // the bank marks need a clock request, because the copy of LANE_ENABLE changes only on an edge of the
+    // gated clock, so the edge that ends a disable sets them at the latest, and no window loads before it.
     always_ff @(posedge clk) begin
         if (!rst_n || loader_abandon || (stream_start && loader_final)) begin
             loader_lane_lost <= 1'b0;
