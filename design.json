@@ -75,7 +75,7 @@
       "+test=live_writes,owed_rotation,x7_alternate_timeouts",
       "+test=reset_core,reset_idle,pause_reset",
       "+test=reset_ring,reset_read,pause_edge,abandon_disable",
-      "+test=converged,scale,enable_edge,pause_idle",
+      "+test=converged,scale,enable_edge,pause_idle,single_pulse",
       "+test=peaks,guard_chain,limit_live,lane_added",
       "+test=handoff,slow_status,x7_long_handoffs",
       "+test=handoff_reset,lanes_none,held_replace",

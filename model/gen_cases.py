@@ -1887,11 +1887,24 @@ def run_pause_idle(rng):
 
 
 # lane of the next estimate, and STATUS after an abandoned estimate
-class UnmarkedLanes(rm.Block):
-    # The rule before for a disabled lane: an estimate was given up at its wait only if its lane was
-    # disabled at that moment, so a disable that had ended by then was forgotten.
+class WaitingMark(rm.Block):
+    # The rule before for a lane disabled and enabled again: a marked estimate was given up only when no
+    # window of its lane waited at its request, and a captured window was judged by LANE_ENABLE at its load.
+    def loadable(self, window):
+        return window.lane == self.estimate_lane and self.enabled(window.lane)
+
+    def waits(self):
+        return not self.captured or not self.loadable(self.captured[0])
+
     def gives_up(self):
-        return not self.enabled(self.estimate_lane)
+        return self.lane_disabled and self.waits()
+
+
+class UnmarkedLanes(WaitingMark):
+    # The rule before the mark: an estimate was given up at its wait only if its lane was disabled at that
+    # moment, so a disable that had ended by then was forgotten.
+    def gives_up(self):
+        return not self.enabled(self.estimate_lane) and self.waits()
 
 
 class LoaderLanes(UnmarkedLanes):
@@ -1921,14 +1934,18 @@ def lane_outcome(block):
     return report_lanes(block), block.requests, block.counters.drop_lane, block.counters.window_timeouts
 
 
-def older_rules(name, phase):
-    # the same run under the rules before, which must come out otherwise
+# the same run under the rules before, which must come out otherwise
+def replay(name, phase, rules):
     old = copy.deepcopy(phase)
-    block = simulate(old, rm.LaneDsp(), LoaderLanes)
-    reads = "".join(f", reads {value:08x}" for value in old.reads)
-    log(f"  {name} under the rules before: reports of lanes {report_lanes(block)}, DROP_LANE "
-        f"{block.counters.drop_lane}{reads}")
-    return block, old.reads
+    block = simulate(old, rm.LaneDsp(), rules)
+    log(f"  {name} under {rules.__name__}: reports of lanes {report_lanes(block)}, DROP_LANE "
+        f"{block.counters.drop_lane}, reads {', '.join(f'{value:08x}' for value in old.reads)}")
+    return old
+
+
+def older_rules(name, phase):
+    old = replay(name, phase, LoaderLanes)
+    return old.block, old.reads
 
 
 ABANDON_LANE_ENABLE = 0xA0
@@ -2060,27 +2077,30 @@ def run_lanes_restored(rng):
 
 
 def run_lane_pulse(rng):
-    lane0 = lane_windows(rng, Channel([(39, 2.0), (117, -1.8), (212, 1.2)]), 6)
+    lane0 = lane_windows(rng, Channel([(39, 2.0), (117, -1.8), (212, 1.2)]), 7)
     lane1 = lane_windows(rng, Channel([(51, -2.1), (163, 1.6)]), 4)
 
-    # Let lane 0's second window go once its estimate waits for it, so that it loads at once.
+    # Let lane 0's second and third windows go once its estimate waits, so that the second loads at once
+    # and the third waits in a bank.
     script = Script()
     script.hold(window=1)
     script.add(good(0, lane0[:1]))
     script.taken()
     script.step(CYCLES, value=3000)
-    script.hold(window=2)
+    script.hold(window=3)
     script.add(good(0, lane0[1:2]))
+    script.model("defer")
+    script.add(good(0, lane0[2:3]))
     script.taken()
 
     # Pulse lane 0 off and on after that load and well before the estimate asks for its third window.
     script.step(CYCLES, value=500)
-    script.model("defer")
     script.write(rm.LANE_ENABLE, 0x02)
     script.write(rm.LANE_ENABLE, 0x03)
     script.model("resume")
     script.step(STAY, lane=1, value=3000)
     script.read(rm.STATUS)
+    script.read(rm.DROP_LANE)
 
     # Lane 1's collection must give the next estimate, then lane 0's.
     script.step(GO)
@@ -2088,23 +2108,79 @@ def run_lane_pulse(rng):
     script.taken()
     script.step(CYCLES, value=300)
     script.read(rm.STATUS)
-    script.add(good(1, lane1[2:]) + held(0, lane0[2:]))
+    script.add(good(1, lane1[2:]) + held(0, lane0[3:]))
     script.step(REPORTS, value=2)
     script.read(rm.DROP_LANE)
 
     phase = script.phase(setup_writes(lane_enable=0x03, window_limit=0, control=1))
     probe = copy.deepcopy(phase)
     block = simulate(probe, rm.LaneDsp())
-    require(lane_outcome(block) == ([1, 0], [0, 1, 0, 1], 0, 0), f"lane_pulse: {lane_outcome(block)}")
-    require(probe.reads == [0x00000001, 0x00000003, 0], f"lane_pulse: reads {probe.reads}")
+    require(lane_outcome(block) == ([1, 0], [0, 1, 0, 1], 1, 0), f"lane_pulse: {lane_outcome(block)}")
+    require(probe.reads == [0x00000001, 1, 0x00000003, 1], f"lane_pulse: reads {probe.reads}")
 
-    # Under the rule before, lane 0's estimate outlives the pulse and drops lane 1's windows at load.
-    old = copy.deepcopy(phase)
-    before = simulate(old, rm.LaneDsp(), UnmarkedLanes)
-    log(f"  lane_pulse without the mark: reports of lanes {report_lanes(before)}, DROP_LANE "
-        f"{before.counters.drop_lane}, reads {', '.join(f'{value:08x}' for value in old.reads)}")
-    require(report_lanes(before) == [0] and old.reads == [0x00000001, 0x00000001, 4],
+    # The rule of the mark at the wait loads the waiting window, and the rule before it keeps lane 0's
+    # estimate and drops lane 1's windows at load.
+    waiting = replay("lane_pulse", phase, WaitingMark)
+    require(waiting.reads == [0x00000001, 0, 0x00000003, 0],
+            "lane_pulse: the mark at the wait must load lane 0's waiting window")
+    unmarked = replay("lane_pulse", phase, UnmarkedLanes)
+    require(report_lanes(unmarked.block) == [0] and unmarked.reads == [0x00000001, 0, 0x00000001, 4],
             "lane_pulse: the rule before must keep lane 0's estimate and drop lane 1's collection")
+    return [phase], [0] * 32
+
+
+def single_pulse_phase(before, after, refill):
+    # Lane 0 alone. Its estimate has loaded one window and two wait in the banks when lane 0 is disabled
+    # and enabled again, and the lane DSP then sends windows of another channel.
+    script = Script()
+    script.hold(window=3)
+    script.add(good(0, before[:1]))
+    script.model("defer")
+    script.add(good(0, before[1:]))
+    script.taken()
+    script.write(rm.LANE_ENABLE, 0x00)
+    script.write(rm.LANE_ENABLE, 0x01)
+    script.step(GO)
+
+    # The estimate's next request comes about 1,100 cycles after the pulse, and the given number of new
+    # windows has been captured by then.
+    script.add(good(0, after[:refill]))
+    script.model("resume")
+    script.add(good(0, after[refill:4]))
+    script.step(REPORTS, value=1)
+    script.read(rm.DROP_LANE)
+    script.add(good(0, after[4:]))
+    script.step(REPORTS, value=2)
+    script.read(rm.STATUS)
+    return script.phase(setup_writes(lane_enable=0x01, window_limit=0, control=1))
+
+
+def run_single_pulse(rng):
+    before = lane_windows(rng, Channel([(46, 2.2), (128, -1.7)]), 3)
+    after = lane_windows(rng, Channel([(73, -2.0), (185, 1.6), (236, 1.1)]), 8)
+
+    # The banks still hold the two windows from before the pulse at the request.
+    phase = single_pulse_phase(before, after, 0)
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([0, 0], [0], 2, 0), f"single_pulse: {lane_outcome(block)}")
+    require(probe.reads == [2, 0x00020000], f"single_pulse: reads {probe.reads}")
+
+    # both reports must come from the windows after the pulse alone
+    alone = rm.Block(rm.LaneDsp())
+    for address, data in phase.setup:
+        alone.write(address, data)
+    for symbols in after:
+        alone.send_window(rm.GOOD, 0, symbols)
+    require([r.words() for r in block.reports] == [r.words() for r in alone.reports],
+            "single_pulse: the reports must use the windows after the pulse only")
+
+    # Under the rules before, the estimate loads a waiting window at each request, the lane DSP refills
+    # the banks meanwhile, and the first report takes one window of the next collection.
+    for rules in (WaitingMark, UnmarkedLanes):
+        old = replay("single_pulse", single_pulse_phase(before, after, 2), rules)
+        require(old.block.counters.drop_lane == 0 and old.block.reports[0].words() != alone.reports[0].words(),
+                f"single_pulse: {rules.__name__} must mix two collections in the first report")
     return [phase], [0] * 32
 
 
@@ -2149,6 +2225,7 @@ RUNS = [
     ("lane_added", run_lane_added, 48),
     ("lanes_restored", run_lanes_restored, 49),
     ("lane_pulse", run_lane_pulse, 50),
+    ("single_pulse", run_single_pulse, 51),
 ]
 
 

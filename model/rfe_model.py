@@ -855,6 +855,14 @@ class Estimate:
     handoff: list = field(default_factory=list)
 
 
+# a window in a capture bank, kept while its lane stays enabled
+@dataclass
+class Captured:
+    lane: int
+    symbols: object
+    kept: bool = True
+
+
 class Block:
     def __init__(self, dsp=None, twiddle=None):
         self.dsp = dsp if dsp is not None else LaneDsp()
@@ -915,9 +923,11 @@ class Block:
         if address == STATUS_LIMIT:
             self.controller.status_limit = value
 
-        # A disabled lane's estimate is given up without a count, before its first window at once and
-        # after it at its next wait, and its collection ends at once. With no lane enabled the collection
-        # holds its lane.
+        # A disabled lane's captured windows are never loaded, and its estimate is given up without a
+        # count, before its first window at once and after it at its next request. Its collection ends at
+        # once, and with no lane enabled the collection holds its lane.
+        if address == LANE_ENABLE:
+            self.lapse_windows()
         if address == LANE_ENABLE and not self.enabled(self.estimate_lane):
             if self.current is None:
                 self.abandon(counted=False)
@@ -1011,7 +1021,7 @@ class Block:
         if kind != GOOD:
             self.counters.count("drop_length")
             return
-        self.captured.append((lane, symbols))
+        self.captured.append(Captured(lane, symbols, self.enabled(lane)))
         if lane == self.request_lane and self.enabled(lane):
             # the collection takes W with its first good window
             if self.collected == 0:
@@ -1033,26 +1043,29 @@ class Block:
         self.deferred = False
         self.load()
 
-    # An estimate whose lane was disabled at any time while it ran is given up at its next wait, even if
-    # the lane has been enabled again since.
+    # A captured window whose lane is disabled is never loaded, even if the lane is enabled again.
+    def lapse_windows(self):
+        for window in self.captured:
+            if not self.enabled(window.lane):
+                window.kept = False
+
+    def loadable(self, window):
+        return window.kept and window.lane == self.estimate_lane
+
+    # An estimate whose lane was disabled at any time while it ran is given up at its next request,
+    # whatever waits in the banks.
     def gives_up(self):
         return self.lane_disabled
 
-    # no window at the head that the estimate can load
-    def waits(self):
-        if not self.captured:
-            return True
-        lane = self.captured[0][0]
-        return lane != self.estimate_lane or not self.enabled(lane)
-
     def load(self):
         while True:
-            if self.current is not None and self.waits() and self.gives_up():
+            if self.current is not None and self.gives_up():
                 self.abandon(counted=False)
             if not self.captured:
                 break
-            lane, symbols = self.captured.pop(0)
-            if lane != self.estimate_lane or not self.enabled(lane):
+            window = self.captured.pop(0)
+            lane, symbols = window.lane, window.symbols
+            if not self.loadable(window):
                 self.counters.count("drop_lane")
                 continue
             if self.current is None:

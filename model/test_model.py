@@ -1361,7 +1361,7 @@ def test_lane_pulse_during_an_estimate():
     rng = np.random.default_rng(25)
     windows = [random_window(rng) for _ in range(8)]
 
-    # a pulse that ends before the wait still gives the estimate up there, without a count
+    # a pulse that ends before the request still gives the estimate up there, without a count
     block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
     send_estimate(block, 0, windows[:2])
     block.defer_loads()
@@ -1388,17 +1388,20 @@ def test_lane_pulse_during_an_estimate():
     block.resume_loads()
     assert block.read(rm.STATUS) == 0x00000003 and block.counters.drop_lane == 0
 
-    # an estimate that loads its remaining windows without a wait reports, and the mark ends with it
-    block = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
-    send_estimate(block, 0, windows[:2])
-    block.defer_loads()
-    send_estimate(block, 0, windows[2:4])
-    block.write(rm.LANE_ENABLE, 0x02)
-    block.write(rm.LANE_ENABLE, 0x03)
-    block.resume_loads()
-    assert [r.lane for r in block.reports] == [0] and block.counters.drop_lane == 0
-    send_estimate(block, 1, windows[4:6])
-    assert block.current is not None and block.read(rm.STATUS) == 0x00010003
+    # windows captured before the pulse are dropped, and the estimate gives up although they wait
+    for rules, lanes, dropped in ((rm.Block, [1], 2), (gen_cases.WaitingMark, [0, 1], 0)):
+        block = rules(rm.LaneDsp())
+        for address, data in gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1):
+            block.write(address, data)
+        send_estimate(block, 0, windows[:2])
+        block.defer_loads()
+        send_estimate(block, 0, windows[2:4])
+        block.write(rm.LANE_ENABLE, 0x02)
+        block.write(rm.LANE_ENABLE, 0x03)
+        block.resume_loads()
+        send_estimate(block, 1, windows[4:8])
+        assert [r.lane for r in block.reports] == lanes and block.counters.drop_lane == dropped, rules.__name__
+        assert block.counters.window_timeouts == 0
 
     # without the mark the estimate outlives the pulse and lane 1's windows are dropped at load
     block = gen_cases.UnmarkedLanes(rm.LaneDsp())
@@ -1413,13 +1416,105 @@ def test_lane_pulse_during_an_estimate():
     assert block.estimate_lane == 0 and block.counters.drop_lane == 4 and block.reports == []
 
 
-def test_lane_pulse_case_refuses_the_rule_before():
+def test_single_lane_pulse_with_windows_captured():
+    rng = np.random.default_rng(26)
+    before = [random_window(rng, ((46, 2.2), (128, -1.7))) for _ in range(3)]
+    after = [random_window(rng, ((73, -2.0), (185, 1.6))) for _ in range(8)]
+    setup = gen_cases.setup_writes(lane_enable=0x01, window_limit=0, control=1)
+    alone = block_with(setup)
+    send_estimate(alone, 0, after)
+
+    # the estimate has one window and two wait when the lane is pulsed, and the banks fill again
+    outcomes = {}
+    for rules in (rm.Block, gen_cases.WaitingMark, gen_cases.UnmarkedLanes):
+        block = rules(rm.LaneDsp())
+        for address, data in setup:
+            block.write(address, data)
+        block.send_window(rm.GOOD, 0, before[0])
+        block.defer_loads()
+        send_estimate(block, 0, before[1:])
+        block.write(rm.LANE_ENABLE, 0x00)
+        assert (block.request_lane, block.collected) == (0, 0)
+        block.write(rm.LANE_ENABLE, 0x01)
+        send_estimate(block, 0, after[:2])
+        block.resume_loads()
+        send_estimate(block, 0, after[2:])
+        outcomes[rules] = block
+
+    # only the windows after the pulse reach a report
+    block = outcomes[rm.Block]
+    assert [r.words() for r in block.reports] == [r.words() for r in alone.reports]
+    assert block.counters.drop_lane == 2 and block.counters.window_timeouts == 0
+    assert block.read(rm.STATUS) == 0x00020000
+
+    # the rules before mix the two collections
+    for rules in (gen_cases.WaitingMark, gen_cases.UnmarkedLanes):
+        old = outcomes[rules]
+        assert old.counters.drop_lane == 0 and old.reports[0].words() != alone.reports[0].words()
+        assert old.read(rm.STATUS) == 0x00020001
+
+
+def send_named(block, windows, count):
+    # a lane DSP that sends the lane that snap_req_lane names
+    for index in range(count):
+        block.send_window(rm.GOOD, block.request_lane, windows[index % len(windows)])
+
+
+def test_lane_mask_pulse_at_eight_windows():
+    rng = np.random.default_rng(27)
+    windows = [random_window(rng) for _ in range(8)]
+    setup = gen_cases.setup_writes(windows=8, lane_enable=0x03, window_limit=0, control=1)
+
+    # LANE_ENABLE 0 for 300 cycles while lane 0's estimate has loaded three windows and two wait. The
+    # block gives the estimate up at its next request, while the banks still hold those two. Under the
+    # mark at the wait it goes on, and the lane DSP refills the banks before every request.
+    outcomes = {}
+    for rules, refill in ((rm.Block, 0), (gen_cases.WaitingMark, 3)):
+        block = rules(rm.LaneDsp())
+        for address, data in setup:
+            block.write(address, data)
+        send_named(block, windows, 3)
+        block.defer_loads()
+        send_named(block, windows, 2)
+        block.write(rm.LANE_ENABLE, 0x00)
+        block.write(rm.LANE_ENABLE, 0x03)
+        assert (block.request_lane, block.collected) == (0, 0)
+        send_named(block, windows, refill)
+        block.resume_loads()
+        send_named(block, windows, 40 - refill)
+        outcomes[rules] = block
+
+    # Lane 1 keeps getting its estimates and only the two windows from before the pulse are dropped. The
+    # abandonment finds the collection still on lane 0 and moves it to lane 1.
+    block = outcomes[rm.Block]
+    assert [r.lane for r in block.reports] == [1, 0, 1, 0, 1]
+    assert block.counters.drop_lane == 2 and block.counters.window_timeouts == 0
+
+    # under the mark at the wait lane 0's estimates straddle its collections and lane 1 gets none
+    old = outcomes[gen_cases.WaitingMark]
+    assert 1 not in [r.lane for r in old.reports] and old.counters.drop_lane >= 16
+
+    # with a bank free at the pulse, a lane 0 window captured before the request is dropped too
+    block = block_with(setup)
+    send_named(block, windows, 3)
+    block.defer_loads()
+    send_named(block, windows, 1)
+    block.write(rm.LANE_ENABLE, 0x00)
+    block.write(rm.LANE_ENABLE, 0x03)
+    send_named(block, windows, 1)
+    block.resume_loads()
+    assert block.request_lane == 1 and block.counters.drop_lane == 2
+
+
+def test_pulse_cases_refuse_the_rules_before():
     seeds = {name: seed for name, _, seed in gen_cases.RUNS}
     kept = rm.Block
-    rm.Block = gen_cases.UnmarkedLanes
     try:
-        with pytest.raises(gen_cases.CaseError, match="lane_pulse"):
-            gen_cases.run_lane_pulse(np.random.default_rng(seeds["lane_pulse"]))
+        for rules in (gen_cases.WaitingMark, gen_cases.UnmarkedLanes):
+            rm.Block = rules
+            for name in ("lane_pulse", "single_pulse"):
+                with pytest.raises(gen_cases.CaseError, match=name):
+                    getattr(gen_cases, f"run_{name}")(np.random.default_rng(seeds[name]))
     finally:
         rm.Block = kept
 
@@ -1522,7 +1617,7 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 40
+    assert len(folders) == 41
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
     assert len(folders) == 22
     for folder in folders:

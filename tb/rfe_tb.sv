@@ -714,8 +714,9 @@ module rfe_tb;
         check_register(KEEP_FLOOR, 32'h5a, "KEEP_FLOOR written with high bits");
         write_register(SEED, 32'hffff_fff9);
         check_register(SEED, 32'h0000_ff39, "SEED written with all ones around its fields");
-        write_register(LANE_ENABLE, 32'hffff_ff5a);
-        check_register(LANE_ENABLE, 32'h0000_005a, "LANE_ENABLE written with high bits");
+        // Keep lane 0 enabled, so that snap_req_lane stays on the lane whose windows the case sends.
+        write_register(LANE_ENABLE, 32'hffff_ffa5);
+        check_register(LANE_ENABLE, 32'h0000_00a5, "LANE_ENABLE written with high bits");
         write_register(WINDOW_LIMIT, 32'h5a5a_1234);
         check_register(WINDOW_LIMIT, 32'h0000_1234, "WINDOW_LIMIT written with high bits");
         write_register(STATUS_LIMIT, 32'ha5a5_0000);
