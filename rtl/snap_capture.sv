@@ -170,7 +170,7 @@ module snap_capture (
     logic        collect_restart;
     logic        collect_move;
     logic [2:0]  request_lane_next;
-    logic        loader_abandon;
+    logic        window_timeout;
     logic [2:0]  loader_lane;
 
     assign collect_hit = in_good & (window_lane == snap_req_lane);
@@ -178,9 +178,10 @@ module snap_capture (
     assign collect_target = (collect_count == 11'd0) ? cfg_windows : collect_windows;
     assign collect_done = (collect_count + 11'd1) == collect_target;
 
-    // Move the collection after its W-th window, off a disabled lane, or when its lane is abandoned
-    // An abandonment leaves a collection that has already moved on with its lane and its count.
-    assign collect_restart = collect_skip | (loader_abandon & (loader_lane == snap_req_lane));
+    // Move the collection after its W-th window, off a disabled lane, or at a time-out on its lane
+    // An estimate abandoned for a disabled lane leaves the collection alone. The disable has already ended
+    // that lane's collection, and a collection of the lane since then holds only windows captured after it.
+    assign collect_restart = collect_skip | (window_timeout & (loader_lane == snap_req_lane));
     assign collect_move = collect_restart | (collect_hit & collect_done);
     assign request_lane_next = collect_move ? next_lane(snap_req_lane, lane_enable) : snap_req_lane;
 
@@ -263,6 +264,7 @@ module snap_capture (
     logic        loader_lane_on;
     logic        loader_lane_lost;
     logic        loader_live;
+    logic        loader_abandon;
     logic        head_ready;
     logic        head_match;
     logic        lane_drop;
@@ -326,7 +328,6 @@ module snap_capture (
     logic [7:0]  wait_prescale;
     logic [15:0] wait_count;
     logic        wait_expired;
-    logic        window_timeout;
 
     assign loader_waiting = load_pending & cfg_enable & ~stream_start;
     assign loader_abandon = loader_waiting & (wait_expired | ~loader_live);
