@@ -73,7 +73,7 @@
       "+test=malformed,wincount,status_edge,abandon_timeout",
       "+test=lanechange,lane_disable,pause_brief,lanes_restored",
       "+test=live_writes,owed_rotation,x7_alternate_timeouts",
-      "+test=reset_core,reset_idle,pause_reset",
+      "+test=reset_core,reset_idle,pause_reset,lane_blip",
       "+test=reset_ring,reset_read,pause_edge,abandon_disable",
       "+test=converged,scale,enable_edge,pause_idle,single_pulse",
       "+test=peaks,guard_chain,limit_live,lane_added",

@@ -183,7 +183,7 @@ The fixes for S1 and S2 changed the plan, so the changed specification and inter
    * - V1
      - A lane disabled while its collection holds a window kept ``snap_req_lane`` on it, while the next estimate skipped to the lane after it, so a healthy lane waited out the whole window limit and lost its turn.
      - high
-     - Disabling a lane ends its collection at once, whatever it holds. A window of a disabled lane is never loaded, and an estimate of a disabled lane is abandoned without a count when it next waits for a window.
+     - Disabling a lane ends its collection at once, whatever it holds. A window of the lane captured before the lane is enabled again is never loaded, and the lane's estimate is abandoned without a count, at once if it has loaded no window and otherwise when the engine next asks for a window.
      - bench run ``test=lane_disable``, which found two faults in the RTL: the loader dropped the next lane's window in the cycle in which it left a disabled lane, and that move restarted the next lane's collection. Both are fixed.
    * - V2
      - With ``LANE_ENABLE`` at 0 the next enabled lane does not exist, and the outcome for ``snap_req_lane``, the loader and the restart was not stated.
@@ -381,9 +381,9 @@ The held report, the fix of V12, changed the plan again, and the changed specifi
      - It replaces it, whether or not the lane is still enabled.
      - no run
    * - V25
-     - A ``LANE_ENABLE`` bit pulsed to 0 and back during an estimate reads either as a disable that is remembered until the estimate next waits, or as the state at that moment. At two lanes a pulse between two reports of a lane clears its claim and can keep both lanes from a handoff (also found by the tap handoff model).
+     - A ``LANE_ENABLE`` bit pulsed to 0 and back during an estimate reads either as a disable that ends the estimate at its next request for a window, or as the state at that moment. At two lanes a pulse between two reports of a lane clears its claim and can keep both lanes from a handoff (also found by the tap handoff model).
      - low
-     - None in this release. Software should leave a lane disabled for at least one of its estimates. The tap handoff model lists the pulse as a limit of its bounds.
+     - The pulse is a disable, so the estimate loads no further window and is abandoned without a count when the engine next asks for one. The cleared claim is not fixed in this release. Software should leave a lane disabled for at least one of its estimates. The tap handoff model lists the pulse as a limit of its bounds.
      - ``make model`` (planted setting ``pulsed_enable`` fails the skip bound)
    * - V26
      - The gate paragraph said each counted time-out reaches the controller, which conflicts with a missed bit set whether or not ``WINDOW_TIMEOUTS`` has saturated.

@@ -178,7 +178,7 @@ Framing rules:
 
 The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is high while a bank is free or being filled, and low while both hold complete windows, while ``CONTROL.ENABLE`` is 0 and while the core is in reset. Windows of any lane are taken. Each captured window keeps its lane as a tag. A window is dropped at load and counted in ``DROP_LANE`` when its tag is not the lane of the estimate that loads it, or when its lane has been disabled in any cycle from its capture to its load, even if the lane has been enabled again. The first happens only to a window whose lane was not named by ``snap_req_lane`` when it was sent.
 
-``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane, also when you enable the lane again in the next write. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again a new collection starts at ``snap_req_lane`` if that lane is enabled, or at the next enabled lane after it. A collection therefore never counts a window captured before its lane was last disabled. The lane's estimate uses the same ``W``. The collection alone chooses the lanes, and every estimate takes the lane of the collection (section Estimates). A lane DSP should send windows only of the lane named. It then loses no window at load, whatever you write to ``LANE_ENABLE`` and when, except the windows of a lane that you disable that were captured before the disable, and a window in the case of section Where requests meet in which a new collection starts on the lane of a running estimate. The block stays correct if the lane DSP sends other lanes.
+``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane, also when you enable the lane again in the next write. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again a new collection starts at ``snap_req_lane`` if that lane is enabled, or at the next enabled lane after it. A collection therefore never counts a window captured before its lane was last disabled. The lane's estimate uses the same ``W``. The collection alone chooses the lanes, and every estimate takes the lane of the collection (section Estimates). A lane DSP should send windows only of the lane named. It then loses no window at load, whatever you write to ``LANE_ENABLE`` and when, except the windows of a lane that you disable that were captured before the disable. The block stays correct if the lane DSP sends other lanes.
 
 Estimates
 ---------
@@ -189,7 +189,7 @@ The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
-A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made, ``WINDOW_TIMEOUTS`` counts it, and ``snap_req_lane`` moves to the next enabled lane after the abandoned one, where a new collection starts and the next estimate with it. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A collection that has moved on from the abandoned lane before the abandonment keeps its lane and its count. A window of an abandoned lane that arrives later is dropped at load, unless the rotation has come back to that lane, when the new estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
+A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
 Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command.
 
@@ -503,8 +503,6 @@ Where requests meet
      - the next estimate takes the lane that ``snap_req_lane`` names, the lane of the next collection as the write leaves it, and loads that collection's windows
    * - ``LANE_ENABLE`` written as 0, then with lanes enabled again
      - ``snap_req_lane`` holds its lane and the collection ends. Every window captured until a lane is enabled again is dropped at load, and the estimate is abandoned as above. Once a lane is enabled, a new collection starts at ``snap_req_lane`` if that lane is enabled, or at the next enabled lane after it, and the next estimate takes the same lane
-   * - a new collection started on the lane of a running estimate after the lane was disabled and before the estimate is abandoned, for example after ``LANE_ENABLE`` at 0 for a moment with ``snap_req_lane`` on that lane
-     - The abandonment finds the collection on the estimate's lane, so it moves the collection to the next enabled lane and restarts its count. A window that the new collection captured before the abandonment is not counted, and it is dropped at load unless that lane is the only one enabled
    * - a lane disabled in the cycle in which its window time-out expires
      - order free: the estimate is abandoned, counted or not
    * - a lane disabled in the cycle in which its collection captures a window

@@ -1887,7 +1887,18 @@ def run_pause_idle(rng):
 
 
 # lane of the next estimate, and STATUS after an abandoned estimate
-class WaitingMark(rm.Block):
+class DisableMoves(rm.Block):
+    # The rule before: an abandonment for a disabled lane also moved a collection still on that lane to the
+    # next enabled lane and restarted its count, as a time-out does.
+    def abandon(self, counted):
+        lane = self.estimate_lane
+        super().abandon(counted)
+        if not counted and self.request_lane == lane:
+            self.request_lane = self.next_lane(lane)
+            self.begin_collection()
+
+
+class WaitingMark(DisableMoves):
     # The rule before for a lane disabled and enabled again: a marked estimate was given up only when no
     # window of its lane waited at its request, and a captured window was judged by LANE_ENABLE at its load.
     def loadable(self, window):
@@ -2184,6 +2195,55 @@ def run_single_pulse(rng):
     return [phase], [0] * 32
 
 
+def run_lane_blip(rng):
+    lane0 = lane_windows(rng, Channel([(58, -2.1), (141, 1.7), (219, -1.2)]), 5)
+    lane1 = lane_windows(rng, Channel([(33, 1.9), (176, -1.5)]), 4)
+
+    # Clear and set LANE_ENABLE while lane 0's estimate works on its first window, and let one lane 0
+    # window go before the estimate asks for its second.
+    script = Script()
+    script.hold(window=1)
+    script.add(good(0, lane0[:1]))
+    script.model("defer")
+    script.taken()
+    script.write(rm.LANE_ENABLE, 0x00)
+    script.write(rm.LANE_ENABLE, 0x03)
+    script.hold(window=2)
+    script.add(good(0, lane0[1:2]))
+    script.taken()
+
+    # The request abandons the estimate, and the new collection of lane 0 keeps its lane and its window.
+    script.model("resume")
+    script.step(STAY, lane=0, value=3000)
+    script.read(rm.DROP_LANE)
+    script.step(GO)
+    script.add(good(0, lane0[2:]) + held(1, lane1))
+    script.step(REPORTS, value=2)
+    script.read(rm.DROP_LANE)
+
+    phase = script.phase(setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    probe = copy.deepcopy(phase)
+    block = simulate(probe, rm.LaneDsp())
+    require(lane_outcome(block) == ([0, 1], [0, 1, 0], 0, 0), f"lane_blip: {lane_outcome(block)}")
+    require(probe.reads == [0, 0], f"lane_blip: DROP_LANE reads {probe.reads}")
+
+    # lane 0's report must come from the four windows after the pulse
+    alone = rm.Block(rm.LaneDsp())
+    for address, data in phase.setup:
+        alone.write(address, data)
+    for symbols in lane0[1:]:
+        alone.send_window(rm.GOOD, 0, symbols)
+    require(block.reports[0].words() == alone.reports[0].words(),
+            "lane_blip: lane 0's report must use the windows after the pulse")
+
+    # When the abandonment moves the collection, the window after the pulse and the three after it are
+    # dropped at load and lane 1 gives the only report.
+    old = replay("lane_blip", phase, DisableMoves)
+    require(lane_outcome(old.block) == ([1], [0, 1, 0], 4, 0) and old.reads == [1, 4],
+            "lane_blip: the rule before must move the collection and drop lane 0's new windows")
+    return [phase], [0] * 32
+
+
 RUNS = [
     ("workload", run_workload, 11),
     ("backpressure", run_backpressure, 12),
@@ -2226,6 +2286,7 @@ RUNS = [
     ("lanes_restored", run_lanes_restored, 49),
     ("lane_pulse", run_lane_pulse, 50),
     ("single_pulse", run_single_pulse, 51),
+    ("lane_blip", run_lane_blip, 52),
 ]
 
 

@@ -992,9 +992,9 @@ class Block:
             self.counters.count("window_timeouts")
             self.events.append(("timeout", lane))
 
-        # A collection still on the abandoned lane starts again on the next enabled lane. One that has moved
-        # on already keeps its lane and its count.
-        if self.request_lane == lane:
+        # A time-out moves a collection still on its lane to the next enabled lane. A disable has ended the
+        # lane's collection already, so an abandonment for it leaves the collection alone.
+        if counted and self.request_lane == lane:
             self.request_lane = self.next_lane(lane)
             self.begin_collection()
         self.follow()

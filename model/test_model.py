@@ -1484,17 +1484,17 @@ def test_lane_mask_pulse_at_eight_windows():
         send_named(block, windows, 40 - refill)
         outcomes[rules] = block
 
-    # Lane 1 keeps getting its estimates and only the two windows from before the pulse are dropped. The
-    # abandonment finds the collection still on lane 0 and moves it to lane 1.
+    # Both lanes keep getting their estimates and only the two windows from before the pulse are dropped.
+    # The abandonment leaves lane 0's new collection, which gives the next estimate.
     block = outcomes[rm.Block]
-    assert [r.lane for r in block.reports] == [1, 0, 1, 0, 1]
+    assert [r.lane for r in block.reports] == [0, 1, 0, 1, 0]
     assert block.counters.drop_lane == 2 and block.counters.window_timeouts == 0
 
     # under the mark at the wait lane 0's estimates straddle its collections and lane 1 gets none
     old = outcomes[gen_cases.WaitingMark]
     assert 1 not in [r.lane for r in old.reports] and old.counters.drop_lane >= 16
 
-    # with a bank free at the pulse, a lane 0 window captured before the request is dropped too
+    # with a bank free at the pulse, a lane 0 window captured before the request starts the next estimate
     block = block_with(setup)
     send_named(block, windows, 3)
     block.defer_loads()
@@ -1503,7 +1503,54 @@ def test_lane_mask_pulse_at_eight_windows():
     block.write(rm.LANE_ENABLE, 0x03)
     send_named(block, windows, 1)
     block.resume_loads()
-    assert block.request_lane == 1 and block.counters.drop_lane == 2
+    assert (block.request_lane, block.collected) == (0, 1) and block.counters.drop_lane == 1
+    assert len(block.current.windows) == 1
+
+
+def test_abandonment_for_a_disable_keeps_the_collection():
+    rng = np.random.default_rng(28)
+    windows = [random_window(rng) for _ in range(5)]
+
+    # LANE_ENABLE 0 for a moment while lane 0's estimate works on its first window, and one lane 0 window
+    # captured after the pulse and before the estimate asks for its second
+    outcomes = {}
+    for rules, lanes in ((rm.Block, 0x03), (gen_cases.DisableMoves, 0x03), (rm.Block, 0x01),
+                         (gen_cases.DisableMoves, 0x01)):
+        block = rules(rm.LaneDsp())
+        for address, data in gen_cases.setup_writes(lane_enable=lanes, window_limit=0, control=1):
+            block.write(address, data)
+        block.send_window(rm.GOOD, 0, windows[0])
+        block.defer_loads()
+        block.write(rm.LANE_ENABLE, 0x00)
+        block.write(rm.LANE_ENABLE, lanes)
+        block.send_window(rm.GOOD, 0, windows[1])
+        assert (block.request_lane, block.collected, block.lane_disabled) == (0, 1, True)
+        block.resume_loads()
+        outcomes[rules, lanes] = block
+
+    # the abandonment leaves the new collection alone, and its window starts the next estimate
+    block = outcomes[rm.Block, 0x03]
+    assert (block.request_lane, block.collected, block.estimate_lane) == (0, 1, 0)
+    assert len(block.current.windows) == 1 and block.read(rm.STATUS) == 0x00000001
+    assert block.counters.drop_lane == 0 and block.counters.window_timeouts == 0
+    send_estimate(block, 0, windows[2:5])
+    assert [r.lane for r in block.reports] == [0] and block.requests == [0, 1]
+    alone = block_with(gen_cases.setup_writes(lane_enable=0x03, window_limit=0, control=1))
+    send_estimate(alone, 0, windows[1:5])
+    assert block.reports[0].words() == alone.reports[0].words()
+
+    # the rule before moved the collection to lane 1 and dropped the window at load
+    old = outcomes[gen_cases.DisableMoves, 0x03]
+    assert (old.request_lane, old.collected, old.estimate_lane, old.current) == (1, 0, 1, None)
+    assert old.counters.drop_lane == 1
+
+    # With lane 0 alone the rule before loaded the window but restarted the count, so the estimates ran
+    # one window behind the collections.
+    for rules, collected in ((rm.Block, 0), (gen_cases.DisableMoves, 3)):
+        block = outcomes[rules, 0x01]
+        send_estimate(block, 0, windows[2:5])
+        assert [r.lane for r in block.reports] == [0] and block.counters.drop_lane == 0
+        assert (block.request_lane, block.collected) == (0, collected), rules.__name__
 
 
 def test_pulse_cases_refuse_the_rules_before():
@@ -1515,6 +1562,17 @@ def test_pulse_cases_refuse_the_rules_before():
             for name in ("lane_pulse", "single_pulse"):
                 with pytest.raises(gen_cases.CaseError, match=name):
                     getattr(gen_cases, f"run_{name}")(np.random.default_rng(seeds[name]))
+    finally:
+        rm.Block = kept
+
+
+def test_blip_case_refuses_the_rule_before():
+    seed = {name: seed for name, _, seed in gen_cases.RUNS}["lane_blip"]
+    kept = rm.Block
+    rm.Block = gen_cases.DisableMoves
+    try:
+        with pytest.raises(gen_cases.CaseError, match="lane_blip"):
+            gen_cases.run_lane_blip(np.random.default_rng(seed))
     finally:
         rm.Block = kept
 
@@ -1617,7 +1675,7 @@ def test_case_files_replay():
     assert twiddle == rm.twiddle_words()
     # Runs with steps or sweeps act between windows, which the files alone do not say.
     folders = sorted(p for p in cases.iterdir() if p.is_dir())
-    assert len(folders) == 41
+    assert len(folders) == 42
     folders = [p for p in folders if not (p / "steps.hex").exists() and p.name not in ("disable_edge", "enable_edge")]
     assert len(folders) == 22
     for folder in folders:
