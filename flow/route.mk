@@ -5,8 +5,8 @@ GRT_ODB = $(RESULTS)/5_1_grt.odb
 # Other runs share the machine, so these stages keep to four threads.
 ROUTE_THREADS = 4
 ROUTE_INPUTS = $(STAGE_INPUTS) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/mode_timing.tcl \
-    $(RFE_ROOT)/constraints/rfe_func.sdc $(RFE_ROOT)/constraints/rfe_shift.sdc
-MODE_TIMING = for mode in func shift; do \
+    $(RFE_ROOT)/constraints/rfe_func.sdc $(RFE_ROOT)/constraints/rfe_shift.sdc $(RFE_ROOT)/constraints/rfe_capture.sdc
+MODE_TIMING = for mode in func shift capture; do \
     TIMING_MODE=$$mode TIMING_STAGE=$(1) TIMING_DB=$(2) TIMING_PARASITICS=$(3) $(OPENROAD) $(FLOW_SCRIPTS)/mode_timing.tcl || exit 1; done
 
 .PHONY: cts global-route

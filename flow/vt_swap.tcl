@@ -35,9 +35,32 @@ set_max_transition 300 [current_design]
 # Candidates: LVT and SLVT cells with an RVT twin of the same footprint, so that no wire moves.
 # The clock network keeps its cells, because its skew and the macros' clock lead were closed on
 # them. The spares and the port buffers keep theirs too, since the spares are LVT by plan and the
-# port buffers set the block's port timing.
+# port buffers set the block's port timing, and so does the scan enable tree.
 set candidates {}
 set skipped_clock 0
+
+# Keep the scan enable tree fast. scan_en is timed at speed only in the capture mode, which this
+# stage does not load, so its buffers show no slack here, and in RVT they missed the 200 ps budget
+# to the ring node's flops by 42 ps (release 1.2's final block in the capture mode).
+set scan_enable_tree {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+                && ![dict exists $scan_enable_tree [$inst getName]]} {
+            dict set scan_enable_tree [$inst getName] 1
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+if {![dict size $scan_enable_tree]} {
+    error "no buffer on scan_en"
+}
+progress "[dict size $scan_enable_tree] scan enable buffers kept"
+
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
@@ -45,7 +68,8 @@ foreach cell [get_cells *] {
         continue
     }
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* $name] || [string match *port_buffer_* $name]} {
+    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* $name] || [string match *port_buffer_* $name]
+            || [dict exists $scan_enable_tree $name]} {
         continue
     }
 

@@ -1,17 +1,10 @@
 include = "signoff/rfe.limits.toml"
 design = "design.json"
 
-# Release 1.3 is release 1.2's final block changed in the metal layers, judged against release
-# 1.3's resynthesized netlist and RTL.
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/metal/results/6_metal.odb"
-gds = "build/flow/metal/results/6_metal.gds"
-
-# The change keeps every cell of the base in its place, fill too, and the pins and outline.
-[frozen]
-start = "build/base/src/build/flow/results/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
 
 # Modes, one SDC each
 [[mode]]
@@ -21,6 +14,23 @@ sdc = ["constraints/rfe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rfe_shift.sdc"]
+
+# At-speed scan: functional clocks in test mode, with scan_en switching 200 ps after a core_clk edge
+[[mode]]
+name = "capture"
+sdc = ["constraints/rfe_capture.sdc"]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["capture"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
 
 # Boundary repeater on every input, its input plus a short stub on every output
 [[timing.port]]
@@ -35,17 +45,41 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 
+# The capture mode keeps the functional budgets, and scan_en gets a fifth of the core period
+[[timing.port]]
+name = ["snap_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 0.2]
+
 # Functional mode keeps the scan ports' own budgets, a fifth of the core period on chains 0 to 14
 # and of the ring period on chain 15, with scan_en low
 [[timing.port]]
 name = ["scan_in[15]", "scan_out[15]"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
@@ -113,3 +147,9 @@ scheme = "qualified"
 from = ["u_ring.response_data", "u_ring.response_error"]
 to = ["u_ring.response_flit"]
 reason = "the response is written before the acknowledge rises and held until the next request, and ring_clk loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["capture"]
+reason = "scan_en changes at most 200 ps after a core_clk edge and reaches the ring_clk flops within one core period, the capture mode's bound; the integration guide gives no ring_clk edge within one core period of a change"

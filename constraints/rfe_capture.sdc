@@ -1,0 +1,96 @@
+# Reflection estimator at-speed scan enable
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test mode
+# The reset synchronizers are bypassed during test.
+set_case_analysis 1 [get_ports scan_mode]
+# A test holds both resets high, since they act on the logic directly while scan_mode is high.
+set_case_analysis 1 [get_ports core_rst_n]
+# Same for the ring side.
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# boundary cells
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have only a typical view, so they take twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32 */fakeram_256x64}]
+
+# port budgets count from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# snapshot link
+set snap_in [get_ports {snap_valid snap_last snap_lane[*] snap_data[*]}]
+set_input_delay {*}$core -max 400 $snap_in
+set_input_delay {*}$core -min 0 $snap_in
+set snap_out [get_ports {snap_ready snap_req_lane[*]}]
+set_output_delay {*}$core -max 450 $snap_out
+set_output_delay {*}$core -min 0 $snap_out
+
+# tap command and status links
+set tap_in [get_ports {tap_cmd_ready tap_sts_valid tap_sts_data[*]}]
+set_input_delay {*}$core -max 450 $tap_in
+set_input_delay {*}$core -min 0 $tap_in
+set tap_out [get_ports {tap_cmd_valid tap_cmd_data[*] tap_sts_ready}]
+set_output_delay {*}$core -max 450 $tap_out
+set_output_delay {*}$core -min 0 $tap_out
+
+# register ring
+set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set_input_delay {*}$ring -max 2000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -max 2000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# scan enable and scan data
+# scan_en switches between shift and capture at most 200 ps after a core_clk edge. It reaches the ring_clk flops as a crossing, within one core period.
+set_input_delay {*}$core -max 200 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Chains 0 to 14 shift on core_clk and chain 15 on ring_clk. Each keeps a fifth of its clock period outside.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 200 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 200 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 1000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+
+# resets
+set core_reset_ends [concat [get_pins u_core_reset_sync.stage*/RESETN] [get_ports {snap_ready tap_cmd_valid tap_sts_ready}]]
+set ring_reset_ends [concat [get_pins u_ring_reset_sync.stage*/RESETN] [get_ports {ring_in_ready ring_out_valid}]]
+# core_rst_n is asserted asynchronously. Bound its way to the synchronizer and, through the output AND gates, to the three core handshake ports within one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_ends
+# An asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_ends
+# ring_rst_n is asserted asynchronously. Bound it to one ring period, which leaves 3 ns inside the block after the 2 ns output budget of the ring handshake ports.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_ends
+# An asynchronous assertion has no hold relation to any clock.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_ends
+
+# clock domain crossings
+# The ring handshake holds address and data for two destination cycles before the request is seen, so one core period bounds the skew between bits.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Same bound from the ring side into core_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Hold between asynchronous clocks has no meaning. The two-flop synchronizers take care of metastability.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Same for the opposite direction.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
