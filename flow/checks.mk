@@ -44,13 +44,18 @@ check-spares:
 	@$(call NEED,$(SPARES_ODB))
 	$(CHECK_SPARES) --odb $(SPARES_ODB)
 
-# The check must refuse a database whose clusters in a square of dense logic are removed.
+# The check must refuse a database whose clusters in a square of dense logic are removed, and one
+# whose spare flops are clocked from another gate.
 check-spares-bad:
 	@$(call NEED,$(SPARES_ODB)); mkdir -p $(CHECKS_DIR); \
 	$(CHECK_SPARES) --odb $(SPARES_ODB) --case $(CASES)/spares_region_removed.txt \
 	    > $(CHECKS_DIR)/check_spares_bad.log 2>&1; \
 	status=$$?; $(call REFUSED,$(CHECKS_DIR)/check_spares_bad.log,$$status,"spare distance",\
 	    the database without the spare clusters of a 60 x 60 um square of logic)
+	@$(CHECK_SPARES) --odb $(SPARES_ODB) --case $(CASES)/spares_flop_reclocked.txt \
+	    > $(CHECKS_DIR)/check_spares_reclocked.log 2>&1; \
+	status=$$?; $(call REFUSED,$(CHECKS_DIR)/check_spares_reclocked.log,$$status,"spare flop clocks",\
+	    the database whose spare flops take the nearest leaf of another clock root)
 
 # reserved M7 tracks in the routed DEF and in the abstract, and the abstract's supply pins
 check-m7:

@@ -21,9 +21,9 @@ metal-patch: base synth
 metal: metal-patch
 	@FLOW_DIR=$(METAL_DIR) STAGE_SETTINGS="$(METAL_THREADS) $(ROUTE_ITERATIONS) $(TOOLS)" \
 	    $(RUN_STAGE) metal_eco $(METAL_ODB) $(BASE_CHECKED) $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef \
-	    $(METAL_PATCH) $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/metal_eco.tcl -- \
+	    $(BASE_RESULTS)/scan_chains.txt $(METAL_PATCH) $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/metal_eco.tcl -- \
 	    env FLOW_THREADS=$(METAL_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) METAL_START=$(BASE_RESULTS)/6_final.odb \
-	    METAL_START_SPEF=$(BASE_RESULTS)/6_final.spef METAL_PATCH=$(METAL_PATCH) \
+	    METAL_START_SPEF=$(BASE_RESULTS)/6_final.spef METAL_PATCH=$(METAL_PATCH) METAL_CHAINS=$(BASE_RESULTS)/scan_chains.txt \
 	    sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/metal_eco.tcl && $(call MODE_TIMING,metal,6_metal.odb,spef)'
 
 # GDS of the changed block, streamed as the gds target streams the final block

@@ -196,6 +196,42 @@ dict for {number patch} $patches {
     report_checks -through $pins -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $paths
 }
 
+# Fold an OR with the cleared enable into a NAND2 that drives the patched signal. For n = !(a & b),
+# n | !s equals !(a & s & b), so a spare NAND2 of b and (a & s) replaces the NOR2 and inverter,
+# and the later of the two inputs passes one gate, as in the base. The enable goes on the input
+# with more setup slack. Without it the NOR2 and inverter put 125 ps on the handoff controller's
+# take, ahead of its 450 ps buffer tree (run metal-13-04).
+dict for {number patch} $patches {
+    if {[dict get $patch function] ne "n|!s"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[find_object Net [dict get $patch signal]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match NAND2x* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set slack_a [get_property [sta_pin $driver A] slack_max]
+    set slack_b [get_property [sta_pin $driver B] slack_max]
+    set gated [expr {$slack_a >= $slack_b ? "A" : "B"}]
+    set direct [expr {$gated eq "A" ? "B" : "A"}]
+    set gated_net [[$driver findITerm $gated] getNet]
+    set direct_net [[$driver findITerm $direct] getNet]
+    set cells [list [list INVx2 A=[dict get $patch literal] Y=metal_eco_${number}_e] \
+        [list AND2x2 A=[$gated_net getName] B=metal_eco_${number}_e Y=metal_eco_${number}_g] \
+        [list NAND2x1 A=metal_eco_${number}_g B=[$direct_net getName] Y=metal_eco_${number}_y]]
+    if {[lsearch -index 0 [dict get $patch loads] metal_eco_${number}_t] >= 0} {
+        lappend cells [list NOR2x1 A=[dict get $patch signal] B=[dict get $patch literal] Y=metal_eco_${number}_t]
+    }
+    dict set patches $number cells $cells
+    dict set patches $number base_nets [list [$gated_net getName] $gated_net [$direct_net getName] $direct_net]
+    progress "patch $number: folded into a NAND2 like [$driver getName], the enable on its input $gated\
+        (setup slack at SS: A $slack_a, B $slack_b)"
+}
+
 # Edit the netlist, patch by patch, from the nearest cluster with the spares free.
 global_route -start_incremental
 set used {}
@@ -238,24 +274,138 @@ proc centre_of_all {instances} {
     return [list [expr {$x / [llength $instances]}] [expr {$y / [llength $instances]}]]
 }
 
-# Repeat each register that the patches read. The register sits among its own logic, often far
-# from the patches, and a scan flop cannot drive that wire within the cycle, so spare buffers carry
-# it: one beside the register, one beside the patches, and one every 60 um between.
+# Carry a net from one point to another by spare BUFx4 cells: one beside the start, one beside
+# the end, and one every 60 um between. Returns the last buffer's output net.
+proc repeat_net {net start_x start_y target_x target_y label} {
+    global block used touched summary microns
+    set length [expr {(abs($target_x - $start_x) + abs($target_y - $start_y)) / $microns}]
+    set stages [expr {max(2, int(ceil($length / 60.0)) + 1)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / ($stages - 1)}]
+        set point_x [expr {$start_x + $fraction * ($target_x - $start_x)}]
+        set point_y [expr {$start_y + $fraction * ($target_y - $start_y)}]
+        set nearest [nearest_cluster $point_x $point_y BUFx4]
+        if {![llength $nearest]} {
+            error "no cluster has a BUFx4 free to repeat [$net getName]"
+        }
+        lassign $nearest cluster distance picked
+        lappend used {*}$picked
+        set buffer [$block findInst [lindex $picked 0]]
+        set repeated_name metal_eco_${label}_$stage
+        if {[$block findNet $repeated_name] ne "NULL"} {
+            error "net $repeated_name already exists in the base block"
+        }
+        set next [odb::dbNet_create $block $repeated_name]
+        move_pin $buffer A $net
+        move_pin $buffer Y $next
+        dict set touched spare_${cluster}_tie [$block findNet spare_${cluster}_tie]
+        puts $summary [format "repeat %s stage %d cluster %s distance_um %.1f spare %s" \
+            [$net getName] $stage $cluster $distance [lindex $picked 0]]
+        set net $next
+    }
+    progress [format "repeated %s over %.0f um with %d spare buffers" $label $length $stages]
+    return $net
+}
+
+# The clock gate or port at the root of a clock net, through the tree's buffers and inverters
+proc clock_root {net} {
+    global clock_roots
+    set name [$net getName]
+    if {[dict exists $clock_roots $name]} {
+        return [dict get $clock_roots $name]
+    }
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set root [clock_root [[$inst findITerm A] getNet]]
+        } else {
+            set root [$inst getName]
+        }
+    }
+    if {$root eq ""} {
+        foreach bterm [$net getBTerms] {
+            set root [$bterm getName]
+        }
+    }
+    if {$root eq ""} {
+        error "clock net $name has no driver"
+    }
+    dict set clock_roots $name $root
+    return $root
+}
+set clock_roots [dict create]
+
+# Leaf nets of one clock root with the location of each clock pin on them
+proc clock_leaves {root} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}
+                    || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [string match spare_*_tie [$net getName]]} {
+                continue
+            }
+            if {[clock_root $net] eq $root} {
+                lappend leaves [list $net {*}[centre_of $inst]]
+            }
+        }
+    }
+    return $leaves
+}
+
+# base scan chains, as lists of flop names
+set chains [dict create]
+set chain_clocks [dict create]
+set chain_input [open $::env(METAL_CHAINS)]
+while {[gets $chain_input line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    lassign [split [regsub -all {\s+} [string trim $line] " "]] chain position name clock
+    if {![dict exists $chains $chain]} {
+        dict set chains $chain {}
+    }
+    if {$position != [llength [dict get $chains $chain]]} {
+        error "[file tail $::env(METAL_CHAINS)]: position $position out of order in chain $chain"
+    }
+    dict lappend chains $chain $name
+    dict set chain_clocks $chain $clock
+}
+close $chain_input
+progress "read [dict size $chains] scan chains"
+
+# Clone each register that the patches read by a spare flop beside the patches. The register
+# sits among its own logic, 140 um from the patches, with its clock late, and even repeated its
+# output reached them too late. The clone takes the register's D, carried by spare buffers, and a
+# leaf of the register's own clock gate, so it holds the register's value in every cycle.
 set repeated [dict create]
 dict for {number patch} $patches {
     dict lappend repeated [dict get $patch literal] $number
 }
+set clones {}
 dict for {literal_name numbers} $repeated {
     set literal [find_object Net $literal_name]
-    set driver ""
+    set register ""
     foreach iterm [$literal getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            set register [$iterm getInst]
+            set output [[$iterm getMTerm] getName]
         }
     }
-    if {$driver eq ""} {
-        error "net $literal_name has no driver"
+    if {$register eq "" || ![string match SDFH* [[$register getMaster] getName]] || $output ne "QN"} {
+        error "net $literal_name is not driven by a scan flop's QN"
     }
+
+    # spare flop nearest to the patches' loads
     set instances {}
     foreach number $numbers {
         foreach load [dict get $patches $number loads] {
@@ -263,39 +413,93 @@ dict for {literal_name numbers} $repeated {
         }
     }
     lassign [centre_of_all $instances] target_x target_y
-    lassign [centre_of $driver] start_x start_y
-    set length [expr {(abs($target_x - $start_x) + abs($target_y - $start_y)) / $microns}]
-    set stages [expr {max(2, int(ceil($length / 60.0)) + 1)}]
-    set net $literal
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set fraction [expr {double($stage) / ($stages - 1)}]
-        set point_x [expr {$start_x + $fraction * ($target_x - $start_x)}]
-        set point_y [expr {$start_y + $fraction * ($target_y - $start_y)}]
-        set nearest [nearest_cluster $point_x $point_y BUFx4]
-        if {![llength $nearest]} {
-            error "no cluster has a BUFx4 free to repeat $literal_name"
-        }
-        lassign $nearest cluster distance picked
-        lappend used {*}$picked
-        set buffer [$block findInst [lindex $picked 0]]
-        set repeated_name metal_eco_repeat_[string trim $literal_name _]_$stage
-        if {[$block findNet $repeated_name] ne "NULL"} {
-            error "net $repeated_name already exists in [file tail $start]"
-        }
-        set next [odb::dbNet_create $block $repeated_name]
-        move_pin $buffer A $net
-        move_pin $buffer Y $next
-        dict set touched spare_${cluster}_tie [$block findNet spare_${cluster}_tie]
-        puts $summary [format "repeat %s stage %d cluster %s distance_um %.1f spare %s" \
-            $literal_name $stage $cluster $distance [lindex $picked 0]]
-        set net $next
+    set nearest [nearest_cluster $target_x $target_y SDFHx1]
+    if {![llength $nearest]} {
+        error "no cluster has an SDFHx1 free to clone [$register getName]"
     }
+    lassign $nearest cluster distance picked
+    lappend used {*}$picked
+    set clone [$block findInst [lindex $picked 0]]
+    lassign [centre_of $clone] clone_x clone_y
+    dict set touched spare_${cluster}_tie [$block findNet spare_${cluster}_tie]
+
+    # D from the register's own D net, carried by spare buffers
+    lassign [centre_of $register] register_x register_y
+    set data [[$register findITerm D] getNet]
+    set carried [repeat_net $data $register_x $register_y $clone_x $clone_y clone_[$clone getName]_d]
+    move_pin $clone D $carried
+
+    # Clock from the leaf net of the register's clock gate that passes nearest the clone
+    set root [clock_root [[$register findITerm CLK] getNet]]
+    set leaf ""
+    foreach candidate [clock_leaves $root] {
+        lassign $candidate net pin_x pin_y
+        set reach [expr {(abs($pin_x - $clone_x) + abs($pin_y - $clone_y)) / $microns}]
+        if {$leaf eq "" || $reach < $leaf_reach} {
+            set leaf $net
+            set leaf_reach $reach
+        }
+    }
+    move_pin $clone CLK $leaf
+
+    # output to the patches
+    set clone_output [odb::dbNet_create $block metal_eco_clone_[string trim $literal_name _]]
+    move_pin $clone QN $clone_output
     foreach number $numbers {
-        dict set patches $number literal_net $net
+        dict set patches $number literal_net $clone_output
     }
-    progress [format "repeated %s (%s) over %.0f um with %d spare buffers" $literal_name [$driver getName] \
-        $length $stages]
+
+    # Join the nearest chain of core_clk ahead of a flop that takes its SI straight from the flop
+    # before it, so no link buffer moves. A link whose two flops share the clone's clock leaf comes
+    # first, because the clone's clock runs later than most of the handoff controller's and a
+    # flop clocked earlier missed hold into its SI by 15 ps at FF (run metal-13-04).
+    set best ""
+    dict for {chain flops} $chains {
+        if {[dict get $chain_clocks $chain] ne "core_clk"} {
+            continue
+        }
+        for {set position 2} {$position < [llength $flops] - 1} {incr position} {
+            set follower [find_object Inst [lindex $flops $position]]
+            set previous [find_object Inst [lindex $flops [expr {$position - 1}]]]
+            if {[[$follower findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
+                continue
+            }
+            lassign [centre_of $follower] x y
+            set reach [expr {(abs($x - $clone_x) + abs($y - $clone_y)) / $microns}]
+            set shared [expr {[[$follower findITerm CLK] getNet] eq $leaf && [[$previous findITerm CLK] getNet] eq $leaf}]
+            if {$best eq "" || $shared > [lindex $best 4] || ($shared == [lindex $best 4] && $reach < [lindex $best 2])} {
+                set best [list $chain $position $reach $follower $shared]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no core_clk chain has a link to join"
+    }
+    lassign $best chain position reach follower shared
+    move_pin $clone SI [[$follower findITerm SI] getNet]
+    move_pin $clone SE [[$follower findITerm SE] getNet]
+    move_pin $follower SI $clone_output
+    dict set chains $chain [linsert [dict get $chains $chain] $position [$clone getName]]
+
+    lappend clones [$clone getName]
+    puts $summary [format "clone %s spare %s cluster %s distance_um %.1f clock_root %s leaf %s leaf_um %.1f chain %d position %d link_um %.1f link_on_leaf %d" \
+        [$register getName] [$clone getName] $cluster $distance $root [$leaf getName] $leaf_reach $chain $position $reach $shared]
+    progress [format "cloned %s by %s in cluster %s, %.1f um from the patches, clock leaf %s of %s %.1f um away, chain %d position %d" \
+        [$register getName] [$clone getName] $cluster $distance [$leaf getName] $root $leaf_reach $chain $position]
 }
+
+# chain list with the clones, for the flush simulation
+set chain_output [open $results/scan_chains.txt w]
+puts $chain_output "# chain position instance clock"
+dict for {chain flops} $chains {
+    set position 0
+    foreach name $flops {
+        puts $chain_output "$chain $position $name [dict get $chain_clocks $chain]"
+        incr position
+    }
+}
+close $chain_output
+progress "wrote scan_chains.txt with [llength $clones] clones"
 
 dict for {number patch} $patches {
     set source [find_object Net [dict get $patch signal]]
@@ -327,6 +531,9 @@ dict for {number patch} $patches {
 
     # create the patch nets and wire the spares
     set nets [dict create [dict get $patch signal] $source [dict get $patch literal] $literal]
+    if {[dict exists $patch base_nets]} {
+        set nets [dict merge $nets [dict get $patch base_nets]]
+    }
     foreach cell [dict get $patch cells] spare_name $picked {
         foreach connection [lrange $cell 1 end] {
             lassign [split $connection =] pin net_name
@@ -406,6 +613,16 @@ dict for {number patch} $patches {
     progress "patch $number: setup at SS [dict get $patch setup_before] -> $setup_after ps,\
         hold at FF [dict get $patch hold_before] -> $hold_after ps"
     report_checks -through $pins -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $paths
+}
+foreach name $clones {
+    set clone [$block findInst $name]
+    foreach pin {D SI} {
+        set pins [sta_pin $clone $pin]
+        set setup [worst_through $pins ss max]
+        set hold [worst_through $pins ff min]
+        puts $summary "clone $name pin $pin setup_ss_ps $setup hold_ff_ps $hold"
+        progress "clone $name $pin: setup at SS $setup ps, hold at FF $hold ps"
+    }
 }
 puts $summary "spares_used [llength $used] [join $used ,]"
 puts $summary "nets_routed [dict size $touched] [join [lsort [dict keys $touched]] ,]"

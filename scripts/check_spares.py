@@ -125,8 +125,146 @@ def apply_case(block, path):
                 raise CannotCheck(f"{path}:{number}: no cluster centre in ({x0}, {y0}) to ({x1}, {y1})")
             print(f"case {path}:{number}: removed {len(dropped)} of {len(clusters)} clusters ({cells} cells), "
                   f"numbers {' '.join(dropped)}", flush=True)
+        elif fields[0] == "reclock-nearest" and len(fields) == 1:
+            # move the clock of every spare flop in use to the nearest leaf net of another clock root
+            moved = reclock_nearest(block)
+            if not moved:
+                raise CannotCheck(f"{path}:{number}: no spare flop in use to reclock")
+            for text in moved:
+                print(f"case {path}:{number}: {text}", flush=True)
         else:
             raise CannotCheck(f"{path}:{number}: unknown edit {line.strip()}")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.getIoType() in ("OUTPUT", "INOUT"):
+            return iterm
+    return None
+
+
+def clock_root(net, roots):
+    """Clock gate or port at the root of a clock net, through buffers, inverters and delay cells."""
+    name = net.getName()
+    if name not in roots:
+        source = driver(net)
+        if source is not None:
+            inst = source.getInst()
+            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                upstream = inst.findITerm("A").getNet()
+                if upstream is None:
+                    raise CannotCheck(f"clock buffer {inst.getName()} has no input net")
+                roots[name] = clock_root(upstream, roots)
+            else:
+                roots[name] = inst.getName()
+        elif net.getBTerms():
+            roots[name] = net.getBTerms()[0].getName()
+        else:
+            raise CannotCheck(f"clock net {name} has no driver")
+    return roots[name]
+
+
+def is_register(inst):
+    return re.match(r"(SDF|DFF)", inst.getMaster().getName()) is not None
+
+
+def used_flops(block):
+    flops = []
+    for inst in block.getInsts():
+        if is_spare(inst) and is_register(inst):
+            clock = inst.findITerm("CLK").getNet()
+            if clock is not None and not clock.getName().endswith("_tie"):
+                flops.append(inst)
+    return flops
+
+
+def register_leaves(block, roots):
+    """Nets that clock registers other than spares, with the registers' centres."""
+    dbu = block.getDbUnitsPerMicron()
+    leaves = {}
+    for inst in block.getInsts():
+        if is_spare(inst) or not is_register(inst):
+            continue
+        net = inst.findITerm("CLK").getNet()
+        if net is not None:
+            leaves.setdefault(net.getName(), (net, []))[1].append(centre(inst, dbu))
+    return leaves
+
+
+def reclock_nearest(block):
+    roots = {}
+    leaves = register_leaves(block, roots)
+    dbu = block.getDbUnitsPerMicron()
+    moved = []
+    for flop in used_flops(block):
+        pin = flop.findITerm("CLK")
+        root = clock_root(pin.getNet(), roots)
+        x, y = centre(flop, dbu)
+        best = None
+        for net, points in leaves.values():
+            if clock_root(net, roots) == root:
+                continue
+            reach = min(abs(px - x) + abs(py - y) for px, py in points)
+            if best is None or reach < best[1]:
+                best = (net, reach)
+        if best is None:
+            raise CannotCheck("no leaf net of another clock root")
+        flop.setDoNotTouch(False)
+        old = pin.getNet().getName()
+        pin.disconnect()
+        pin.connect(best[0])
+        flop.setDoNotTouch(True)
+        moved.append(f"moved {flop.getName()}/CLK from {old} ({root}) to {best[0].getName()} "
+                     f"({clock_root(best[0], roots)}), {best[1]:.1f} um away")
+    return moved
+
+
+def check_flop_clocks(block):
+    """A spare flop in use clones a register and takes a leaf of that register's clock gate."""
+    roots = {}
+    leaves = register_leaves(block, roots)
+    flops = used_flops(block)
+    problems = []
+    for flop in flops:
+        name = flop.getName()
+        clock = flop.findITerm("CLK").getNet()
+        root = clock_root(clock, roots)
+        if clock.getName() not in leaves:
+            problems.append(f"{name}/CLK on {clock.getName()}, which clocks no register")
+
+        # registers whose D net the flop's D reaches through spare buffers
+        nets = []
+        net = flop.findITerm("D").getNet()
+        while net is not None and net not in nets:
+            nets.append(net)
+            source = driver(net)
+            if source is None or not is_spare(source.getInst()) or \
+                    not source.getInst().getMaster().getName().startswith("BUF"):
+                break
+            net = source.getInst().findITerm("A").getNet()
+        cloned = [iterm.getInst() for net in nets for iterm in net.getITerms()
+                  if iterm.getMTerm().getName() == "D" and not is_spare(iterm.getInst())
+                  and is_register(iterm.getInst())]
+        if not cloned:
+            problems.append(f"{name} clones no register, so the registers it joins are unknown")
+        for register in cloned:
+            register_root = clock_root(register.findITerm("CLK").getNet(), roots)
+            if register_root != root:
+                problems.append(f"{name}/CLK under {root}, the register it clones {register.getName()} "
+                                f"under {register_root}")
+
+        # scan enable from scan_en, scan input from a chain flop
+        enable_root = clock_root(flop.findITerm("SE").getNet(), roots)
+        if enable_root != "scan_en":
+            problems.append(f"{name}/SE from {enable_root}, not scan_en")
+        chain = driver(flop.findITerm("SI").getNet())
+        if chain is None or not is_register(chain.getInst()):
+            problems.append(f"{name}/SI not driven by a chain flop")
+        print(f"spare flop {name}: clock {clock.getName()} under {root}, clones "
+              f"{' '.join(register.getName() for register in cloned) or 'nothing'}", flush=True)
+    item("spare flop clocks", not problems,
+         f"{len(flops)} spare flops in use, each on a leaf of its cloned register's clock root and joined "
+         "to a scan chain" + (f", problems {problems[:5]}" if problems else ""))
 
 
 def check_clusters(plan, clusters, strays):
@@ -328,6 +466,7 @@ def main():
         check_clusters(plan, clusters, strays)
         used = check_ties(plan, block, clusters)
         check_placement(block, clusters)
+        check_flop_clocks(block)
         names, points = logic_cells(block)
         check_share(plan, clusters, len(names), used)
         check_distance(plan, block, clusters, names, points)

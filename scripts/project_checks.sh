@@ -28,7 +28,7 @@ check() {
 
 check gate-enables check-gate-enables check-gate-enables-bad
 check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb \
-    SCAN_CHAINS=build/base/src/build/flow/results/scan_chains.txt
+    SCAN_CHAINS=build/flow/metal/results/scan_chains.txt
 check reset-sim reset-sim reset-sim-bad
 check check-floorplan check-floorplan-final
 check check-layout check-layout check-layout-bad
