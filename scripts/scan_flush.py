@@ -164,9 +164,14 @@ def netlist_ports(netlist):
     body = text[len(header):text.index("endmodule")]
     for direction, width, name in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\\\[\]]+)\s*;", body, re.M):
         ports[name] = (direction, width)
-    # Spare flops stay off the chains until an ECO takes one, so they are not scan flops here.
-    flops = {plain(name) for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", body, re.M)
-             if not plain(name).startswith("spare_")}
+    # A spare flop stays off the chains, with SI on its cluster's tie net, until a fix takes it.
+    flops = set()
+    for name, pins in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(([^;]*)\)\s*;", body, re.M):
+        scan_input = re.search(r"\.SI\(([^)]*)\)", pins)
+        if plain(name).startswith("spare_") and (scan_input is None or
+                                                 re.fullmatch(r"spare_\d+_tie", scan_input.group(1).strip())):
+            continue
+        flops.add(plain(name))
     return ports, flops
 
 
