@@ -459,7 +459,7 @@ Release 1.2 adds spare cell clusters, moves cells with slack to RVT after the EC
      - "Nearest leaf net" can give a spare flop the wrong clock: beside the ring node the nearest leaf may be ``ring_clk`` for a register of the ``core_clk`` side, and beside the capture unit a gated leaf for a register on ``port_clk``, which would stop while the capture gate is closed. Setup and hold pass on either leaf.
      - medium
      - The rule is now a leaf of the same clock and the same clock gate as the registers that the fix joins.
-     - Not covered by a check yet. A fix that uses a spare flop must be run through sign-off's ``crossings`` check and the bench.
+     - ``make check-spares`` checks every spare flop in use (it clones a register, sits on a leaf of that register's clock root, takes SE from ``scan_en`` and SI from a chain flop) and refuses a flop moved to the nearest leaf of another gate (``make check-spares-bad``); release 1.3's clone passed it (run signoff-13-03).
    * - Y3
      - Slower gates only add hold slack, but an RVT flop needs more hold time than its LVT twin (SDFHx1 at FF, SI pin, 20 ps clock slew: 3.88 ps LVT, 7.29 ps RVT). A chain link left at +1 to +3 ps of shift hold by the ECO could fail once its capturing flop is swapped, and the stage did not check hold.
      - medium

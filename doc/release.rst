@@ -1,10 +1,10 @@
 Penstemon-RFE releases
 ======================
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block, as it would be fixed on a block already placed on 64 instances of a chip. It is not released: the change is made and keeps the base layers, but it does not meet timing. The work is on main from commit ``90fa633`` on, and the figures below come from runs base-12, metal-13-01 to metal-13-03, cm-13, signoff-13-01 and signoff-13-02 (``runs/metal-13.rst``), made with the RTL of ``9357534`` and the flow of ``78f151e``.
+Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block, as it would be fixed on a block already placed on 64 instances of a chip. It is built by ``make signoff`` from commit ``5feded5`` on, and its figures come from runs base-12-02, metal-13-05, metal-13-06 and signoff-13-03 (``runs/metal-13.rst``). Like release 1.2 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``.
 
 Change of function
 ~~~~~~~~~~~~~~~~~~
@@ -14,63 +14,57 @@ Release 1.2 let a held report start its handoff after the running one even while
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` rebuilds release 1.2's final block from commit ``06149a3`` by that commit's own flow under ``build/base`` and checks its final DEF, netlist and GDS against ``flow/base_hashes.txt``. ``make metal`` then synthesizes release 1.3's RTL, finds the patch with ``scripts/eco_patch.py``, builds it from spare cells and routes only the nets that it touched. Five patches replace five signals of the handoff controller by a NOR2 and an inverter of each signal and the enable, and four spare BUFx4 repeat the enable over the 140 um from its register. 14 spares in six clusters are used, no spare flop among them, and no cell is added, removed, resized or moved.
+``make signoff`` rebuilds release 1.2's final block from commit ``06149a3`` by that commit's own flow under ``build/base`` and checks its final DEF, netlist and GDS against ``flow/base_hashes.txt``. ``make metal`` then synthesizes release 1.3's RTL, finds the patch with ``scripts/eco_patch.py``, builds it from spare cells and routes only the nets that it touched. Five patches put the enable on five signals of the handoff controller. The enable itself comes from a spare flop beside the controller that clones ``cfg_enable``: its D is the register's D net carried by four spare BUFx4, its clock the nearest leaf of the register's own clock root (``core_clk`` with no clock gate), and it joins scan chain 1. Two patches are folded into spare NAND2 cells, so the take's later input passes one gate as in the base. 18 spares in six clusters are used (the clone, 4 BUFx4, 5 INVx2, 4 NOR2x1, 2 AND2x2 and 2 NAND2x1), and no cell is added, removed, resized or moved. The stage gave the same DEF, netlist and chain list twice (runs metal-13-05 and metal-13-06).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - release 1.2 (base-12)
-     - release 1.3 (metal-13-03)
+     - release 1.2 (closing-25)
+     - release 1.3 (signoff-13-03)
    * - setup at SS, ``func``
      - +23.0 ps
-     - -146.0 ps, 154 endpoints
-   * - hold at FF, ``func`` and ``shift``
-     - +10.1 ps
-     - +10.1 ps
+     - +9.4 ps
    * - setup at SS, ``shift``
      - +190.6 ps
-     - +190.8 ps
+     - +190.1 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +10.2 ps
+     - +10.2 ps
    * - spares used
      - none of 819
-     - 14 (4 BUFx4, 5 NOR2x1, 5 INVx2)
+     - 18, a spare flop among them
+   * - scan chains
+     - 16, 13,986 flops
+     - 16, 13,987 flops (chain 1 holds the clone)
    * - LEF abstract
      - ``657b677b10c6``
      - ``657b677b10c6``, so the pin table is unchanged
-   * - Liberty arcs moved by more than 1 ps
-     - 
-     - 3 of 1,761 at SS and TT, 1 in the earliest models, 0 at FF: ``snap_ready`` from ``core_clk`` (+1.9 and +2.3 ps at SS) and from ``core_rst_n`` (+1.9 ps)
 
-The ``snap_ready`` arcs pass through the output net of the enable register, which now also drives the first repeater and was routed again. The ``core_rst_n`` arc's path was not traced further.
+The worst setup path of release 1.3 is the clone's D, through the four repeaters. Release 1.2's 15 ps setup margin is therefore not kept there, while sign-off's limit of 0 is met.
 
-The layers that a respin of release 1.3 would need are M1 to M7 and V1 to V6: ``make metal-layers`` found the top cell's shapes changed on M2 to M7 and via instances added or removed on V1 to V6, each V1 via with its M1 pad, every kit cell and every cell instance the base's, and no shape on a base layer (FEOL and V0) changed.
-
-Why it misses timing
-~~~~~~~~~~~~~~~~~~~~
-
-The enable register stands in the ring register file, 140 um from the handoff controller, and its clock arrives 75 ps after the controller's. The report's take drives 234 report registers through a tree of three buffer levels that takes 450 ps, so the patched take must leave its patch by about 655 ps, and the enable reaches the patch at 698 ps even through four repeaters. The next step is a spare flop beside the controller that copies the enable register, clocked by the specification's rule for spare flops (design review Y2), which needs the project check of that rule first. No base respin is planned for it: the flop and the buffers are already spares.
+The layers that a respin of release 1.3 would need are M1 to M7 and V1 to V6: ``make metal-layers`` compares the GDS with the base's layer by layer and finds no shape changed on a base layer (FEOL and V0).
 
 Sign-off of the changed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run signoff-13-02 judged metal-13-03's block with ``signoff/rfe.toml``: ``frozen`` against the rebuilt base (``base_layers``, ``pins``, ``outline``), ``equiv`` against release 1.3's resynthesized netlist, ``rtl`` against its RTL, and every other check of release 1.2 in both modes at SS, TT and FF.
+Run signoff-13-03 judged metal-13-06's block with ``signoff/rfe.toml``: ``frozen`` against the rebuilt base (``base_layers``, ``pins``, ``outline``), ``equiv`` against release 1.3's resynthesized netlist, ``rtl`` against its RTL, and every other check of release 1.2 in both modes at SS, TT and FF.
 
 .. code-block:: text
 
-   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: slack, record; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rfe (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
-``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``routing`` and ``gatesim`` pass, the last with the bench's runs, the five V22 cases among them, on the synthesized and the changed netlist from every start. ``slack`` fails on setup at SS in ``func`` alone (-146.0 ps, 154 of 29,263 endpoints), and ``record`` on that figure. Hold at FF is +10.2 ps, the bank path table's figures are unchanged, and the project's own twelve checks, the GDS compare against the base among them, pass on the changed block with their bad cases refused, the bank path table's bad case after a fix of its input (run record).
+``record`` wrote release 1.3's figures to ``runs/signoff.csv``. The bench passes at gate level on the changed netlist, the five V22 cases among its runs. The project's own twelve checks pass on the changed block, each with its bad case refused, the spare coverage with the new check of the spare flop clock rule (design review Y2) and the scan flush with the clone in chain 1.
 
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Setup at SS in ``func``, as above. Release 1.2's margins are not kept: the setup margin of 15 ps is missed by the same paths.
-* ``mutants`` stays open with its ``tool:`` row: 25 of 30 caught in run cm-13, the same five mutations as before under new numbers. The control draw passes with 17 of 20, and its survivors 92, 101 and 107 have no better test yet.
+* ``mutants`` stays open with its ``tool:`` row: 25 of 30 caught in runs cm-13, mutants-13b and signoff-13-03, the same five mutations as before under new numbers. The control draw passes with 17 of 20, and its survivors 92, 101 and 107 have no better test yet.
 * The bench's ``pause_edge`` case steers a CONTROL write to one edge from delays it measures inside the run, and the write's latency varies with the ring node's handshake (7.6 or 15.6 cycles were seen), so a change of ring timing can make it fail. It fails loudly when the edge moves.
-* Not run: the metal-only stage a second time on the same base for byte-equal outputs, ``make signoff`` from an empty build of one commit, ``signoff run --release``, and ``scripts/port_paths.py`` against release 1.2.
+* Not run: ``make signoff`` as one command from an empty build (its steps were run one by one from an empty ``build``), ``signoff run --release``, and ``scripts/port_paths.py`` against release 1.2.
 * Base-layer item for the next base: the RVT swap leaves port buffers by their names, so 25 output drivers that placement counted as port buffers but that are not named ``port_buffer_N`` (the 16 ``scan_out_buffer_N`` and 9 repair buffers) moved to RVT against the specification's rule. No metal-only change can mend that.
-* Release 1.2's open items below stay open, V22 aside.
+* Release 1.2's open items below stay open, V22 and the check of the spare flop clock rule aside.
 
 Release 1.2
 -----------
@@ -207,7 +201,6 @@ What was not run
 
 * ``mutants`` stays open with its ``tool:`` row, as in releases 1.0 and 1.1.
 * The RVT swap leaves port buffers by their names, so 25 output drivers that the placement stage counted as the ports' buffers but that are not named ``port_buffer_N`` (the 16 ``scan_out_buffer_N`` and 9 buffers of placement's repair) moved to RVT, against the specification's rule that port buffers keep their cells. Their outputs' budgets are met.
-* The clock rule for a spare flop that a fix uses (design review Y2) has no check.
 * The Liberty port arcs' changes are split on each port's worst path at SS only, and the arcs marked "not traced" in the run record have no traced cause.
 * The items of release 1.0's list below hold for release 1.2 as well.
 

@@ -1,7 +1,7 @@
-Runs base-12, metal-13-01 to metal-13-03, cm-13, signoff-13-01 and signoff-13-02: release 1.3's metal-only change
-=================================================================================================================
+Runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03: release 1.3's metal-only change
+===================================================================================================================
 
-Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block. These runs rebuilt that block from its commit, made the change from the spare cells and timed it. The change is right in function and does not meet timing: the handoff controller's decisions need ``CONTROL.ENABLE`` about 150 ps before the spares can bring it from its register. Release 1.3 is not released.
+Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block. These runs rebuilt that block from its commit, made the change from the spare cells and timed it. The first changes were right in function and missed timing, because the handoff controller's decisions needed ``CONTROL.ENABLE`` about 150 ps before the spares could bring it from its register. A spare flop that clones the enable beside the controller, and a patch folded into a spare NAND2, then met timing (metal-13-05), and sign-off of the changed block gives SIGNOFF OPEN with only release 1.2's ``mutants`` row open (signoff-13-03).
 
 Run base-12: release 1.2's final block rebuilt
 ----------------------------------------------
@@ -210,9 +210,130 @@ Run cm-13: coverage and mutants on release 1.3's RTL
 
 The five survivors of the draw over all modules are release 1.2's five mutations, renumbered by the new draw (6, 8 and 24 hold a clock gate open, 10 and 11 reload bank B2's read registers). The control draw passes with 17 of 20; its survivors 92 (``u_peak.take`` stuck at 1 in ``taken_value``), 101 (the load packer's ``loading`` stuck at 0) and 107 (the handoff clock gate held open under reset) were not given better tests in this run, and whether they survived release 1.2's bench too was not checked.
 
+Run base-12-02: the base rebuilt on a new machine
+-------------------------------------------------
+
+The machine was replaced after base-12, so ``make base`` on 25 December 2026 rebuilt the base from ``06149a3`` in an empty ``build/base``, in 1 h 43 min. It printed ``base_hashes: PASS, the base block matches`` against ``flow/base_hashes.txt``, so the final DEF, netlist and GDS equal base-12's.
+
+Run metal-13-04: the enable cloned by a spare flop
+--------------------------------------------------
+
+The stage now clones each register that the patches read, instead of repeating its output. The clone is a spare SDFHx1 of the cluster nearest the patches. Its D takes the register's D net through four spare BUFx4 over 146 um, its clock the leaf of the register's own clock root nearest to it, and its SI and SE a link of the nearest ``core_clk`` chain. ``cfg_enable`` is clocked from ``core_clk`` through the tree with no clock gate, so the clone went on ``clknet_leaf_15_core_clk_regs``, 14.4 um away. The patches are metal-13-03's five.
+
+.. code-block:: text
+
+   flow: metal_func setup_ss_wns_ps -89.7 setup_ss_tns_ps -5783.8 hold_ff_wns_ps -15.1 hold_ff_tns_ps -15.1 setup_failing 134 hold_failing 1
+   flow: patch 2: setup at SS 95.7 -> -89.7 ps, hold at FF 109.7 -> 114.0 ps
+   flow: clone spare_00_SDFHx1_0 D: setup at SS 9.2 ps, hold at FF 197.5 ps
+   flow: clone spare_00_SDFHx1_0 SI: setup at SS 820.4 ps, hold at FF -15.1 ps
+
+The enable now leaves the clone at 364 ps, and the miss moved to the patch itself. On the worst path (``u_handoff.phase[1]`` to ``report_lag[2][4]``) the take's NAND2 ``_093518_`` is followed by patch 2's NOR2x1, which drives its inverter and five loads of the complement at 138 ps of slew (85 ps), and the inverter (40 ps), before the 450 ps tree. The clone's hold miss came from the chain link: its SI took ``u_handoff.tap_lag[3][1]``, clocked 52 ps earlier than the clone's leaf at FF.
+
+The fix for the next run was in the stage. Patch 2's signal is the output of a NAND2, and ``n | !enable`` of a NAND2 output equals a NAND2 whose input is ANDed with the enable. The stage now builds such a patch as a spare NAND2 of the same two inputs, with a spare AND2 gating the input that has more setup slack, and leaves the NOR2 only for the loads of the complement. The clone now joins a chain link whose two flops share its clock leaf.
+
+Run metal-13-05: the fold and the clone's own leaf
+--------------------------------------------------
+
+``make metal`` at the content of commit ``5feded5``, on base-12-02, at four threads, in 28 minutes. Patches 1 and 2 were folded (the enable on input A of ``_093638_``, with 271.5 ps against 158.7 ps, and on input B of ``_093518_``, with 108.5 ps against 95.7 ps). 18 spares in six clusters: the clone, 4 BUFx4, 5 INVx2, 4 NOR2x1, 2 AND2x2 and 2 NAND2x1. 37 nets were routed with no router violation.
+
+.. code-block:: text
+
+   flow: metal_func setup_ss_wns_ps 9.4 setup_ss_tns_ps 0.0 hold_ff_wns_ps 10.1 hold_ff_tns_ps 0.0 setup_failing 0 hold_failing 0
+   flow: metal_shift setup_ss_wns_ps 190.5 setup_ss_tns_ps 0.0 hold_ff_wns_ps 10.1 hold_ff_tns_ps 0.0 setup_failing 0 hold_failing 0
+   flow: patch 0: setup at SS 56.7 -> 19.9 ps, hold at FF 53.4 -> 67.6 ps
+   flow: patch 1: setup at SS 153.7 -> 133.2 ps, hold at FF 113.1 -> 120.8 ps
+   flow: patch 2: setup at SS 95.7 -> 33.4 ps, hold at FF 109.7 -> 115.6 ps
+   flow: patch 3: setup at SS 454.8 -> 320.1 ps, hold at FF 113.3 -> 138.9 ps
+   flow: patch 4: setup at SS 169.3 -> 117.2 ps, hold at FF 67.1 -> 85.1 ps
+   flow: clone spare_00_SDFHx1_0 D: setup at SS 9.4 ps, hold at FF 197.4 ps
+   flow: clone spare_00_SDFHx1_0 SI: setup at SS 848.3 ps, hold at FF 26.5 ps
+
+The worst path is now the clone's D: the ring node's write decode reaches ``cfg_enable``'s D net at 1,053 ps, and the four repeaters take it to the clone by 1,213 ps. The clone joined chain 1 at position 532, 22.8 um away, on a link of its own leaf, so chain 1 holds 912 flops. ``make scan-flush`` with the stage's chain list passed on all 16 chains once ``scripts/scan_flush.py`` counted a spare flop with its SI off the tie net as a scan flop (it first stopped with ``1 listed flops missing (first: ['spare_00_SDFHx1_0'])``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - metal-13-03
+     - metal-13-04
+     - metal-13-05
+   * - setup at SS, ``func``
+     - -146.0 ps, 154 endpoints
+     - -89.7 ps, 134 endpoints
+     - +9.4 ps
+   * - hold at FF, ``func``
+     - +10.1 ps
+     - -15.1 ps (the clone's SI)
+     - +10.1 ps
+   * - spares used
+     - 14
+     - 15
+     - 18
+
+Run metal-13-06: the same stage again
+-------------------------------------
+
+A second ``make`` started before metal-13-05's stamp was written, so the stage ran again on the same inputs at four threads. Its ``6_metal.def``, ``6_metal.v`` and chain list equal metal-13-05's byte for byte, and ``6_metal.spef`` does too but for its date line. Sign-off and the checks below read metal-13-06's block.
+
+Run mutants-13b: the mutants row tried again
+--------------------------------------------
+
+``signoff run signoff/rfe.toml -j 4 --only mutants`` at commit ``56c96b1`` (release 1.3's RTL and bench), as the command's notes ask of every ``tool:`` row after its corrections: 25 of 30 caught in 515 s, the same five survivors (6, 8, 10, 11 and 24), and the control draw 17 of 20 with survivors 92, 101 and 107. The row stays open with its reason.
+
+Run signoff-13-03: sign-off of metal-13-06
+------------------------------------------
+
+``make signoff-only SIGNOFF_FLAGS=--record`` at commit ``5feded5`` on metal-13-06's block, with ``make views layout-picture`` beside it and ``scripts/project_checks.sh`` after the views:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rfe (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       3 of 3 items passed, 260 s
+   PASS  slack        42 of 42 items passed, 376 s
+   PASS  gatesim      24 of 24 items passed, 1541 s
+   PASS  equiv        6 of 6 items passed, 1786 s
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  rtl          6 of 6 items passed, 2005 s
+   OPEN  mutants      1 of 2 items passed, 2007 s
+
+Every check passes but ``mutants``, which stays open with its ``tool:`` row (25 of 30 caught, the same five survivors), so release 1.3's block is where release 1.2's was. ``equiv`` proves the changed netlist, clone included, against release 1.3's resynthesized netlist, and ``frozen`` passes with ``base_layers``, ``pins`` and ``outline`` and 0 cells added, removed, resized or moved. ``record`` wrote the run's figures to ``runs/signoff.csv`` (``--record``) in place of release 1.2's, so later runs are compared with release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (closing-25)
+     - release 1.3 (signoff-13-03)
+   * - setup at SS, ``func``
+     - +23.0 ps
+     - +9.4 ps
+   * - setup at SS, ``shift``
+     - +190.6 ps
+     - +190.1 ps
+   * - hold at FF
+     - +10.2 ps
+     - +10.2 ps
+   * - port register skew at SS
+     - 30.7 ps
+     - 30.7 ps
+   * - clock pin slew at TT
+     - 54.4 ps
+     - 54.4 ps
+   * - static IR drop
+     - 0.64%
+     - 0.64%
+   * - power at TT, workload
+     - 71.8 mW
+     - 71.8 mW
+   * - DRC markers in rules that stock blocks break
+     - 28,980
+     - 28,988
+
+Release 1.2's 15 ps setup margin, which the ECO stage keeps, is not met by the clone's D path (+9.4 ps); sign-off's limit is 0.
+
 Not run
 -------
 
-* The metal-only stage a second time on the same base, for byte-equal outputs.
-* ``make signoff`` and ``signoff run --release`` from an empty build of one commit.
+* ``make signoff`` as one command from an empty build of one commit: base-12-02 started from an empty ``build``, and the later steps (``make metal``, ``make metal-gds``, ``make signoff-only``, ``make views layout-picture`` and ``make project-checks``) were started one by one.
+* ``signoff run --release``, which admits no open item and would fail on the ``mutants`` row alone, as for release 1.2.
 * Port arcs against release 1.2 by ``scripts/port_paths.py``.

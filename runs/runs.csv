@@ -76,3 +76,9 @@ metal-13-03,2026-12-25,78f151e,metal,-146.0,-13682.0,10.1,,0,,,patch found on st
 cm-13,2026-12-25,9357534,coverage-mutants,,,,,,,,release 1.3 RTL and bench; coverage passes; mutants 25 of 30 (the same five mutations renumbered) and 17 of 20 in control
 signoff-13-01,2026-12-25,78f151e,signoff,-147.4,,10.2,,0,12608.8,87393,metal-13-02's block; SIGNOFF FAIL on gatesim equiv rtl power ir slack record; frozen passes; patch 0 wrong with no lane owed
 signoff-13-02,2026-12-25,78f151e,signoff,-146.0,-13680,10.2,,0,12608.8,87393,metal-13-03's block; SIGNOFF FAIL on slack and record alone with mutants open (tool:); frozen equiv rtl gatesim pass; project checks pass on the changed block
+base-12-02,2026-12-25,06149a3,gds,23.0,0.0,10.1,,0,,,base rebuilt on a new machine in 1 h 43 min; hashes of flow/base_hashes.txt match
+metal-13-04,2026-12-25,5feded5,metal,-89.7,-5783.8,-15.1,,0,,,enable cloned by a spare flop; patch 2's NOR2 and inverter on the take miss; the clone's SI link clocked 52 ps early
+metal-13-05,2026-12-25,5feded5,metal,9.4,0.0,10.1,,0,,,patches 1 and 2 folded into spare NAND2 cells; clone on a chain link of its own leaf; 18 spares; 37 nets routed
+metal-13-06,2026-12-25,5feded5,metal,9.4,0.0,10.1,,0,,,the same stage again: DEF netlist and chain list byte-equal with metal-13-05
+mutants-13b,2026-12-25,56c96b1,mutants,,,,,,,,the tool: row tried again: 25 of 30 with the same five survivors; control 17 of 20
+signoff-13-03,2026-12-25,5feded5,signoff,9.4,,10.2,,0,12608.8,87393,metal-13-06's block; SIGNOFF OPEN with mutants alone (tool:); figures recorded in runs/signoff.csv

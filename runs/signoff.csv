@@ -13,8 +13,8 @@ rfe,exceptions,20
 rfe,hold_slack_ns,0.010209
 rfe,max_delays_ns,6
 rfe,period_ns,1
-rfe,power_mw,71.7859
-rfe,setup_slack_ns,0.023005
-rfe,synth_cells,83020
-rfe,timed_endpoints,58761
-rfe,wire_length_um,612054
+rfe,power_mw,71.7876
+rfe,setup_slack_ns,0.009446
+rfe,synth_cells,82806
+rfe,timed_endpoints,58765
+rfe,wire_length_um,612460

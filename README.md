@@ -6,9 +6,9 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 The picture shows the routed block of runs closing-25 and closing-26 (release 1.2, commit `06149a3`): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
-**Release 1.3, the fix of design review item V22 in the metal layers of release 1.2's base, is in progress and not released.** Its rule, RTL, reference model, tap handoff model and bench are on main: once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12, its hashes in `flow/base_hashes.txt`), patches it from 14 spare cells with no cell added, removed, resized or moved, and signs the changed block off. The change keeps the base layers and the pins (sign-off's `frozen` passes, the LEF abstract is release 1.2's), but it misses setup at SS by 146.0 ps (run metal-13-03), because the enable reaches the handoff controller about 150 ps too late for its decisions, so release 1.3 does not meet timing with the spares used so far (runs/metal-13.rst). The figures of the table below stay release 1.2's.
+**Release 1.3 fixes design review item V22 in the metal layers of release 1.2's base, and like release 1.2 it is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`; every other check passes, and all twelve of the project's own checks pass, each with its bad case refused. Once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12-02, checked against `flow/base_hashes.txt`), patches it from 18 spare cells, a spare flop that clones the enable beside the handoff controller among them, with no cell added, removed, resized or moved, and signs the changed block off. The figures below come from runs metal-13-05, metal-13-06 (the same stage again, byte-equal) and signoff-13-03 at commit `5feded5` (runs/metal-13.rst); the release notes are in `doc/release.rst`.
 
-**Release 1.2, the tapeout base, is built from commit `06149a3`, and the block is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`. Every other check passes, the bench lock included. The release bars (`signoff run --release`) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. The figures below come from runs closing-25 and closing-26, two `make signoff` runs from empty build folders of that commit, which gave the same final DEF, netlist and views byte for byte, the same GDS but for its dates, and the same sign-off figures (runs/closing-25.rst). The release notes are in `doc/release.rst`. Release 1.1 (commit `a4893b5`) is the release before it.
+**Release 1.2, the tapeout base, is built from commit `06149a3`.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`. Every other check passes, the bench lock included. The release bars (`signoff run --release`) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. The figures below come from runs closing-25 and closing-26, two `make signoff` runs from empty build folders of that commit, which gave the same final DEF, netlist and views byte for byte, the same GDS but for its dates, and the same sign-off figures (runs/closing-25.rst). The release notes are in `doc/release.rst`. Release 1.1 (commit `a4893b5`) is the release before it.
 
 Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of function. Its base layers carry what a block taken to tapeout 64 times needs:
 
@@ -21,10 +21,10 @@ Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of fun
 
 Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power, the macro leakage and the IR drop.
 
-| target | limit | measured in closing-25 and closing-26 (release 1.2) |
+| target | limit | measured in signoff-13-03 (release 1.3) |
 |---|---|---|
-| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +23.0 ps in `func`, +190.6 ps in `shift` (TT +206.6, FF +258.9 in `func`) |
-| hold | no negative slack at any corner | +10.2 ps at FF in `func` and in `shift` (SS +22.1, TT +14.5) |
+| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +9.4 ps in `func` (release 1.2: +23.0), +190.1 ps in `shift` (TT +206.6, FF +259.7 in `func`) |
+| hold | no negative slack at any corner | +10.2 ps at FF in `func` and in `shift` (SS +22.0, TT +14.5) |
 | port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 30.7 ps at SS (at most 50) |
 | clock pin slew at TT | at most 60 ps | 54.4 ps |
 | macro clock ahead of P and R at FF (R12) | at least 45 ps | 52.4 ps at the closest bank after the tree |
@@ -34,11 +34,11 @@ Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C)
 | SLVT share | at most 28% of cells | 1.6% (`make check-layout`, spares apart) |
 | leakage | SLVT limited for 64 instances | 2.233 mW at TT in sign-off (workload); 2.487 mW at SS, 0.296 mW of it in the standard cells (`make leakage`) |
 | outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen at RTL freeze; 49.67% at the floorplan (`make check-floorplan`), 55.5% final (55.2% without spares) |
-| spare cells | about 1% of the logic cells, every cell near a cluster (specification) | 819 spares (0.95%), largest distance 21.27 um, at most 25 (`make check-spares`) |
+| spare cells | about 1% of the logic cells, every cell near a cluster (specification) | 801 free spares (0.93%) and 18 in use, largest distance 21.27 um, at most 25; the spare flop in use on a leaf of its register's own clock root (`make check-spares`) |
 | reserved M7 tracks | every third track free | 868 of 868 reserved tracks free in the routed DEF and the LEF abstract |
 | static IR drop | 3% per rail | 0.64% (4.5 mV) on VDD, fed over the 16 M7 straps of each rail |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (28,980 markers in rules that stock blocks break too), LVS clean with the spares, 0 router violations |
-| scan | 16 chains flush | 16 of 16 on the final netlist (`make scan-flush`), spare flops outside the chains |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (28,988 markers in rules that stock blocks break too), LVS clean with the spares, 0 router violations |
+| scan | 16 chains flush | 16 of 16 on the final netlist (`make scan-flush`), the enable's clone in chain 1 and the free spare flops outside the chains |
 | reset | no control output unknown after reset (R1) | none on the final netlist |
 | Liberty models | agree with the flat block | within 0.01 ps at every port in setup (latest model) and hold (earliest model) at SS, TT and FF (0.00 ps on 984 arcs at each corner) |
 | power | reported | 71.8 mW at TT in the bench workload, of which 58.7 mW is the macros' assumed power (estimate) |
@@ -47,11 +47,11 @@ Release 1.1's figures and the changes between the releases are in the release no
 
 ## What is closed and what is open
 
-Release 1.3, on main and not released (runs base-12, metal-13-01 to metal-13-03, cm-13, signoff-13-01 and signoff-13-02, runs/metal-13.rst; figures from commit `78f151e`, whose flow and RTL are main's):
+Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
 
-* Closed: the rule for a clear of `CONTROL.ENABLE` in the interface guide and the specification, the review of the changed sections (E1 to E9), the RTL change, the reference model, the tap handoff model with clear and set events (its bound fails under release 1.2's rule), five bench cases that fail on release 1.2's RTL and pass on release 1.3's, coverage (3 of 3), the base rebuilt from `06149a3` with its hashes, the metal-only stage from spare cells, and the GDS compared with the base's layer by layer (`make metal-layers`, a twelfth project check). The project checks pass on the changed block.
-* Open: setup at SS in `func` on the changed block (-146.0 ps, 154 endpoints in the report copy of the handoff controller), because the enable arrives too late for the spares to carry it; the next step is a spare flop copy of the enable, which needs a check of the spare flop clock rule (Y2) first. Sign-off of the changed block gives SIGNOFF FAIL on `slack` and on `record` (that figure against release 1.2's row), with `mutants` open; `frozen`, `equiv`, `rtl` and `gatesim`, the V22 cases at gate level among them, pass. Three `snap_ready` Liberty arcs moved by 1.3 to 2.3 ps against release 1.2's; the LEF abstract and the pin table are release 1.2's.
-* Not run for release 1.3: the second metal-only run for byte-equal outputs, `make signoff` from an empty build, `signoff run --release`, and the port paths against release 1.2.
+* Closed: the rule for a clear of `CONTROL.ENABLE` in the interface guide and the specification, the review of the changed sections (E1 to E9), the RTL change, the reference model, the tap handoff model with clear and set events (its bound fails under release 1.2's rule), five bench cases that fail on release 1.2's RTL and pass on release 1.3's, coverage (3 of 3), the base rebuilt from `06149a3` with its hashes, the metal-only stage from spare cells with a spare flop clone of the enable (setup at SS +9.4 ps, from -146.0 ps with the enable repeated), repeated byte for byte, sign-off of the changed block (SIGNOFF OPEN with the `mutants` row alone; `frozen`, `equiv`, `rtl` and `gatesim` with the V22 cases pass), the check of the spare flop clock rule (design review Y2) in `make check-spares`, the scan flush with the clone in chain 1, and the GDS compared with the base's layer by layer (`make metal-layers`). The LEF abstract and the pin table are release 1.2's.
+* Open: `mutants` with its `tool:` row, as in release 1.2, tried again in run mutants-13b with the same result. Release 1.2's 15 ps setup margin is not kept on the clone's D path (+9.4 ps against sign-off's limit of 0).
+* Not run for release 1.3: `make signoff` as one command from an empty build (its steps were run one by one from an empty `build`), `signoff run --release`, and the port paths against release 1.2.
 
 Closed in release 1.2 (closing-25 and closing-26), on main:
 
@@ -69,7 +69,6 @@ Open:
 * Leakage: half of release 1.1's total at SS is out of reach, since the macros' estimated 2.19 mW are more than half of it. The standard cells reached 54% below release 1.1's. What stays fast is the clock network and the port buffers, kept by plan, and the cells on paths within the swap's limits (runs/closing-25.rst).
 * The RVT swap leaves port buffers by their names, so 25 output drivers that placement counted as port buffers but that are not named `port_buffer_N` (the 16 `scan_out_buffer_N` and 9 repair buffers) moved to RVT, against the specification's rule. Their budgets are met.
 * The Liberty port arcs moved by more than 5 ps on 1,417 of 1,761 arcs at SS against release 1.1, mostly from the RVT swap. A top that budgeted release 1.1's models must time the block again. Some arcs' causes were not traced (runs/closing-25.rst).
-* The clock rule for a spare flop that a fix uses (design review Y2) has no check.
 * V18 of the design review: with one held report, handoffs longer than two estimates hand off fewer reports than release 1.0 did (0.20 against 0.33 of the reports at 2.05 estimates). `WINDOWS` of 10 or more keeps every handoff within one estimate at the status limit.
 * V21 and V25 of the design review: edges inside the block that no port shows, and a `LANE_ENABLE` pulse between two reports, are stated as limits and not tested.
 * The placed cell count is above the requirements' estimate, as the table says.
@@ -91,7 +90,7 @@ You need the installed tools of the `chip` machine: OpenROAD, Yosys with `read_s
 | `make cts global-route detail-route eco final gds` | the stages after placement, each kept while its inputs' content is unchanged |
 | `make views` | the hand-off views in `build/views` |
 | `make liberty-check`, `make survivor-proofs` | the Liberty models against the flat block, and the unit proofs of the mutant survivors, each with a `-bad` target |
-| `make scan-flush SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb SCAN_CHAINS=build/base/src/build/flow/results/scan_chains.txt` | the scan flush simulation on the changed block's netlist |
+| `make scan-flush SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb SCAN_CHAINS=build/flow/metal/results/scan_chains.txt` | the scan flush simulation on the changed block's netlist, with the chain list that `make metal` writes |
 | `make reset-sim`, `make check-layout`, `make check-m7`, `make bank-paths` | the project's own checks of the routed block, each with a `-bad` target |
 | `make bench`, `make mutants` | the bench and the mutant check through sign-off |
 | `make model`, `make cases` | the Murphi model check, and the bench's expected results from the reference model |
