@@ -126,10 +126,9 @@ def apply_case(block, path):
             print(f"case {path}:{number}: removed {len(dropped)} of {len(clusters)} clusters ({cells} cells), "
                   f"numbers {' '.join(dropped)}", flush=True)
         elif fields[0] == "reclock-nearest" and len(fields) == 1:
-            # move the clock of every spare flop in use to the nearest leaf net of another clock root
+            # Move the clock of every spare flop in use to the nearest leaf net of another clock root.
+            # With none in use, a free one is first made a clone of the nearest register.
             moved = reclock_nearest(block)
-            if not moved:
-                raise CannotCheck(f"{path}:{number}: no spare flop in use to reclock")
             for text in moved:
                 print(f"case {path}:{number}: {text}", flush=True)
         else:
@@ -191,11 +190,45 @@ def register_leaves(block, roots):
     return leaves
 
 
+def clone_nearest(block):
+    """Use a free spare flop as a clone of the nearest register, as a fix would."""
+    dbu = block.getDbUnitsPerMicron()
+    flop = None
+    for inst in block.getInsts():
+        if is_spare(inst) and is_register(inst) and flop is None:
+            flop = inst
+    if flop is None:
+        raise CannotCheck("no spare flop in the block")
+    x, y = centre(flop, dbu)
+    register = min((inst for inst in block.getInsts() if is_register(inst) and not is_spare(inst)
+                    and all(inst.findITerm(pin) is not None and inst.findITerm(pin).getNet() is not None
+                            for pin in ("D", "CLK", "SE", "QN"))),
+                   key=lambda inst: abs(centre(inst, dbu)[0] - x) + abs(centre(inst, dbu)[1] - y))
+    # odb refuses to edit a marked object, so the marks are lifted for the edit and set again
+    pins = (("D", "D"), ("CLK", "CLK"), ("SE", "SE"), ("SI", "QN"))
+    marked = [net for net in [flop.findITerm(pin).getNet() for pin, _ in pins]
+              + [register.findITerm(source).getNet() for _, source in pins] if net.isDoNotTouch()]
+    for net in marked:
+        net.setDoNotTouch(False)
+    flop.setDoNotTouch(False)
+    for pin, source in pins:
+        iterm = flop.findITerm(pin)
+        iterm.disconnect()
+        iterm.connect(register.findITerm(source).getNet())
+    flop.findITerm("QN").connect(odb.dbNet_create(block, f"{flop.getName()}_case_qn"))
+    flop.setDoNotTouch(True)
+    for net in marked:
+        net.setDoNotTouch(True)
+    return f"connected {flop.getName()} as a clone of {register.getName()}"
+
+
 def reclock_nearest(block):
     roots = {}
     leaves = register_leaves(block, roots)
     dbu = block.getDbUnitsPerMicron()
     moved = []
+    if not used_flops(block):
+        moved.append(clone_nearest(block))
     for flop in used_flops(block):
         pin = flop.findITerm("CLK")
         root = clock_root(pin.getNet(), roots)
@@ -209,11 +242,16 @@ def reclock_nearest(block):
                 best = (net, reach)
         if best is None:
             raise CannotCheck("no leaf net of another clock root")
+        marked = [net for net in (pin.getNet(), best[0]) if net.isDoNotTouch()]
+        for net in marked:
+            net.setDoNotTouch(False)
         flop.setDoNotTouch(False)
         old = pin.getNet().getName()
         pin.disconnect()
         pin.connect(best[0])
         flop.setDoNotTouch(True)
+        for net in marked:
+            net.setDoNotTouch(True)
         moved.append(f"moved {flop.getName()}/CLK from {old} ({root}) to {best[0].getName()} "
                      f"({clock_root(best[0], roots)}), {best[1]:.1f} um away")
     return moved
