@@ -9,13 +9,11 @@ SIGNOFF_CORES ?= 8
 
 # physical flow stages
 include flow/flow.mk
-include flow/base.mk
 include flow/route.mk
 include flow/views.mk
 include flow/bank_paths.mk
 include flow/checks.mk
 include flow/signoff.mk
-include flow/metal_eco.mk
 
 .PHONY: all model cases model-test bench mutants early early-only ci clean
 

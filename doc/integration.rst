@@ -243,7 +243,7 @@ The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`
      - ``ring_clk``
      - 324
 
-``scan_mode`` is static and is changed only with both clocks stopped. ``scan_en`` selects the scan input of every flip-flop and opens every clock gate through its test enable. Sign-off holds it constant in each mode, and the flow closed it against ``core_clk`` at 1.0 GHz with 200 ps of input delay, so you change it at most 200 ps after a ``core_clk`` edge. Run a test in this order:
+``scan_mode`` is static and is changed only with both clocks stopped. ``scan_en`` selects the scan input of every flip-flop and opens every clock gate through its test enable. Change it at most 200 ps after a ``core_clk`` edge, and give no ``ring_clk`` edge within 1 ns of a change. Sign-off times it so in the mode ``capture`` (``constraints/rfe_capture.sdc``): the functional clocks with ``scan_mode`` and both resets high and ``scan_en`` switching, against ``core_clk`` at 1.0 GHz with 200 ps of input delay and into the ``ring_clk`` flip-flops within one core period. Run a test in this order:
 
 1. Stop both clocks, with ``core_rst_n`` and ``ring_rst_n`` high.
 2. Raise ``scan_mode``. From now on the reset pins act on the logic directly, so hold them high.

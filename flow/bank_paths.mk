@@ -38,9 +38,8 @@ bank-paths:
 bank-paths-grt:
 	$(call BANK_TABLE,$(BANK_DIR)/grt,$(RESULTS)/5_1_grt.odb,,,$(or $(BANK_RUN),bank-paths-grt))
 
-# The script must refuse a copy of the database with an extra read stage in bank B2. The changed
-# block has no global route of its own, so the base's serves.
-BANK_BAD_DB ?= $(BASE_RESULTS)/5_1_grt.odb
+# The script must refuse a copy of the database with an extra read stage in bank B2.
+BANK_BAD_DB ?= $(RESULTS)/5_1_grt.odb
 bank-paths-bad:
 	@[ -f $(BANK_BAD_DB) ] || { echo "bank path table: missing input $(BANK_BAD_DB)"; exit 1; }
 	@rm -rf $(BANK_DIR)/bad && mkdir -p $(BANK_DIR)/bad

@@ -11,6 +11,8 @@ export RTL_DIR ?= $(RFE_ROOT)/rtl
 # The planned three multipliers build in build/flow, other counts beside it.
 export FLOW_DIR ?= $(RFE_ROOT)/build/flow$(if $(filter-out 3,$(COMPLEX_MULTIPLIERS)),/cm$(COMPLEX_MULTIPLIERS))
 RESULTS = $(FLOW_DIR)/results
+# the signed-off block, which sign-off, the views and the project checks read
+BLOCK ?= $(RESULTS)/6_final
 PLACED_CI_ODB = $(RESULTS)/3_1_global.odb
 PLACED_ODB = $(RESULTS)/3_place.odb
 
@@ -110,7 +112,7 @@ scan-flush-bad: $(if $(filter $(PLACED_ODB),$(SCAN_FLUSH_ODB)),place)
 	    echo "scan_flush did not single out the cut link (exit $$status)"; exit 1; \
 	fi
 
-# floorplan targets on the signed-off block, whose floorplan is the base's
+# floorplan targets on the signed-off block
 check-floorplan-final:
-	openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py --floorplan $(BASE_RESULTS)/2_1_floorplan.odb \
+	openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb \
 	    --placed $(BLOCK).odb --settings $(RFE_ROOT)/flow/settings.mk

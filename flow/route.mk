@@ -82,9 +82,9 @@ gds: final
 	        -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
 # picture of the signed-off block
-layout-picture: metal
-	@FLOW_DIR=$(METAL_DIR) STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) layout_picture $(BLOCK).png \
-	    $(METAL_DIR)/stamps/metal_eco.hash $(FLOW_SCRIPTS)/layout_picture.tcl $(RFE_ROOT)/scripts/small_picture.py -- \
+layout-picture: final
+	@STAGE_SETTINGS="$(TOOLS)" $(RUN_STAGE) layout_picture $(BLOCK).png \
+	    $(FLOW_DIR)/stamps/final.hash $(FLOW_SCRIPTS)/layout_picture.tcl $(RFE_ROOT)/scripts/small_picture.py -- \
 	    sh -c 'env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BLOCK).odb $(OPENROAD) $(FLOW_SCRIPTS)/layout_picture.tcl && \
 	    python3 $(RFE_ROOT)/scripts/small_picture.py $(BLOCK)_density.txt $(BLOCK)_small.png'
 

@@ -6,8 +6,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-only project-checks
 
-# the base, the metal-only change and the views, the sign-off command, then the project's own checks
-signoff: metal-gds layout-picture views
+# the block from its sources to GDS and the views, the sign-off command, then the project's own checks
+signoff: gds layout-picture views
 	@status=0; $(MAKE) --no-print-directory signoff-only || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

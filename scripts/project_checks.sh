@@ -27,8 +27,7 @@ check() {
 }
 
 check gate-enables check-gate-enables check-gate-enables-bad
-check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb \
-    SCAN_CHAINS=build/flow/metal/results/scan_chains.txt
+check scan-flush scan-flush scan-flush-bad SCAN_FLUSH_ODB=build/flow/results/6_final.odb
 check reset-sim reset-sim reset-sim-bad
 check check-floorplan check-floorplan-final
 check check-layout check-layout check-layout-bad
@@ -38,7 +37,6 @@ check bank-paths bank-paths bank-paths-bad
 check liberty-check liberty-check liberty-check-bad
 check pin-table pin-table pin-table-bad
 check survivor-proofs survivor-proofs survivor-proofs-bad
-check metal-layers metal-layers metal-layers-bad
 
 echo "checks: $passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
