@@ -558,7 +558,7 @@ Release 1.3 fixes V22: once ``ENABLE`` is 0 no handoff starts, and the tap comma
    * - E5
      - A lane disabled during the pause, with its estimate waiting, has two readings: abandoned at once, or waiting for ``ENABLE``.
      - low
-     - The wait and its compare run only while ``ENABLE`` is 1, so the estimate is abandoned without a count in the first cycle after the set, and ``snap_req_lane`` keeps its lane through the pause. The table says so.
+     - The wait and its compare run only while ``ENABLE`` is 1, so an estimate that has loaded a window is abandoned without a count in the first cycle after the set. ``snap_req_lane`` moves to the next enabled lane at the write, as outside a pause, and an estimate that has loaded no window moves with it. The table says so.
      - no run
    * - E6
      - ``WINDOW_LIMIT`` lowered during the pause below the held count could expire during the pause, after it, or never.

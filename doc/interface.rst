@@ -191,9 +191,9 @@ The delay profile, the peak rule and the handoff decisions are defined bit-exact
 
 A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
-Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command.
+Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command, and leaves the controller idle again in the next cycle, as at the end of a handoff.
 
-A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 230 cycles. It ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 480 cycles, and then no report is skipped. At the 1,000-cycle limit a handoff takes about 20,300 cycles, a little over two estimates at ``W = 4``, and about one report in five then gets a handoff, where release 1.0 handed off one in three. With every handoff at 1.05 estimates about three reports in four get one. An owed lane is served after at most seven handoffs of other lanes, because the turn moves towards it with every handoff and never past it, provided that the lane stays enabled and no two of its estimates in a row are abandoned. The specification, section Tap handoff protocol check, gives the bound in reports. No report is skipped while every handoff ends within one estimate and ``ENABLE`` stays 1. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
+A handoff of 4 queries and 16 further commands takes about 20 times the lane DSP's status delay plus 70 cycles, and ``11 + s`` cycles more for each peak of its report, with ``s`` as under Where requests meet. With eight peaks it ends within one estimate (about 9,870 cycles at ``W = 4``) when the mean status delay is below about 470 cycles, and then no report is skipped. At the 1,000-cycle limit such a handoff takes about 20,200 to 20,400 cycles, a little over two estimates at ``W = 4``, and about one report in five then gets a handoff, where release 1.0 handed off one in three. With every handoff at 1.05 estimates about three reports in four get one. An owed lane is served after at most seven handoffs of other lanes, because the turn moves towards it with every handoff and never past it, provided that the lane stays enabled and no two of its estimates in a row are abandoned. The specification, section Tap handoff protocol check, gives the bound in reports. No report is skipped while every handoff ends within one estimate and ``ENABLE`` stays 1. An estimate takes about 9,870 + 1,874 (W - 4) cycles, so ``WINDOWS`` of 10 or more lets every handoff end within one estimate at the 1,000-cycle limit. You can compare two readings of ``HANDOFF_SKIPS``, which counts modulo 65,536, to see whether that is needed.
 
 The sustained rate at ``W = 4``, from the first accepted beat of one estimate to that of the next, is at most 2,700 core cycles per window when the lane DSP offers windows whenever ``snap_ready`` is high.
 
@@ -269,7 +269,7 @@ Stale status after a core reset is excluded by timing, not by the tag. The seque
 
 The block reads the state, weight and lag of a ``QUERY`` status, the weight of an accepted ``FREEZE`` status and the reject bit of every status. It checks nothing else, so a status whose content contradicts its command is neither counted nor acted on.
 
-The seed weight of a peak with signed profile value ``p`` in a report with profile exponent ``X`` is ``floor(p x SEED_GAIN x 2^(X - SEED_SHIFT))``, saturated to ``-128`` to ``127``. Because ``p 2^X`` is ``2^30`` times the correlation sum, the seed follows the absolute size of the reflection, whatever the other lags of the profile hold. The correlation sum grows with ``W (1024 - M)``, so with ``k`` the tap weight that one unit of mean product (error LSB times decision level) calls for, you set ``SEED_GAIN / 2^SEED_SHIFT`` close to ``k / (2^30 W (1024 - M))``. In the same way you set ``PEAK_FLOOR`` to the floor for the mean product times ``W (1024 - M)``. Both then hold for every lane, whatever the largest reflection of its profile.
+The seed weight of a peak with signed profile value ``p`` in a report with profile exponent ``X`` is ``floor(p x SEED_GAIN x 2^(X - SEED_SHIFT))``, saturated to ``-128`` to ``127``. Because ``p 2^X`` is ``2^30`` times the correlation sum, to within the rounding of the 16-bit block floating point transforms, the seed follows the absolute size of the reflection, whatever the other lags of the profile hold. The correlation sum grows with ``W (1024 - M)``, so with ``k`` the tap weight that one unit of mean product (error LSB times decision level) calls for, you set ``SEED_GAIN / 2^SEED_SHIFT`` close to ``k / (2^30 W (1024 - M))``. In the same way you set ``PEAK_FLOOR`` to the floor for the mean product times ``W (1024 - M)``. Both then hold for every lane, whatever the largest reflection of its profile. Leave a margin for the rounding when you set the floor. In simulation, on windows from a channel (random decisions, reflections and noise), ``p 2^(X - 30)`` differed from the exact sum at every lag by at most about 2% of the largest lag's sum, or by some tens of sum units where every lag is small (a noise-only lane at ``W = 4``). Synthetic windows, such as a period-2 comb of decisions and errors, moved a single lag by 15% of its own value. The specification, section Datapath arithmetic, defines the result bit for bit.
 
 Register ring
 -------------
@@ -296,8 +296,8 @@ Flit handling:
 
 * A request with a nonzero hop count is passed on with its hop count less one. Responses and other kinds are passed on unchanged. Flits that are passed on leave in the order in which they came.
 * A request with hop count 0 is carried out in the core domain. Its response leaves with hop count 0 and the request's tag and address. The order between a response and the flits passed on is free.
-* Flits enter a two-flit input queue. The node carries out one access at a time. While an access is in flight, a request for this node waits at the head of the queue, and so does every flit behind it, with ``ring_in_ready`` low while the queue is full. A flit passes two ring cycles after it is taken, one flit a cycle, and a register access is answered eight ring cycles after it is taken, plus the engine's wait for a twiddle access.
-* Reads and writes of an address that is not in the register map, and every access while the core is in reset, get an error response. A write to a read-only register is ignored and acknowledged.
+* Flits enter a two-flit input queue. The node carries out one access at a time. While an access is in flight, a request for this node waits at the head of the queue, and so does every flit behind it, with ``ring_in_ready`` low while the queue is full. A flit passes two ring cycles after it is taken, one flit a cycle, and a register access is answered seven or eight ring cycles after it is taken, plus the engine's wait for a twiddle access.
+* Reads and writes of an address that is not in the register map get an error response, and so does every access that the node carries out while the ring side sees the core in reset. An access taken during a core reset that waits in the input queue until the ring side sees the core out of reset is carried out as usual. A write to a read-only register is ignored and acknowledged.
 
 Registers
 ---------
@@ -377,7 +377,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``STATUS``
      - RO
      - 0
-     - 0 estimate running, from the load of its first window to its report; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. After every abandoned estimate, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, bits 3:0 show the abandoned lane as running until the next estimate loads its first window. Abandoned estimates are not counted
+     - 0 estimate running, set when an estimate loads its first window and cleared at its report unless the next estimate has already loaded its first window, and set after an abandoned estimate as stated below; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. After every abandoned estimate, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, bits 3:0 show the abandoned lane as running until the next estimate loads its first window. Abandoned estimates are not counted
    * - 0x0011
      - ``DROP_LENGTH``
      - RO
@@ -468,7 +468,7 @@ Each domain can be reset alone while the other runs. A reset must stay asserted 
      - a handoff is abandoned; a tap it left ``FROZEN`` is released at that lane's next handoff; a status for a command sent before the reset is dropped and counted
      - not affected
    * - ring
-     - every access to this node gets an error response until the ring side sees the core out of reset, up to four ring cycles after ``core_rst_n`` rises
+     - every access that the node carries out gets an error response until the ring side sees the core out of reset, up to four ring cycles after ``core_rst_n`` rises
      - flits in the node, the input queue included, are lost; an access being carried out in the core domain finishes or is dropped, without a response, and the core domain stays free
    * - after release
      - ``ENABLE`` is 0; software must set up the registers again
@@ -532,7 +532,7 @@ Where requests meet
    * - ``CONTROL.ENABLE`` cleared while the estimate's last window loads
      - a window that has started to load is loaded, so an estimate whose ``W``-th window has started to load finishes and reports while ``ENABLE`` is 0. An estimate that still needs windows has not started to load its ``W``-th window, and ``snap_ready`` stays low until ``ENABLE`` is 1
    * - a lane disabled, or ``WINDOW_LIMIT`` lowered, while ``CONTROL.ENABLE`` is 0
-     - the wait count and its compare run only while ``ENABLE`` is 1, so nothing is abandoned during the pause and ``snap_req_lane`` keeps its lane. A waiting estimate of a lane disabled during the pause is abandoned without a count in the first cycle after the set, and one whose count has reached the lowered limit is abandoned and counted at the second edge after it
+     - the wait count and its compare run only while ``ENABLE`` is 1, so nothing is abandoned during the pause. A disabled lane's collection ends at the write and ``snap_req_lane`` moves to the next enabled lane, as outside a pause, and an estimate that has loaded no window moves with it. A waiting estimate that has loaded a window and whose lane was disabled during the pause is abandoned without a count in the first cycle after the set, and one whose count has reached the lowered limit is abandoned and counted at the second edge after it
    * - a core reset while ``CONTROL.ENABLE`` is 0
      - as every core reset: a running handoff is abandoned, every claim is cleared, the last lane taken returns to 7, and ``ENABLE`` stays 0
    * - a window that starts to load in the cycle in which ``WINDOW_LIMIT`` expires

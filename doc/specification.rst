@@ -130,7 +130,7 @@ A forward transform of ``Z`` gives ``conj`` of 1,024 times the inverse transform
 Peak rule
 ~~~~~~~~~
 
-The profile carries the packing scales (4096 and 256) and the factor 1,024 of the unnormalized inverse, so ``p[m] 2^X`` is ``2^30`` times the correlation sum in error LSB times decision level. ``PEAK_FLOOR`` is given in those sum units, and the floor in profile units is ``F = min(32767, PEAK_FLOOR << (30 - X))`` for ``X`` up to 30 and ``F = PEAK_FLOOR >> (X - 30)`` above. For ``X`` above 30 the floor can exceed 32767, and then no lag is a candidate. With ``u[m]`` the 16-bit one's complement magnitude of ``p[m]``, lag ``m`` from ``SPAN`` to ``M`` is a candidate when ``u[m] > u[m-1]``, ``u[m] >= u[m+1]`` and ``u[m] >= F``. Ties between neighbours thus go to the lower lag, and two candidates are never adjacent. The candidates are ranked by ``u`` descending, then lag ascending. Walking that ranking, a candidate is taken when its lag is more than ``G`` from every lag already taken, until eight are taken. The report lists the taken peaks in the order taken, each with its lag and ``p[m]``, and the number of candidates.
+The profile carries the packing scales (4096 and 256) and the factor 1,024 of the unnormalized inverse, so ``p[m] 2^X`` is ``2^30`` times the correlation sum in error LSB times decision level, to within the rounding of the 16-bit block floating point transforms. The steps above define ``p[m]`` bit for bit, and the interface guide, section Tap link, gives the precision to plan ``PEAK_FLOOR`` with. ``PEAK_FLOOR`` is given in those sum units, and the floor in profile units is ``F = min(32767, PEAK_FLOOR << (30 - X))`` for ``X`` up to 30 and ``F = PEAK_FLOOR >> (X - 30)`` above. For ``X`` above 30 the floor can exceed 32767, and then no lag is a candidate. With ``u[m]`` the 16-bit one's complement magnitude of ``p[m]``, lag ``m`` from ``SPAN`` to ``M`` is a candidate when ``u[m] > u[m-1]``, ``u[m] >= u[m+1]`` and ``u[m] >= F``. Ties between neighbours thus go to the lower lag, and two candidates are never adjacent. The candidates are ranked by ``u`` descending, then lag ascending. Walking that ranking, a candidate is taken when its lag is more than ``G`` from every lag already taken, until eight are taken. The report lists the taken peaks in the order taken, each with its lag and ``p[m]``, and the number of candidates.
 
 Only the first ``8 + 7G`` candidates of the ranking can matter. A taken peak removes at most ``G`` candidates, because candidates are at least two lags apart and none is adjacent to it, so after seven taken peaks at most ``7G`` candidates are gone. With ``G`` at most 7, a list of the 64 best candidates gives exactly the result of the full ranking.
 
@@ -157,7 +157,7 @@ The peak picker offers its report to the handoff controller for one cycle and ne
 
 The controller keeps one owed bit for each lane and the lane of the last report that it took, which resets to 7. A skipped report sets its lane's bit and a report that is taken clears it. The bit is held clear while the lane's bit of ``cfg_lane_enable`` is 0. While a report is held, the lane in turn is the held report's lane. Otherwise it is the first enabled owed lane after the last lane taken, in the order of lane numbers modulo 8, so the last lane taken comes last. While any enabled lane is owed, an idle controller takes only the report of the lane in turn.
 
-A skipped report is held when its lane is the lane in turn once its own owed bit is set, and a later report of the held lane replaces it. At most one report is held. Its handoff starts in the first cycle in which no handoff runs and ``cfg_enable`` is 1, ahead of any report offered in that cycle, which is then skipped. When the held handoff starts, the report counts as taken. It clears its lane's owed bit and becomes the last lane taken. The held copy keeps the lane, the peaks and the estimate's parameters that the handoff uses, including its copy of ``HANDOFF``. It is a report already made, so it runs as usual when its lane is disabled after it was held, but it is dropped when ``cfg_enable`` is 0.
+A report skipped because a handoff runs is held when its lane is the lane in turn once its own owed bit is set, and a later report of the held lane replaces it. At most one report is held. Its handoff starts in the first cycle in which no handoff runs and ``cfg_enable`` is 1, ahead of any report offered in that cycle, which is then skipped. When the held handoff starts, the report counts as taken. It clears its lane's owed bit and becomes the last lane taken. The held copy keeps the lane, the peaks and the estimate's parameters that the handoff uses, including its copy of ``HANDOFF``. It is a report already made, so it runs as usual when its lane is disabled after it was held, but it is dropped when ``cfg_enable`` is 0.
 
 While ``cfg_enable`` is 0 the controller takes no report, starts no held handoff and holds no report. A report held at the clear is dropped in the next cycle, and one that would be held while ``cfg_enable`` is 0 is not kept. A clear of ``ENABLE`` therefore stops the tap commands at the end of the running handoff. Every report made while ``cfg_enable`` is 0 is skipped, counted and owed, as it would be behind a running handoff, and a dropped report leaves its lane owed. The owed bits and the last lane taken are unchanged by the pause, so once ``cfg_enable`` is 1 again the idle controller takes the next report of the lane in turn, which is made after the pause. The decisions read ``cfg_enable`` as the register file holds it in the cycle of the decision. Release 1.2 let a held report start while ``ENABLE`` was 0, so tap commands went on for up to two handoffs after a clear (design review item V22). Keeping the held report through the pause instead would hand it off after the pause with peaks from before it, after software may have retrained the lane (design review item E1). The fix puts one term on the take of a report, one on the start of the held handoff and one on the held report's valid bit. The decisions to hold or replace a report need none, because the valid bit is cleared whatever they decide. It adds no register, so release 1.3 makes it in the metal layers from the spare cells of release 1.2's base layers (section Spare cells). The clock request is unchanged, because a held report keeps the controller's gate open until it is dropped and every offered report opens it.
 
