@@ -580,3 +580,73 @@ Release 1.3 fixes V22: once ``ENABLE`` is 0 no handoff starts, and the tap comma
      - low
      - Both now name the handoffs too.
      - none needed
+
+Review of the estimate's lane
+-----------------------------
+
+Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_req_lane`` until it loads its first window, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned, a window whose lane was disabled after its capture is dropped, and ``STATUS`` shows an abandoned lane as running. The changed sections of the specification and the interface guide were reviewed against the requirements alone. The review worked time-outs before and after the first window, disables with one and two lanes, ``LANE_ENABLE`` pulses to 0, the owed and missed bits across abandonments, and resets of one domain, and found those sound. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - A lane disabled while its estimate waits for its first window: the interface guide abandons the estimate at once, without a count, and the specification let it follow ``snap_req_lane`` with its wait count running, so the next lane could time out after a few cycles. With ``LANE_ENABLE`` at 0 the specification left the outcome open.
+     - high
+     - The specification now states the guide's rule: the estimate is abandoned without a count in each cycle in which it waits with its lane disabled and ``ENABLE`` at 1, and its wait count starts again, so with ``LANE_ENABLE`` at 0 no time-out is counted.
+     - bench case ``abandon_disable``; the case with ``LANE_ENABLE`` at 0 is not run
+   * - L2
+     - Two estimates overlap (the next one loads, or is abandoned, before the report of the one before): the guide does not say which lane bits 3:1 of ``STATUS`` show, nor whether the report clears bit 0.
+     - medium
+     - Open. The guide must define the bits by the newest estimate.
+     - not covered
+   * - L3
+     - A window whose first beat was offered, or taken, before ``snap_req_lane`` moved away from its lane (a disable and enable while the banks are full, or a time-out during a slow window) is dropped at load, against the guide's statement that a window of the lane named when it was sent is not dropped.
+     - medium
+     - Open. The guide's statement must admit one such window for each move.
+     - not covered
+   * - L4
+     - With ``LANE_ENABLE`` at 0, ``snap_ready`` stays high and every window sent for the lane that ``snap_req_lane`` still names is dropped at load, although it was captured after the write.
+     - medium
+     - Open. Either the guide names this case among the exceptions or ``snap_ready`` falls while no lane is enabled.
+     - bench case ``lanes_restored`` (the drops during the pause)
+   * - L5
+     - The guide said that setting ``ENABLE`` again continues with the lane that ``snap_req_lane`` names, which would drop the waiting windows of an estimate that has loaded some.
+     - medium
+     - The guide now says that the estimate continues on its own lane, or on the named lane if it has loaded no window.
+     - bench cases ``pause_brief`` and ``enable_edge``
+   * - L6
+     - A lane disabled and enabled again during a window's beats: whether the window counts as captured before or after the disable is not defined.
+     - medium
+     - Open. The guide must define the capture as lasting from the first beat to the last.
+     - not covered
+   * - L7
+     - A disable that reaches the loader in the cycle in which a window starts to load, and an enable in the cycle in which a window's capture completes, have no row among the requests that meet.
+     - low
+     - Open. Rows with both outcomes are needed.
+     - not covered
+   * - L8
+     - The row for a write to ``LANE_ENABLE`` abandoned an estimate whose last window had already started to load.
+     - low
+     - The row now says that such an estimate reports.
+     - not covered by a bench case
+   * - L9
+     - The ``DROP_LANE`` field named only a lane mismatch.
+     - low
+     - The field now names a disable of the window's lane since its capture.
+     - bench cases ``lane_pulse`` and ``single_pulse``
+   * - L10
+     - The specification abandoned a marked estimate during a pause of ``ENABLE``, and the guide after the set.
+     - low
+     - The specification now abandons it only with ``ENABLE`` at 1, as the guide says and the loader's wait does.
+     - not covered by a bench case
+   * - L11
+     - The guide does not give the edge at which ``snap_req_lane`` moves after the last window of a collection, so a lane DSP that sends its next window at once sends the old lane, which is dropped.
+     - low
+     - Open. The guide must give the edge and the wait of one registered cycle.
+     - not covered

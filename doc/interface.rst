@@ -185,7 +185,7 @@ Estimates
 
 An estimate covers one lane and ``W`` windows, and ends with a new peak report in the ``PEAK`` registers. Until it loads its first window, an estimate takes the lane that ``snap_req_lane`` names and follows it when it moves. From its first window on, it keeps its lane to its end. Estimates therefore run in the order of the collections, lane order 0, 1, ..., 7, 0 and so on, skipping the lanes that ``LANE_ENABLE`` disables. The capture banks hold at most two windows that the loader has not taken, and ``W`` is at least 4, so the windows that wait in them when an estimate starts belong to the collection that ``snap_req_lane`` names, unless the lane DSP sent a lane that was not named or the lane was disabled. When ``CONTROL.HANDOFF`` is 1, each report is followed by a handoff on that lane over the tap link, which runs while the next estimate accumulates, unless the handoff of an earlier report is still running. No window is loaded past the estimate's ``W``-th: the next estimate loads only windows tagged with its own lane.
 
-The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and the running handoff finish, and starts no other estimate and no other handoff, so the last tap command after a clear belongs to the handoff that runs when the clear takes effect. A write of ``CONTROL`` takes effect in the core at least five core cycles before its write acknowledge leaves the block, and a handoff offers its first ``QUERY`` at the second edge after it starts, so every tap command offered after the acknowledge of a clear belongs to a handoff that was running before the acknowledge. That handoff sends at most 20 commands and ends within ``20 (STATUS_LIMIT + 6) + 360`` core cycles of the clear, 20,480 cycles at a limit of 1,000, provided that the lane DSP takes each command in the cycle in which it is offered. With ``STATUS_LIMIT`` at 0 a lane DSP that never answers holds the link for good. While ``ENABLE`` is 0, no report is held: a report held at the clear is dropped, and every report made while ``ENABLE`` is 0 is published in ``PEAK``, counted in ``HANDOFF_SKIPS`` and its lane is owed, as a report that finds a handoff running. The dropped report was counted when it was skipped, and is not counted again. Its lane keeps its claim and the last lane taken is unchanged, so once ``ENABLE`` is set again the controller is idle and takes the next report of the lane in turn, a report made after the pause. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues with the lane that ``snap_req_lane`` names, and the collection keeps its count and its ``W``.
+The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP_FLOOR``, ``SEED`` and ``CONTROL.HANDOFF`` are taken when an estimate loads its first window tagged with its own lane, so a write during an estimate applies from the next one. ``WINDOWS`` is taken when the collection of a lane captures its first good window. Clearing ``CONTROL.ENABLE`` lets the running estimate and the running handoff finish, and starts no other estimate and no other handoff, so the last tap command after a clear belongs to the handoff that runs when the clear takes effect. A write of ``CONTROL`` takes effect in the core at least five core cycles before its write acknowledge leaves the block, and a handoff offers its first ``QUERY`` at the second edge after it starts, so every tap command offered after the acknowledge of a clear belongs to a handoff that was running before the acknowledge. That handoff sends at most 20 commands and ends within ``20 (STATUS_LIMIT + 6) + 360`` core cycles of the clear, 20,480 cycles at a limit of 1,000, provided that the lane DSP takes each command in the cycle in which it is offered. With ``STATUS_LIMIT`` at 0 a lane DSP that never answers holds the link for good. While ``ENABLE`` is 0, no report is held: a report held at the clear is dropped, and every report made while ``ENABLE`` is 0 is published in ``PEAK``, counted in ``HANDOFF_SKIPS`` and its lane is owed, as a report that finds a handoff running. The dropped report was counted when it was skipped, and is not counted again. Its lane keeps its claim and the last lane taken is unchanged, so once ``ENABLE`` is set again the controller is idle and takes the next report of the lane in turn, a report made after the pause. An estimate that still needs windows when ``ENABLE`` is cleared waits for ``ENABLE``. Setting it again continues the estimate on its own lane, or on the lane that ``snap_req_lane`` names if it has loaded no window, and the collection keeps its count and its ``W``.
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
@@ -387,7 +387,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``DROP_LANE``
      - RO
      - 0
-     - 15:0 windows dropped at load for a lane mismatch, saturating
+     - 15:0 windows dropped at load for a lane mismatch or a disable of their lane since capture, saturating
    * - 0x0013
      - ``DROP_STATUS``
      - RO
@@ -498,7 +498,7 @@ Where requests meet
    * - a status word and a new command
      - no conflict: one command is outstanding at a time
    * - a write to ``LANE_ENABLE`` while a lane is collected or estimated
-     - A lane that stays enabled goes on. A disabled lane's collection ends at once, and every window of the lane captured up to the write is dropped at load. Its estimate is abandoned without a count, at once if it has loaded no window and otherwise when the engine next asks for a window, even when the lane has been enabled again by then. A report or handoff of the lane already made runs as usual
+     - A lane that stays enabled goes on. A disabled lane's collection ends at once, and every window of the lane captured up to the write is dropped at load. Its estimate is abandoned without a count, at once if it has loaded no window and otherwise when the engine next asks for a window, even when the lane has been enabled again by then, unless its last window has started to load, when it reports. A report or handoff of the lane already made runs as usual
    * - a write to ``LANE_ENABLE`` between the capture of a collection's last window and the load of its estimate's last window
      - the next estimate takes the lane that ``snap_req_lane`` names, the lane of the next collection as the write leaves it, and loads that collection's windows
    * - ``LANE_ENABLE`` written as 0, then with lanes enabled again
