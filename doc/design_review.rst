@@ -614,12 +614,12 @@ Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_
      - With ``LANE_ENABLE`` at 0, ``snap_ready`` stays high and every window sent for the lane that ``snap_req_lane`` still names is dropped at load, although it was captured after the write.
      - medium
      - Open. Either the guide names this case among the exceptions or ``snap_ready`` falls while no lane is enabled.
-     - bench case ``lanes_restored`` (the drops during the pause)
+     - not covered
    * - L5
      - The guide said that setting ``ENABLE`` again continues with the lane that ``snap_req_lane`` names, which would drop the waiting windows of an estimate that has loaded some.
      - medium
      - The guide now says that the estimate continues on its own lane, or on the named lane if it has loaded no window.
-     - bench cases ``pause_brief`` and ``enable_edge``
+     - not covered by a bench case
    * - L6
      - A lane disabled and enabled again during a window's beats: whether the window counts as captured before or after the disable is not defined.
      - medium
