@@ -74,16 +74,7 @@ set_output_delay {*}$ring -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
-set core_reset_ends [concat [get_pins u_core_reset_sync.stage*/RESETN] [get_ports {snap_ready tap_cmd_valid tap_sts_ready}]]
-set ring_reset_ends [concat [get_pins u_ring_reset_sync.stage*/RESETN] [get_ports {ring_in_ready ring_out_valid}]]
-# core_rst_n is asserted asynchronously. Bound its way to the synchronizer and, through the output AND gates, to the three core handshake ports within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_ends
-# An asynchronous assertion has no hold relation to any clock.
-set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_ends
-# ring_rst_n is asserted asynchronously. Bound it to one ring period, which leaves 3 ns inside the block after the 2 ns output budget of the ring handshake ports.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_ends
-# An asynchronous assertion has no hold relation to any clock.
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_ends
+# Both resets are held high above, so they start no path in this mode and take no exception.
 
 # clock domain crossings
 # The ring handshake holds address and data for two destination cycles before the request is seen, so one core period bounds the skew between bits.
