@@ -44,7 +44,7 @@ The metal-only change
 
 The worst setup path of release 1.3 is the clone's D, through the four repeaters. Release 1.2's 15 ps setup margin is therefore not kept there, while sign-off's limit of 0 is met.
 
-The layers that a respin of release 1.3 would need are M1 to M7 and V1 to V6: ``make metal-layers`` compares the GDS with the base's layer by layer and finds no shape changed on a base layer (FEOL and V0).
+The layers that a respin of release 1.3 would need are M1 to M7 and V1 to V6: ``make metal-layers`` compares the GDS with the base's layer by layer and finds no shape changed on a base layer (FEOL and V0). Against release 1.2's Liberty models, 4 of 1,761 arcs moved by more than 1 ps at SS and 3 at TT and FF: ``snap_data[204]`` by 1.1 to 1.9 ps, and at SS the setup of ``core_rst_n`` by +24.2 ps (549.4 to 573.6 ps), whose cause was not traced. A top that budgeted release 1.2's model must time ``core_rst_n`` again.
 
 Sign-off of the changed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -197,6 +197,8 @@ GDS against the base
 
 The LEF abstract of the changed block (metal-13-02 and metal-13-03) has release 1.2's hash, ``657b677b10c6``, so the pin table is unchanged. ``python3 scripts/liberty_compare.py`` against the base's views (``make views`` with ``VIEWS_FROM`` set to the base) found 3 of 1,761 arcs moved by more than 1 ps at SS and at TT, 1 in each earliest model and none at FF: ``snap_ready`` from ``core_clk`` (+1.9 and +2.3 ps at SS, +1.3 ps at TT) and from ``core_rst_n`` (+1.9 ps at SS). The ``core_clk`` arcs pass through the enable register's output net, which now also drives the first repeater and was routed again; the ``core_rst_n`` arc was not traced. Only that port group moved by more than 1 ps.
 
+For metal-13-06 (run signoff-13-03's project checks) the compare again found the base's 632,505 cell instances unchanged and no shape changed on a base layer. The top cell changed on M2 (373 shapes added, 276 removed), M3 (419, 265), M4 (141, 56), M5 (34, 1), M6 (3, 0) and M7 (1, 0), and the via instances on V1 (98, 78), V2 (499, 285), V3 (169, 91), V4 (62, 2), V5 (4, 0) and V6 (2, 0), so a respin still needs M1 to M7 and V1 to V6. The LEF abstract's hash is ``657b677b10c6`` again. Against the base's views, rebuilt with ``make views VIEWS_FROM`` set to base-12-02's block, 4 of 1,761 arcs moved by more than 1 ps at SS and 3 at TT and FF: ``snap_data[204]`` (1.1 to 1.9 ps at every corner) and, at SS, the setup of ``core_rst_n`` against ``core_clk`` (549.4 to 573.6 ps, +24.2 ps). The ``core_rst_n`` arc was not traced; its reset synchronizer sits on a clock leaf that the change did not touch. A top that budgeted release 1.2's model must time ``core_rst_n`` again.
+
 Run cm-13: coverage and mutants on release 1.3's RTL
 ----------------------------------------------------
 

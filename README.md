@@ -50,7 +50,7 @@ Release 1.1's figures and the changes between the releases are in the release no
 Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
 
 * Closed: the rule for a clear of `CONTROL.ENABLE` in the interface guide and the specification, the review of the changed sections (E1 to E9), the RTL change, the reference model, the tap handoff model with clear and set events (its bound fails under release 1.2's rule), five bench cases that fail on release 1.2's RTL and pass on release 1.3's, coverage (3 of 3), the base rebuilt from `06149a3` with its hashes, the metal-only stage from spare cells with a spare flop clone of the enable (setup at SS +9.4 ps, from -146.0 ps with the enable repeated), repeated byte for byte, sign-off of the changed block (SIGNOFF OPEN with the `mutants` row alone; `frozen`, `equiv`, `rtl` and `gatesim` with the V22 cases pass), the check of the spare flop clock rule (design review Y2) in `make check-spares`, the scan flush with the clone in chain 1, and the GDS compared with the base's layer by layer (`make metal-layers`). The LEF abstract and the pin table are release 1.2's.
-* Open: `mutants` with its `tool:` row, as in release 1.2, tried again in run mutants-13b with the same result. Release 1.2's 15 ps setup margin is not kept on the clone's D path (+9.4 ps against sign-off's limit of 0).
+* Open: `mutants` with its `tool:` row, as in release 1.2, tried again in run mutants-13b with the same result. The Liberty setup arc of `core_rst_n` at SS moved by +24.2 ps against release 1.2's model, and its cause was not traced. Release 1.2's 15 ps setup margin is not kept on the clone's D path (+9.4 ps against sign-off's limit of 0).
 * Not run for release 1.3: `make signoff` as one command from an empty build (its steps were run one by one from an empty `build`), `signoff run --release`, and the port paths against release 1.2.
 
 Closed in release 1.2 (closing-25 and closing-26), on main:
