@@ -147,9 +147,3 @@ scheme = "qualified"
 from = ["u_ring.response_data", "u_ring.response_error"]
 to = ["u_ring.response_flit"]
 reason = "the response is written before the acknowledge rises and held until the next request, and ring_clk loads it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["capture"]
-reason = "scan_en changes at most 200 ps after a core_clk edge and reaches the ring_clk flops within one core period, the capture mode's bound; the integration guide gives no ring_clk edge within one core period of a change"
