@@ -1,10 +1,32 @@
 Penstemon-RFE releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). It is built by ``make signoff`` from commit ``COMMIT14`` on, and its figures come from runs flow-14-01 and signoff-14-01 (``runs/release-14.rst``). Like the releases before it, it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``.
+
+* ``STATUS`` after an abandoned estimate: bits 3:0 now show the abandoned lane as running until the next estimate loads its first window, for every kind of abandonment. The capture unit passes each abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``).
+* The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L11 of the review of the changed sections, six of which stay open.
+* ``scan_en`` at speed: sign-off times it in a third mode, ``capture`` (200 ps after a ``core_clk`` edge, and into the ``ring_clk`` flip-flops within one core period), and the RVT swap keeps the scan enable tree, whose RVT buffers missed that budget by 42.3 ps on release 1.2's block (run capture-12).
+
+Seven new bench cases pass on release 1.4's RTL. Six of them (``abandon_timeout``, ``abandon_disable``, ``lane_added``, ``lanes_restored``, ``lane_pulse`` and ``single_pulse``) fail on release 1.3's RTL, with the failing line of each in the cases guide, and ``lane_blip`` was run only against a draft of the change in which a disable's abandonment moved the collection, where it fails. ``wincount``'s register check now keeps lane 0 enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3 (signoff-13-03)
+     - release 1.4 (signoff-14-01)
+FIGURES14
+
+Release 1.3's base and metal-only stages (``flow/base.mk``, ``flow/metal_eco.mk``, ``flow/metal_eco.tcl``, ``scripts/eco_patch.py``, ``scripts/base_hashes.py`` and ``scripts/gds_layers.py``) stay in the tree, outside the build and CI. They run at commit ``8a7f64d``.
+
 Release 1.3
 -----------
 
-Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block, as it would be fixed on a block already placed on 64 instances of a chip. It is built by ``make signoff`` from commit ``5feded5`` on, and its figures come from runs base-12-02, metal-13-05, metal-13-06 and signoff-13-03 (``runs/metal-13.rst``). Like release 1.2 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``.
+Release 1.3 fixes design review item V22 in the metal layers of release 1.2's final block, as it would be fixed on a block already placed on 64 instances of a chip. It is built by ``make signoff`` at commit ``8a7f64d``, whose ``flow/base.mk`` and ``flow/metal_eco.mk`` later commits keep in the tree outside the build, and its figures come from runs base-12-02, metal-13-05, metal-13-06 and signoff-13-03 (``runs/metal-13.rst``). Like release 1.2 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``.
 
 Change of function
 ~~~~~~~~~~~~~~~~~~
