@@ -189,7 +189,7 @@ The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
-A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
+A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled while ``CONTROL.ENABLE`` is 1, and during a pause it moves with ``snap_req_lane``. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
 Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command, and leaves the controller idle again in the next cycle, as at the end of a handoff.
 
