@@ -4,7 +4,7 @@ Penstemon-RFE releases
 Release 1.4
 -----------
 
-Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). It is built by ``make signoff`` from commit ``COMMIT14`` on, and its figures come from runs flow-14-01 and signoff-14-01 (``runs/release-14.rst``). Like the releases before it, it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``.
+Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). ``make signoff`` builds it from commit ``23f6f50`` on, and its figures come from runs flow-14-01 and signoff-14-01 (``runs/release-14.rst``). It is in progress and not signed off: sign-off gives SIGNOFF FAIL on ``clocks`` (13 clock pins at 61.5 ps of slew at TT, and the port register skew of ``scan_en`` in the ``capture`` mode, where every flip-flop is its port register), both now listed in ``signoff/pending``, besides the ``mutants`` row.
 
 * ``STATUS`` after an abandoned estimate: bits 3:0 now show the abandoned lane as running until the next estimate loads its first window, for every kind of abandonment. The capture unit passes each abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``).
 * The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L11 of the review of the changed sections, six of which stay open.
@@ -19,7 +19,24 @@ Seven new bench cases pass on release 1.4's RTL. Six of them (``abandon_timeout`
    * - figure
      - release 1.3 (signoff-13-03)
      - release 1.4 (signoff-14-01)
-FIGURES14
+   * - setup at SS, ``func``
+     - +9.4 ps
+     - +15.9 ps
+   * - setup at SS, ``capture`` (``scan_en`` at 200 ps)
+     - not timed
+     - +15.9 ps
+   * - hold at FF, every mode
+     - +10.2 ps
+     - +10.0 ps
+   * - clock pin slew at TT
+     - 54.4 ps
+     - 61.5 ps, against 60
+   * - placed cells
+     - 87,393
+     - 87,498
+   * - LEF abstract
+     - ``657b677b10c6``
+     - ``657b677b10c6``
 
 Release 1.3's base and metal-only stages (``flow/base.mk``, ``flow/metal_eco.mk``, ``flow/metal_eco.tcl``, ``scripts/eco_patch.py``, ``scripts/base_hashes.py`` and ``scripts/gds_layers.py``) stay in the tree, outside the build and CI. They run at commit ``8a7f64d``.
 

@@ -82,3 +82,6 @@ metal-13-05,2026-12-25,5feded5,metal,9.4,0.0,10.1,,0,,,patches 1 and 2 folded in
 metal-13-06,2026-12-25,5feded5,metal,9.4,0.0,10.1,,0,,,the same stage again: DEF netlist and chain list byte-equal with metal-13-05
 mutants-13b,2026-12-25,56c96b1,mutants,,,,,,,,the tool: row tried again: 25 of 30 with the same five survivors; control 17 of 20
 signoff-13-03,2026-12-25,5feded5,signoff,9.4,,10.2,,0,12608.8,87393,metal-13-06's block; SIGNOFF OPEN with mutants alone (tool:); figures recorded in runs/signoff.csv
+capture-12,2026-12-25,a0c4d09,capture-timing,-42.3,-7373.8,10.1,,,,,release 1.2's final block in the new capture mode: scan_en into the ring node's SE pins through RVT buffers
+flow-14-01,2026-12-25,23f6f50,gds,15.9,0.0,10.0,,0,12607.9,87498,release 1.4's RTL (a48c8fd) from synthesis; capture mode +15.9 ps; swap keeps 682 scan enable buffers
+signoff-14-01,2026-12-25,23f6f50,signoff,15.9,,10.0,,0,,87498,SIGNOFF FAIL on clocks (slew 61.5 ps at TT; scan_en port skew 72.7 ps in capture) and crossings (an entry matching nothing; passes without it); mutants open (tool:)

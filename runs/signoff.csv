@@ -5,16 +5,16 @@ rfe,bench_slow_status_window_cycles,2468
 rfe,bench_steady_end_ns,66997
 rfe,bench_steady_start_ns,47259
 rfe,bench_window_cycles,2468
-rfe,cell_area_um2,12608.8
+rfe,cell_area_um2,12619.9
 rfe,core_area_um2,40697.9
 rfe,die_area_um2,41592.4
-rfe,excepted_endpoints,370
-rfe,exceptions,20
-rfe,hold_slack_ns,0.010209
+rfe,excepted_endpoints,1188
+rfe,exceptions,27
+rfe,hold_slack_ns,0.01003
 rfe,max_delays_ns,6
 rfe,period_ns,1
-rfe,power_mw,71.7876
-rfe,setup_slack_ns,0.009446
-rfe,synth_cells,82806
-rfe,timed_endpoints,58765
-rfe,wire_length_um,612460
+rfe,power_mw,71.7469
+rfe,setup_slack_ns,0.015878
+rfe,synth_cells,82948
+rfe,timed_endpoints,102203
+rfe,wire_length_um,603705

@@ -45,6 +45,8 @@ module gate_capture_check #(
     logic [15:0]  original_window_timeouts;
     logic         original_timeout_valid;
     logic [2:0]   original_timeout_lane;
+    logic         original_abandon_valid;
+    logic [2:0]   original_abandon_lane;
 
     clock_gate u_gate_original (
         .clk         (clk),
@@ -72,6 +74,8 @@ module gate_capture_check #(
         .window_timeouts (original_window_timeouts),
         .timeout_valid   (original_timeout_valid),
         .timeout_lane    (original_timeout_lane),
+        .abandon_valid   (original_abandon_valid),
+        .abandon_lane    (original_abandon_lane),
         .*
     );
 
@@ -97,6 +101,8 @@ module gate_capture_check #(
     logic [15:0]  mutant_window_timeouts;
     logic         mutant_timeout_valid;
     logic [2:0]   mutant_timeout_lane;
+    logic         mutant_abandon_valid;
+    logic [2:0]   mutant_abandon_lane;
 
     clock_gate u_gate_mutant (
         .clk         (clk),
@@ -124,6 +130,8 @@ module gate_capture_check #(
         .window_timeouts (mutant_window_timeouts),
         .timeout_valid   (mutant_timeout_valid),
         .timeout_lane    (mutant_timeout_lane),
+        .abandon_valid   (mutant_abandon_valid),
+        .abandon_lane    (mutant_abandon_lane),
         .*
     );
 
@@ -143,6 +151,8 @@ module gate_capture_check #(
         || original_drop_lane != mutant_drop_lane
         || original_window_timeouts != mutant_window_timeouts
         || original_timeout_valid != mutant_timeout_valid
-        || (original_timeout_valid && original_timeout_lane != mutant_timeout_lane));
+        || (original_timeout_valid && original_timeout_lane != mutant_timeout_lane)
+        || original_abandon_valid != mutant_abandon_valid
+        || (original_abandon_valid && original_abandon_lane != mutant_abandon_lane));
 
 endmodule

@@ -22,6 +22,8 @@ module gate_engine_check #(
     input  logic         load_first,
     input  logic         load_last,
     input  logic [2:0]   load_lane,
+    input  logic         abandon_valid,
+    input  logic [2:0]   abandon_lane,
     input  logic         acc_done,
     input  logic [5:0]   nrm_shift,
     input  logic [9:0]   nrm_bin,

@@ -4,9 +4,11 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 <img src="doc/images/rfe_routed.png" width="240" alt="routed block: capture banks west, work sets A and B north and south, twiddle and accumulator banks east">
 
-The picture shows the routed block of runs closing-25 and closing-26 (release 1.2, commit `06149a3`): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
+The picture shows the routed block of run flow-14-01 (release 1.4, in progress): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
-**Release 1.3 fixes design review item V22 in the metal layers of release 1.2's base, and like release 1.2 it is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`; every other check passes, and all twelve of the project's own checks pass, each with its bad case refused. Once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12-02, checked against `flow/base_hashes.txt`), patches it from 18 spare cells, a spare flop that clones the enable beside the handoff controller among them, with no cell added, removed, resized or moved, and signs the changed block off. The figures below come from runs metal-13-05, metal-13-06 (the same stage again, byte-equal) and signoff-13-03 at commit `5feded5` (runs/metal-13.rst); the release notes are in `doc/release.rst`.
+**Release 1.4 is in progress and not signed off.** It mends `STATUS` after an abandoned estimate, makes the collection alone choose the lane of each estimate, so that a lane DSP that sends only the lane named keeps its windows whatever software writes to `LANE_ENABLE`, and times `scan_en` at speed on the final block in a sign-off mode of its own (`capture`). The RTL change adds registers, so `make signoff` now lays the block out again from synthesis (run flow-14-01, at the content of commit `23f6f50`). Run signoff-14-01 on that block gives SIGNOFF FAIL on `clocks` alone besides the `mutants` row: 13 clock pins in the capture unit reach 61.5 ps of slew at TT (at most 60), and in the `capture` mode every flip-flop is a port register of `scan_en`, so the port register skew reads 72.7 ps at SS (at most 50). Setup, hold and the 200 ps `scan_en` budget are met in all three modes (`slack` passes 60 of 60). The figures of the table below stay release 1.3's until release 1.4 is signed off (runs/release-14.rst).
+
+**Release 1.3 fixes design review item V22 in the metal layers of release 1.2's base, and like release 1.2 it is not signed off; `make signoff` at commit `8a7f64d` builds it.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`; every other check passes, and all twelve of the project's own checks pass, each with its bad case refused. Once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12-02, checked against `flow/base_hashes.txt`), patches it from 18 spare cells, a spare flop that clones the enable beside the handoff controller among them, with no cell added, removed, resized or moved, and signs the changed block off. The figures below come from runs metal-13-05, metal-13-06 (the same stage again, byte-equal) and signoff-13-03 at commit `5feded5` (runs/metal-13.rst); the release notes are in `doc/release.rst`.
 
 **Release 1.2, the tapeout base, is built from commit `06149a3`.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`. Every other check passes, the bench lock included. The release bars (`signoff run --release`) admit nothing open and give SIGNOFF FAIL on that item alone, with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. The figures below come from runs closing-25 and closing-26, two `make signoff` runs from empty build folders of that commit, which gave the same final DEF, netlist and views byte for byte, the same GDS but for its dates, and the same sign-off figures (runs/closing-25.rst). The release notes are in `doc/release.rst`. Release 1.1 (commit `a4893b5`) is the release before it.
 
@@ -47,6 +49,12 @@ Release 1.1's figures and the changes between the releases are in the release no
 
 ## What is closed and what is open
 
+Release 1.4, in progress (runs capture-12, flow-14-01 and signoff-14-01, runs/release-14.rst; RTL of commit `a48c8fd`, flow at the content of `23f6f50`):
+
+* Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L11, five settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); the capture mode in the flow and in sign-off, with the swap keeping the scan enable tree; the new layout, whose LEF abstract has release 1.1's hash `657b677b10c6`.
+* Open: the project checks passed 10 of 11 on the new block; `survivor-proofs` fails, because the proof of the capture gate survivor ends undecided at its 600 s limit on release 1.4's capture unit. Sign-off's `clocks` check (13 clock pins at 61.5 ps of slew at TT against 60, and the port register skew of `scan_en` in the `capture` mode, 72.7 ps at SS against 50, since every flip-flop is a port register of `scan_en` there); `mutants` with its `tool:` row; review items L2 to L4, L6, L7 and L11; the project checks and the rest of sign-off as runs/release-14.rst gives them.
+* Release 1.3's base and metal-only stages (`flow/base.mk`, `flow/metal_eco.mk`, `flow/metal_eco.tcl`, `scripts/eco_patch.py`, `scripts/base_hashes.py`, `scripts/gds_layers.py`) stay in the tree, outside the build and CI, and run at commit `8a7f64d`.
+
 Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
 
 * Closed: the rule for a clear of `CONTROL.ENABLE` in the interface guide and the specification, the review of the changed sections (E1 to E9), the RTL change, the reference model, the tap handoff model with clear and set events (its bound fails under release 1.2's rule), five bench cases that fail on release 1.2's RTL and pass on release 1.3's, coverage (3 of 3), the base rebuilt from `06149a3` with its hashes, the metal-only stage from spare cells with a spare flop clone of the enable (setup at SS +9.4 ps, from -146.0 ps with the enable repeated), repeated byte for byte, sign-off of the changed block (SIGNOFF OPEN with the `mutants` row alone; `frozen`, `equiv`, `rtl` and `gatesim` with the V22 cases pass), the check of the spare flop clock rule (design review Y2) in `make check-spares`, the scan flush with the clone in chain 1, and the GDS compared with the base's layer by layer (`make metal-layers`). The LEF abstract and the pin table are release 1.2's.
@@ -84,13 +92,11 @@ You need the installed tools of the `chip` machine: OpenROAD, Yosys with `read_s
 | command | does |
 |---|---|
 | `make ci` | the test command: model unit tests, the bench and its coverage through `signoff run --only lock,design,bench,coverage`, the mutant check, synthesis to global placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
-| `make signoff` | release 1.2's final block rebuilt from its commit (`make base`), release 1.3's metal-only change on it (`make metal`), the views, `signoff run` in both modes at SS, TT and FF, then the project's own checks (hours) |
-| `make base`, `make metal`, `make metal-layers` | the base rebuilt and checked against `flow/base_hashes.txt`, the metal-only change from spare cells, and its GDS against the base's layer by layer (with a `-bad` target) |
+| `make signoff` | the block from its sources to GDS, the views, `signoff run` in the `func`, `shift` and `capture` modes at SS, TT and FF, then the project's own checks (hours) |
 | `make` | synthesis, floorplan and placement into `build/flow` |
 | `make cts global-route detail-route eco final gds` | the stages after placement, each kept while its inputs' content is unchanged |
 | `make views` | the hand-off views in `build/views` |
 | `make liberty-check`, `make survivor-proofs` | the Liberty models against the flat block, and the unit proofs of the mutant survivors, each with a `-bad` target |
-| `make scan-flush SCAN_FLUSH_ODB=build/flow/metal/results/6_metal.odb SCAN_CHAINS=build/flow/metal/results/scan_chains.txt` | the scan flush simulation on the changed block's netlist, with the chain list that `make metal` writes |
 | `make reset-sim`, `make check-layout`, `make check-m7`, `make bank-paths` | the project's own checks of the routed block, each with a `-bad` target |
 | `make bench`, `make mutants` | the bench and the mutant check through sign-off |
 | `make model`, `make cases` | the Murphi model check, and the bench's expected results from the reference model |
