@@ -447,7 +447,7 @@ The final block must keep every logic cell within 25 um of a cluster's centre, a
 
 The spares are named ``spare_NN_CELL_K`` (cluster, cell without its library suffix, index within the cluster), such as ``spare_07_NAND2x1_1``, and the tie net ``spare_NN_tie``. A metal-only change finds them by the pattern ``spare_*``, takes the nearest cluster by location, moves the inputs that it uses from the tie net to its own nets, and routes only the nets that it touched.
 
-Release 1.3 is such a change, made by ``make metal``. ``scripts/eco_patch.py`` simulates the base's final netlist and the resynthesized netlist of the new RTL on the same 4,096 random register states, with registers, macros and ports matched by name, and lists every register input, clock gate enable, macro input and output port whose value differs. It mends them in rounds. Each round replaces one signal of the base, at the loads that lead to differing points, by a two-input function of that signal and a register that the new netlist reads there and the base does not, and takes the replacement that mends the most points and breaks none. Where every load of a buffer tree's branch is replaced, the patch feeds the branch at its first buffer, so the spare drives a few buffers and the tree keeps its drive. The states set their bits with chances from 1/1024 to 1023/1024, so that states in which a whole group of bits is 0 or 1, such as no lane owed, come up often, and the patch is checked again on the states of a second seed. Random states are no proof, and sign-off's ``equiv`` is: with uniform states alone, the search once took a signal for another that differs only when no lane is owed, which ``equiv`` and the gate-level bench found (run metal-13-02). Each replacement becomes two spares (an inverter and a NOR2, or a NOR2 and an inverter) from the nearest cluster that has them free. Where the replacement is the signal OR the cleared enable and a NAND2 drives the signal, ``make metal`` builds it instead as a spare NAND2 of the same two inputs, with a spare AND2 putting the enable on the input that has more setup slack, so the later input passes one gate as in the base, and the loads of the complement keep their NOR2. Each register that the patches read is cloned by a spare flop from the cluster nearest the patches, because the register can stand far from them with a late clock (``cfg_enable`` stands 140 um from the handoff controller). The clone takes the register's D net, carried by spare BUFx4 cells (one beside the register, one beside the clone and one every 60 um between), and the leaf net of the register's own clock gate that passes nearest to it, so it holds the register's value in every cycle. It joins the nearest chain of ``core_clk`` ahead of a flop whose SI comes straight from the flop before it, and the metal stage writes the chain list with it. Sign-off's ``equiv`` proves the result against the resynthesized netlist. The script stops when a register is added or removed, since no metal-only change can make one without using a spare flop.
+Release 1.3 is such a change, made by ``make metal``. ``scripts/eco_patch.py`` simulates the base's final netlist and the resynthesized netlist of the new RTL on the same 4,096 random register states, with registers, macros and ports matched by name, and lists every register input, clock gate enable, macro input and output port whose value differs. It mends them in rounds. Each round replaces one signal of the base, at the loads that lead to differing points, by a two-input function of that signal and a register that the new netlist reads there and the base does not, and takes the replacement that mends the most points and breaks none. Where every load of a buffer tree's branch is replaced, the patch feeds the branch at its first buffer, so the spare drives a few buffers and the tree keeps its drive. The states set their bits with chances from 1/1024 to 1023/1024, so that states in which a whole group of bits is 0 or 1, such as no lane owed, come up often, and the patch is checked again on the states of a second seed. Random states are no proof, and sign-off's ``equiv`` is: with uniform states alone, the search once took a signal for another that differs only when no lane is owed, which ``equiv`` and the gate-level bench found (run metal-13-02). Each replacement becomes two spares (an inverter and a NOR2, or a NOR2 and an inverter) from the nearest cluster that has them free. Where the replacement is the signal OR the cleared enable and a NAND2 drives the signal, ``make metal`` builds it instead as a spare NAND2 of the same two inputs, with a spare AND2 putting the enable on the input that has more setup slack, so the later input passes one gate as in the base, and the loads of the complement keep their NOR2. Each register that the patches read is cloned by a spare flop from the cluster nearest the patches, because the register can stand far from them with a late clock (``cfg_enable`` stands 140 um from the handoff controller). The clone takes the register's D net, carried by spare BUFx4 cells (one beside the register, one beside the clone and one every 60 um between), and the leaf net of the register's own clock gate that passes nearest to it, so it holds the register's value in every cycle. It joins the nearest chain of ``core_clk`` ahead of a flop whose SI comes straight from the flop before it, on a link whose two flops share its clock leaf where one exists, because a link clocked earlier missed hold into its SI, and the metal stage writes the chain list with it. Sign-off's ``equiv`` proves the result against the resynthesized netlist. The script stops when a register is added or removed, since no metal-only change can make one without using a spare flop.
 
 The floorplan's utilization is judged without the spares, which come after it. The final utilization is given with and without them, and ``make check-layout`` counts the spares and their ties apart from the logic cells in the size and in the SLVT share. The spares serve no function until a fix uses them. They are kept for fixes that then need no new base layers.
 
