@@ -58,9 +58,23 @@ set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # scan enable and scan data
-# scan_en switches between shift and capture at most 200 ps after a core_clk edge. It reaches the ring_clk flops as a crossing, within one core period.
-set_input_delay {*}$core -max 200 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# scan_en switches between shift and capture at most 200 ps after a core_clk edge, as seen at the
+# core_clk registers' mean clock arrival. A clocked input delay would make every flip-flop a port
+# register of core_clk, so scan_en is bounded from its port as an input without a clock: the period
+# less the 200 ps and the latest mean arrival of the session's corners. The bound counts the clock
+# latency and uncertainty at each flip-flop, so it is the clocked check with the port's edge at the mean.
+set core_mean 0.0
+foreach corner [sta::scenes] {
+    set core_mean [expr {max($core_mean, [mean_clock_arrival core_clk $corner])}]
+}
+set_max_delay [expr {1000 - 200 - $core_mean}] -from [get_ports scan_en]
+# scan_en reaches the ring_clk flops as a crossing: the same bound without the ring clock's latency,
+# so that it arrives within one core period of the core_clk edge.
+set_max_delay [expr {1000 - 200 - $core_mean}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# scan_en changes no earlier than a core_clk edge at the registers' mean arrival, and its buffer tree
+# is slower than the spread of the clock tree: timed as a clocked input with no delay, its hold slack
+# at FF was +80.3 ps (run signoff-14-01). As a port without a clock it keeps no hold check.
+set_false_path -hold -from [get_ports scan_en]
 # Chains 0 to 14 shift on core_clk and chain 15 on ring_clk. Each keeps a fifth of its clock period outside.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]

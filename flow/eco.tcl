@@ -226,7 +226,8 @@ progress "$far_sinks far registers moved to a nearer leaf"
 # the clock's registers at each corner. In run closing-18 the tree clocked u_handoff.tap_cmd_data[3:0]
 # and tap_cmd_valid_reg 50 to 55 ps ahead of the core clock's mean at SS, on one leaf. A BUFx2
 # between the leaf and the early registers of that leaf clocks them later. The hold repair below
-# times the later edge.
+# times the later edge. One BUFx2 drives at most eight registers: with 13 it left 61.5 ps of clock
+# slew at TT against sign-off's 60 (run signoff-14-01).
 source $::env(FLOW_SCRIPTS)/port_clock.tcl
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delayed 0
@@ -242,8 +243,22 @@ dict for {clock registers} [port_clock_registers] {
                 [$inst getName] [expr {-$offset}] $clock $mean]
         }
     }
+    set split_groups {}
     foreach leaf [lsort [dict keys $groups]] {
-        set iterms [dict get $groups $leaf]
+        set iterms {}
+        foreach iterm [dict get $groups $leaf] {
+            lappend iterms [list [lindex [[$iterm getInst] getLocation] 0] [[$iterm getInst] getName] $iterm]
+        }
+        # split from left to right
+        set iterms [lsort -integer -index 0 [lsort -index 1 $iterms]]
+        set count [expr {([llength $iterms] + 7) / 8}]
+        set size [expr {([llength $iterms] + $count - 1) / $count}]
+        for {set first 0} {$first < [llength $iterms]} {incr first $size} {
+            lappend split_groups [list $leaf [lmap item [lrange $iterms $first [expr {$first + $size - 1}]] {lindex $item 2}]]
+        }
+    }
+    foreach group $split_groups {
+        lassign $group leaf iterms
         set leaf_net [$block findNet $leaf]
         set index [free_index eco_port_clock_net_ eco_port_clock_buffer_ $delayed]
         set delayed_net [odb::dbNet_create $block eco_port_clock_net_$index]

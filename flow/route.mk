@@ -5,8 +5,10 @@ GRT_ODB = $(RESULTS)/5_1_grt.odb
 # Other runs share the machine, so these stages keep to four threads.
 ROUTE_THREADS = 4
 ROUTE_INPUTS = $(STAGE_INPUTS) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/mode_timing.tcl \
-    $(RFE_ROOT)/constraints/rfe_func.sdc $(RFE_ROOT)/constraints/rfe_shift.sdc $(RFE_ROOT)/constraints/rfe_capture.sdc
-MODE_TIMING = for mode in func shift capture; do \
+    $(RFE_ROOT)/constraints/rfe_func.sdc $(RFE_ROOT)/constraints/rfe_shift.sdc
+# The stages read the functional and shift constraints. The capture mode is timed on the final
+# block only, so that a change to it reruns no layout stage.
+MODE_TIMING = for mode in $(or $(4),func shift); do \
     TIMING_MODE=$$mode TIMING_STAGE=$(1) TIMING_DB=$(2) TIMING_PARASITICS=$(3) $(OPENROAD) $(FLOW_SCRIPTS)/mode_timing.tcl || exit 1; done
 
 .PHONY: cts global-route
@@ -66,9 +68,9 @@ eco: vt-swap
 # fill, final views and timing on extracted parasitics
 final: eco
 	@STAGE_SETTINGS="$(ROUTE_THREADS) $(TOOLS)" $(RUN_STAGE) final $(FINAL_ODB) \
-	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(FLOW_SCRIPTS)/final.tcl -- \
+	    $(FLOW_DIR)/stamps/eco.hash $(ROUTE_INPUTS) $(RFE_ROOT)/constraints/rfe_capture.sdc $(FLOW_SCRIPTS)/final.tcl -- \
 	    env FLOW_THREADS=$(ROUTE_THREADS) sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl && \
-	    $(call MODE_TIMING,final,6_final.odb,spef)'
+	    $(call MODE_TIMING,final,6_final.odb,spef,func shift capture)'
 
 # GDS from the final DEF and the kit's cell layouts. The kit ships no layout for the fakeram macros,
 # so they stay empty cells named by their LEF.

@@ -45,7 +45,7 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 
-# The capture mode keeps the functional budgets, and scan_en gets a fifth of the core period
+# The capture mode keeps the functional budgets; its SDC bounds scan_en by a maximum delay from the port
 [[timing.port]]
 name = ["snap_*"]
 modes = ["capture"]
@@ -63,11 +63,6 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["capture"]
-input_ns = [0.0, 0.2]
 
 # Functional mode keeps the scan ports' own budgets, a fifth of the core period on chains 0 to 14
 # and of the ring period on chain 15, with scan_en low
