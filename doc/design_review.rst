@@ -603,18 +603,18 @@ Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_
    * - L2
      - Two estimates overlap (the next one loads, or is abandoned, before the report of the one before): the guide does not say which lane bits 3:1 of ``STATUS`` show, nor whether the report clears bit 0.
      - medium
-     - Open. The guide must define the bits by the newest estimate.
-     - not covered
+     - The guide now defines ``STATUS`` by the latest event. A first window or an abandonment sets bit 0 and shows its lane in bits 3:1, and a report counts and clears bit 0 only when no other estimate has loaded its first window or been abandoned since the reporting estimate loaded its own, so an overlap shows the later estimate.
+     - not covered (the bench reads only the count of ``STATUS`` while estimates run)
    * - L3
      - A window whose first beat was offered, or taken, before ``snap_req_lane`` moved away from its lane (a disable and enable while the banks are full, or a time-out during a slow window) is dropped at load, against the guide's statement that a window of the lane named when it was sent is not dropped.
      - medium
-     - Open. The guide's statement must admit one such window for each move.
-     - not covered
+     - The guide now lists it among the exceptions to the lane DSP's rule: at each move of ``snap_req_lane`` by a disable or a time-out, the one window whose first beat was offered while the old lane was named keeps the old lane's tag and is dropped at load, unless the collection is back on that lane by then. The guide no longer says that a window of the named lane is never dropped for its tag.
+     - not covered (``test=disable_edge`` drops a window on its way at a disable only while its lane stays disabled)
    * - L4
      - With ``LANE_ENABLE`` at 0, ``snap_ready`` stays high and every window sent for the lane that ``snap_req_lane`` still names is dropped at load, although it was captured after the write.
      - medium
-     - Open. Either the guide names this case among the exceptions or ``snap_ready`` falls while no lane is enabled.
-     - not covered
+     - The guide names it among the exceptions: ``snap_ready`` does not depend on ``LANE_ENABLE``, and every window whose last beat is taken while ``LANE_ENABLE`` is 0 is taken and dropped at load. ``snap_ready`` is left as it is.
+     - bench case ``lanes_none`` (windows of the named lane sent while ``LANE_ENABLE`` is 0 are taken and counted in ``DROP_LANE``)
    * - L5
      - The guide said that setting ``ENABLE`` again continues with the lane that ``snap_req_lane`` names, which would drop the waiting windows of an estimate that has loaded some.
      - medium
@@ -623,13 +623,13 @@ Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_
    * - L6
      - A lane disabled and enabled again during a window's beats: whether the window counts as captured before or after the disable is not defined.
      - medium
-     - Open. The guide must define the capture as lasting from the first beat to the last.
+     - The guide defines the capture as the cycle in which the window's last beat is taken, where the block judges it. A window whose lane is enabled again by then counts as captured after the disable, and one whose lane is still disabled then is dropped at load. The RTL does not follow the proposal of a capture from the first beat to the last. A window frozen before the disable can therefore be kept when the collection is on its lane at its last beat, which after a disable happens only when no other lane is enabled or the collection has come back, as one sent after the enable can, because the block sees beats and not the time of the freeze.
      - not covered
    * - L7
      - A disable that reaches the loader in the cycle in which a window starts to load, and an enable in the cycle in which a window's capture completes, have no row among the requests that meet.
      - low
-     - Open. Rows with both outcomes are needed.
-     - not covered
+     - Two rows added. The disable comes first: the window does not start, it is dropped, and a waiting estimate is abandoned without a count in that cycle. The enable comes first: the window counts as captured after the disable.
+     - not covered (``test=disable_edge`` sweeps only a disable across a capture)
    * - L8
      - The row for a write to ``LANE_ENABLE`` abandoned an estimate whose last window had already started to load.
      - low
@@ -648,5 +648,5 @@ Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_
    * - L11
      - The guide does not give the edge at which ``snap_req_lane`` moves after the last window of a collection, so a lane DSP that sends its next window at once sends the old lane, which is dropped.
      - low
-     - Open. The guide must give the edge and the wait of one registered cycle.
+     - The guide now gives the edge, the first rising edge after the one that takes the last beat of the ``W``-th window, and the wait of one registered cycle. The next window's first beat can be taken at the second edge at the earliest, and one taken at the first edge is sent for the old lane and dropped.
      - not covered

@@ -176,9 +176,15 @@ Framing rules:
 * A window that reaches 32 beats without ``snap_last`` is long. The block goes on taking beats until ``snap_last`` and then drops the whole window, counted once in ``DROP_LENGTH``.
 * Dropped windows leave no trace in any result.
 
-The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is high while a bank is free or being filled, and low while both hold complete windows, while ``CONTROL.ENABLE`` is 0 and while the core is in reset. Windows of any lane are taken. Each captured window keeps its lane as a tag. A window is dropped at load and counted in ``DROP_LANE`` when its tag is not the lane of the estimate that loads it, or when its lane has been disabled in any cycle from its capture to its load, even if the lane has been enabled again. The first happens only to a window whose lane was not named by ``snap_req_lane`` when it was sent.
+The block holds two capture banks and takes windows ping-pong. ``snap_ready`` is high while a bank is free or being filled, and low while both hold complete windows, while ``CONTROL.ENABLE`` is 0 and while the core is in reset, whatever ``LANE_ENABLE`` holds. Windows of any lane are taken. A window is captured in the cycle in which its last beat is taken, and it keeps its lane as a tag. A window is dropped at load and counted in ``DROP_LANE`` when its tag is not the lane of the estimate that loads it, or when its lane has been disabled in any cycle from its capture to its load, even if the lane has been enabled again. A disable that has ended before the cycle of the last beat does not count, even when the window's earlier beats were taken during it. Such a window counts as captured after the disable, and it is counted and loaded when the collection is on its lane in that cycle. A window sent for the lane named meets the first reason only when ``snap_req_lane`` moves while the window is on its way, as stated below.
 
-``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane, also when you enable the lane again in the next write. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again a new collection starts at ``snap_req_lane`` if that lane is enabled, or at the next enabled lane after it. A collection therefore never counts a window captured before its lane was last disabled. The lane's estimate uses the same ``W``. The collection alone chooses the lanes, and every estimate takes the lane of the collection (section Estimates). A lane DSP should send windows only of the lane named. It then loses no window at load, whatever you write to ``LANE_ENABLE`` and when, except the windows of a lane that you disable that were captured before the disable. The block stays correct if the lane DSP sends other lanes.
+``snap_req_lane`` names the lane that the block collects. It starts at 0 after a core reset. The collection of a lane takes ``W`` from the ``WINDOWS`` register when it captures the lane's first good window. The block counts the good windows of that lane that it captures, and as soon as it has captured ``W`` of them it moves ``snap_req_lane`` to the next enabled lane in ``LANE_ENABLE``, counting upwards modulo 8. ``snap_req_lane`` is a registered output, and this move comes at the first rising edge after the edge that takes the last beat of the ``W``-th window. A lane DSP must therefore wait one registered cycle after each last beat before it reads the lane of its next window. A window whose first beat is taken at that first edge was sent for the lane named before the move, and it is dropped at load when the lane has changed, so the next window's first beat can be taken at the second edge after the last beat at the earliest. When its lane is disabled, a collection ends at once, whatever it has captured, and ``snap_req_lane`` moves to the next enabled lane, also when you enable the lane again in the next write. With ``LANE_ENABLE`` at 0, ``snap_req_lane`` holds its value, and when a lane is enabled again a new collection starts at ``snap_req_lane`` if that lane is enabled, or at the next enabled lane after it. A collection therefore never counts a window captured before its lane was last disabled. The lane's estimate uses the same ``W``. The collection alone chooses the lanes, and every estimate takes the lane of the collection (section Estimates). A lane DSP should send windows only of the lane named. It then loses no window at load, whatever you write to ``LANE_ENABLE`` and when, except in these cases:
+
+* The windows of a lane that you disable that were captured before the disable.
+* One window at each move of ``snap_req_lane`` by a disable or a window time-out, when the lane DSP has offered its first beat while ``snap_req_lane`` still named the old lane. The window keeps the old lane's tag, also when its first beat waits behind full capture banks and when the lane is enabled again before its last beat. It is dropped at load unless the collection is back on that lane by then.
+* Every window whose last beat is taken while ``LANE_ENABLE`` is 0. ``snap_ready`` stays high and ``snap_req_lane`` goes on naming a lane that is disabled, so these windows are taken and then dropped at load.
+
+The block stays correct if the lane DSP sends other lanes.
 
 Estimates
 ---------
@@ -189,7 +195,7 @@ The estimate parameters ``MAX_LAG``, ``SPAN``, ``GUARD``, ``PEAK_FLOOR``, ``KEEP
 
 The delay profile, the peak rule and the handoff decisions are defined bit-exactly in the Penstemon-RFE specification, section Datapath arithmetic. In outline, the profile is the circular cross-correlation of the error with the decision level over the lane's ``W`` windows, with the error of samples 0 to ``M-1`` zeroed, so that every lag from 0 to ``M`` sums exactly ``1024-M`` products. A candidate is a local maximum of the profile's magnitude at a lag from ``SPAN`` to ``M`` at or above the floor, and the report holds up to eight of them, largest first, each at least ``GUARD + 1`` lags from every larger one that was taken.
 
-A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Before its first window, an estimate is abandoned as soon as its lane is disabled while ``CONTROL.ENABLE`` is 1, and during a pause it moves with ``snap_req_lane``. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
+A lane that stops sending windows must not hold up the other lanes. The loader counts the core cycles in which it waits for the next window of the estimate's lane with ``CONTROL.ENABLE`` at 1, from the cycle in which the engine asks for the window until the window starts to load. The count holds while ``ENABLE`` is 0 and starts again from 0 for every window and after every abandonment. When it reaches ``256 x WINDOW_LIMIT``, compared with the register's current value in every cycle (a limit of 0 never expires), the estimate is abandoned: the windows it has accumulated are discarded, no report is made and ``WINDOW_TIMEOUTS`` counts it. If the collection is still on the abandoned lane, ``snap_req_lane`` moves to the next enabled lane after it, where a new collection starts and the next estimate with it. A collection that has moved on keeps its lane and its count. An estimate that waits for its first window is of the lane that ``snap_req_lane`` names, so a time-out then abandons that lane. Such an estimate is also abandoned as soon as its lane is disabled while ``CONTROL.ENABLE`` is 1. Before the engine asks for its first window, and during a pause, an estimate moves with ``snap_req_lane`` instead. Once it has loaded a window, an estimate whose lane is disabled in any cycle loads no further window. It is abandoned when the engine next asks for a window, whether or not one waits in the capture banks and even when the lane has been enabled again by then, so an estimate never reports from two collections. Both are abandoned without a count, and the windows of the lane captured before the disable are dropped at load (section Snapshot link). Neither abandonment moves ``snap_req_lane``, because the disable itself has already ended the lane's collection, so a collection of the lane that starts after the disable keeps its windows and its count. An estimate whose windows are all loaded finishes, and its report and handoff run as usual. A window of an abandoned lane that arrives later is dropped at load, unless the collection is on that lane again, when the next estimate takes it. The wait starts on an event inside the block, so the exact cycle of a time-out cannot be seen at the ports, only its effect on ``snap_req_lane``, the counters and the reports.
 
 Accumulation never waits for a handoff. A report that is not taken when it is offered is still published in the ``PEAK`` registers as usual, and ``HANDOFF_SKIPS`` counts it, also when it is held and handed off later. A report made while a handoff runs is skipped, and its lane is then owed a handoff. While any enabled lane is owed one, the owed lanes are served in turn. The lane in turn is the first owed lane after the lane of the last report taken, counting up from that lane and wrapping from 7 to 0, so that the last lane taken comes last, and after a core reset the count starts from lane 7, so lane 0 comes first. When the skipped report is that of the lane in turn and ``ENABLE`` is 1, the block keeps it and starts its handoff as soon as the running one ends, and until then the held report's lane stays in turn and every other report is skipped. A later report of the same lane replaces the held one, whether or not the lane is still enabled. A core reset drops a held report and clears every lane's claim. An idle controller, with ``ENABLE`` at 1, takes only the report of the lane in turn and skips every other report, whose lane becomes owed too. A handoff clears its lane's claim, and a lane has none while its bit in ``LANE_ENABLE`` is 0. An estimate abandoned after ``WINDOW_LIMIT`` makes no report and leaves the claim and the turn as they are, but when two estimates of one lane in a row are abandoned, the lane loses its claim, so that a lane DSP that has stopped sending one lane does not hold up the handoffs of the others. These rules hold for every report, also one whose copy of ``HANDOFF`` is 0, which is taken or held as any other but sends no command, and leaves the controller idle again in the next cycle, as at the end of a handoff.
 
@@ -377,7 +383,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``STATUS``
      - RO
      - 0
-     - 0 estimate running, set when an estimate loads its first window and cleared at its report unless the next estimate has already loaded its first window, and set after an abandoned estimate as stated below; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. After every abandoned estimate, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, bits 3:0 show the abandoned lane as running until the next estimate loads its first window. Abandoned estimates are not counted
+     - 0 estimate running; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. An estimate that loads its first window sets bit 0 and shows its lane in bits 3:1. An abandoned estimate does the same, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, so the abandoned lane shows as running until the next estimate loads its first window. A report counts in bits 31:16 and leaves bits 3:1 as they are. It clears bit 0 only when no other estimate has loaded its first window or been abandoned since the reporting estimate loaded its own. When two estimates overlap, bits 3:0 therefore show the later one, and the report of the earlier one only counts. Abandoned estimates are not counted
    * - 0x0011
      - ``DROP_LENGTH``
      - RO
@@ -498,7 +504,7 @@ Where requests meet
    * - a status word and a new command
      - no conflict: one command is outstanding at a time
    * - a write to ``LANE_ENABLE`` while a lane is collected or estimated
-     - A lane that stays enabled goes on. A disabled lane's collection ends at once, and every window of the lane captured up to the write is dropped at load. Its estimate is abandoned without a count, at once if it has loaded no window and otherwise when the engine next asks for a window, even when the lane has been enabled again by then, unless its last window has started to load, when it reports. A report or handoff of the lane already made runs as usual
+     - A lane that stays enabled goes on. A disabled lane's collection ends at once, and every window of the lane captured up to the write is dropped at load. Its estimate is abandoned without a count, at once if it waits for its first window, and after its first window when the engine next asks for a window, even when the lane has been enabled again by then, unless its last window has started to load, when it reports. A report or handoff of the lane already made runs as usual
    * - a write to ``LANE_ENABLE`` between the capture of a collection's last window and the load of its estimate's last window
      - the next estimate takes the lane that ``snap_req_lane`` names, the lane of the next collection as the write leaves it, and loads that collection's windows
    * - ``LANE_ENABLE`` written as 0, then with lanes enabled again
@@ -507,6 +513,10 @@ Where requests meet
      - order free: the estimate is abandoned, counted or not
    * - a lane disabled in the cycle in which its collection captures a window
      - the collection ends and the window is dropped at load
+   * - a lane enabled again in the cycle in which the last beat of its window is taken
+     - the enable comes first, so the window counts as captured after the disable (section Snapshot link). An enable one cycle later leaves the window captured while its lane was disabled, and it is dropped at load
+   * - a disable that reaches the loader in the cycle in which a window of the lane would start to load
+     - the disable comes first. The window does not start to load, it is dropped and counted in ``DROP_LANE``, and while ``ENABLE`` is 1 the estimate is abandoned without a count in the same cycle, also when the window would have been its first. A window that started to load one cycle earlier is loaded whole, and its estimate goes on as the row on a write to ``LANE_ENABLE`` says
    * - ``CONTROL.ENABLE`` cleared in the cycle in which the window time-out expires
      - order free: the estimate is abandoned and counted, or it waits for ``ENABLE``
    * - a peak report made at the clock edge at which a handoff ends

@@ -149,7 +149,7 @@ The engine runs one estimate at a time, one window after another.
 3. The cross-spectrum pass reads the 513 bin pairs from set B, one a cycle, and hands ``SI`` and ``SQ`` to the accumulator. The next window of the estimate loads into set A at the same time.
 4. After the estimate's last window, the normalizing pass writes set A from the accumulator, the five stages run again, and the profile, now in set B in lag order, streams to the peak picker from lag ``SPAN - 1`` to lag ``M + 1``. The first window of the next estimate loads into set A during that stream.
 
-The collection alone chooses lanes. The loader's lane is ``snap_req_lane`` until the estimate's first window starts to load, and it is then held to the estimate's last window or its abandonment, so there is no second lane search for the loader. Before the first window, an estimate whose lane is 0 in the loader's copy of ``cfg_lane_enable`` is abandoned without a count in each cycle in which it waits with ``cfg_enable`` at 1, and its wait count starts again, so with ``LANE_ENABLE`` at 0 no time-out is counted. From then on, the loader marks the estimate in every cycle in which its copy of ``cfg_lane_enable`` has the estimate's lane at 0, and it clears the mark when the estimate ends or is abandoned. A marked estimate loads no further window. It is abandoned without a count in the first cycle with ``cfg_enable`` at 1 in which the engine has asked for a window with ``load_start`` and no window has started to load, whatever the capture banks hold and whatever ``cfg_lane_enable`` holds by then. The abandonment comes before the head window is judged, so a window of the next collection goes to the next estimate and is not dropped. The loader also drops a window whose lane has been 0 in its copy of ``cfg_lane_enable`` in any cycle from the window's capture to its load. Without the mark, a lane disable that has ended before the request would leave the estimate on a lane that the collection has already left, and every window of the next collection would be dropped at load. The mark also stops the loads that remain, because the disable ends the lane's collection and a new collection of the lane can start at once, so the windows waiting in the banks and the new ones would end up in one report. An estimate abandoned after ``WINDOW_LIMIT`` moves ``snap_req_lane`` to the next enabled lane after the abandoned lane and restarts the collection only while the collection is still on that lane. An estimate abandoned because its lane is disabled leaves the collection alone. The disable has already ended that lane's collection, so a new collection of the lane keeps its count and the windows that it captured before the abandonment. The capture unit passes every abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``), which shows that lane as running in ``STATUS`` until the next first window loads, as the interface guide states.
+The collection alone chooses lanes. The loader's lane is ``snap_req_lane`` until the estimate's first window starts to load, and it is then held to the estimate's last window or its abandonment, so there is no second lane search for the loader. Before the first window, an estimate whose lane is 0 in the loader's copy of ``cfg_lane_enable`` is abandoned without a count in each cycle in which it waits with ``cfg_enable`` at 1, and its wait count starts again, so with ``LANE_ENABLE`` at 0 no time-out is counted. From then on, the loader marks the estimate in every cycle in which its copy of ``cfg_lane_enable`` has the estimate's lane at 0, and it clears the mark when the estimate ends or is abandoned. A marked estimate loads no further window. It is abandoned without a count in the first cycle with ``cfg_enable`` at 1 in which the engine has asked for a window with ``load_start`` and no window has started to load, whatever the capture banks hold and whatever ``cfg_lane_enable`` holds by then. The abandonment comes before the head window is judged, so a window of the next collection goes to the next estimate and is not dropped. The loader also drops a window whose lane has been 0 in its copy of ``cfg_lane_enable`` in any cycle from the window's capture to its load. The bank tags and the collection judge a window in the cycle after its last beat is taken, when its good flag reaches them, with the copy of ``cfg_lane_enable`` in that cycle. The copy then holds the register's value of the cycle of the last beat, which the interface guide calls the window's capture, so a disable that has ended by then leaves the window captured after it. A window whose lane is 0 in the copy in the cycle in which it would start to load does not start and is dropped. Without the mark, a lane disable that has ended before the request would leave the estimate on a lane that the collection has already left, and every window of the next collection would be dropped at load. The mark also stops the loads that remain, because the disable ends the lane's collection and a new collection of the lane can start at once, so the windows waiting in the banks and the new ones would end up in one report. An estimate abandoned after ``WINDOW_LIMIT`` moves ``snap_req_lane`` to the next enabled lane after the abandoned lane and restarts the collection only while the collection is still on that lane. An estimate abandoned because its lane is disabled leaves the collection alone. The disable has already ended that lane's collection, so a new collection of the lane keeps its count and the windows that it captured before the abandonment. The capture unit passes every abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``), which shows that lane as running in ``STATUS`` until the next first window loads, as the interface guide states.
 
 An estimate takes its parameters when it loads the first window tagged with its own lane, so windows dropped at load do not count. The loader marks that window as the estimate's first, and the engine starts a new accumulation on it even when it is still waiting for a window of an estimate that the loader has abandoned. The abandoned estimate's windows stay in the accumulator banks and are overwritten by the new first window, as every first window overwrites them.
 
