@@ -650,3 +650,8 @@ Release 1.4 makes the collection alone choose lanes: an estimate follows ``snap_
      - low
      - The guide now gives the edge, the first rising edge after the one that takes the last beat of the ``W``-th window, and the wait of one registered cycle. The next window's first beat can be taken at the second edge at the earliest, and one taken at the first edge is sent for the old lane and dropped.
      - not covered
+   * - L12
+     - Software that sees the count of ``STATUS`` rise and reads ``PEAK_INFO`` at once can get the previous report. The count rises when the estimate's profile ends (``prof_last`` in ``fft_engine``), and the ``PEAK`` registers change when the peak scan ends (``walk_end`` in ``peak_pick``), up to 56 core cycles later. The guide said only that a report counts in ``STATUS``.
+     - medium
+     - No RTL change, because the RTL is frozen. The guide now gives the delay, the spacing of two reads and the wait that avoids the old report. The figures come from Verilator runs of the RTL. Over the 12 bench runs the count led the report by 6 to 10 core cycles, with at most 4 candidates. A profile of seven reflections, each ringed by six smaller ones two lags apart, and a lone eighth gave 53 to 56 cycles at ``GUARD`` 7 with 50 to 63 candidates, and 56 is the bound of the scan. A ``STATUS`` read followed by a ``PEAK_INFO`` read, queued together or sent as the ``STATUS`` response was taken, sampled the two registers 45 core cycles apart with ``ring_clk`` swept over every phase against ``core_clk`` at 200 MHz and 1.0 GHz, and 44 or 46 cycles where the two edges coincided. Sent four ring cycles after the response, the read sampled 59 to 61 cycles after. The guide allows no other clock ratio. The old report was not seen in a run, because the bench reads the report 50 to 55 core cycles after its ``STATUS`` read, and its polls never sampled the count within the few cycles after its rise.
+     - not covered (the measurements were made with a probe outside the project, and no bench case has more than 4 candidates or reads at the fastest ring rate)

@@ -383,7 +383,7 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - ``STATUS``
      - RO
      - 0
-     - 0 estimate running; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. An estimate that loads its first window sets bit 0 and shows its lane in bits 3:1. An abandoned estimate does the same, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, so the abandoned lane shows as running until the next estimate loads its first window. A report counts in bits 31:16 and leaves bits 3:1 as they are. It clears bit 0 only when no other estimate has loaded its first window or been abandoned since the reporting estimate loaded its own. When two estimates overlap, bits 3:0 therefore show the later one, and the report of the earlier one only counts. Abandoned estimates are not counted
+     - 0 estimate running; 3:1 lane of the running or last estimate; 31:16 estimates completed, modulo 65,536. An estimate that loads its first window sets bit 0 and shows its lane in bits 3:1. An abandoned estimate does the same, whether it was abandoned after ``WINDOW_LIMIT`` or because its lane was disabled, and also when it had not loaded a window, so the abandoned lane shows as running until the next estimate loads its first window. An estimate counts in bits 31:16 when its profile ends, ahead of its report in the ``PEAK`` registers, and leaves bits 3:1 as they are. It clears bit 0 only when no other estimate has loaded its first window or been abandoned since the reporting estimate loaded its own. When two estimates overlap, bits 3:0 therefore show the later one, and the report of the earlier one only counts. Abandoned estimates are not counted
    * - 0x0011
      - ``DROP_LENGTH``
      - RO
@@ -446,6 +446,8 @@ Registers are 32 bits wide. Fields not listed read as 0 and ignore writes. A cor
      - word ``j`` of bank ``q`` (``q`` 0 to 2) at ``0x1000 + 256q + j``: 31:16 real, 15:0 imaginary
 
 The ``PEAK`` registers and ``PEAK_INFO`` change together at the end of each estimate's peak scan. A read in the same cycle returns either the old or the new report.
+
+The peak scan ends 6 to 56 core cycles after the count in ``STATUS`` rises, 6 cycles plus one for each candidate that the scan passes. It takes at most 14, 28, 42 or 56 cycles with ``GUARD`` at 0 or 1, 2 or 3, 4 or 5, or 6 or 7. A read that you send as soon as the response of a ``STATUS`` read arrives samples its register at least 44 core cycles after the ``STATUS`` read sampled the count. With ``GUARD`` at 6 or 7, a read of ``PEAK_INFO`` or ``PEAK0`` to ``PEAK7`` sent that early after ``STATUS`` shows a new count can therefore return the previous report. To avoid this, let the read reach the block at least four ``ring_clk`` cycles (20 ns) after the ``STATUS`` response leaves it, or read another register first.
 
 The twiddle banks hold no reset value and must be written before ``CONTROL.ENABLE`` is set. Bank ``q`` word ``j`` holds ``W^((q+1) j)``, with ``W = exp(-2 pi i / 1024)``, as ``round(32767 cos t)`` and ``round(-32767 sin t)`` for ``t = 2 pi (q+1) j / 1024``. A twiddle access while the engine runs waits for a cycle in which the engine does not read that bank, at most one transform stage. A transform that reads the word before the write sees the old value and one that reads it after sees the new value, so rewriting a word with its own value never changes a result.
 
