@@ -85,3 +85,4 @@ signoff-13-03,2026-12-25,5feded5,signoff,9.4,,10.2,,0,12608.8,87393,metal-13-06'
 capture-12,2026-12-25,a0c4d09,capture-timing,-42.3,-7373.8,10.1,,,,,release 1.2's final block in the new capture mode: scan_en into the ring node's SE pins through RVT buffers
 flow-14-01,2026-12-25,23f6f50,gds,15.9,0.0,10.0,,0,12607.9,87498,release 1.4's RTL (a48c8fd) from synthesis; capture mode +15.9 ps; swap keeps 682 scan enable buffers
 signoff-14-01,2026-12-25,23f6f50,signoff,15.9,,10.0,,0,,87498,SIGNOFF FAIL on clocks (slew 61.5 ps at TT; scan_en port skew 72.7 ps in capture) and crossings (an entry matching nothing; passes without it); mutants open (tool:)
+survivors-04,2026-12-25,de15c07,proofs,,,,,,,,capture gate survivor proved again on release 1.4's RTL in 34 s (was undecided at 596 s): the lane marks bank_stale and loader_lane_lost leave the helper register comparison; all six proofs pass in 290 s at 3 jobs and the three bad mutations fail

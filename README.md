@@ -51,8 +51,8 @@ Release 1.1's figures and the changes between the releases are in the release no
 
 Release 1.4, in progress (runs capture-12, flow-14-01 and signoff-14-01, runs/release-14.rst; RTL of commit `a48c8fd`, flow at the content of `23f6f50`):
 
-* Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L11, five settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); the capture mode in the flow and in sign-off, with the swap keeping the scan enable tree; the new layout, whose LEF abstract has release 1.1's hash `657b677b10c6`.
-* Open: the project checks passed 10 of 11 on the new block; `survivor-proofs` fails, because the proof of the capture gate survivor ends undecided at its 600 s limit on release 1.4's capture unit. Sign-off's `clocks` check (13 clock pins at 61.5 ps of slew at TT against 60, and the port register skew of `scan_en` in the `capture` mode, 72.7 ps at SS against 50, since every flip-flop is a port register of `scan_en` there); `mutants` with its `tool:` row; review items L2 to L4, L6, L7 and L11; the project checks and the rest of sign-off as runs/release-14.rst gives them.
+* Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L11, five settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); the capture mode in the flow and in sign-off, with the swap keeping the scan enable tree; the new layout, whose LEF abstract has release 1.1's hash `657b677b10c6`; the unit proof of the capture gate survivor, PROVED again in 34 to 40 s once the capture unit's lane marks may differ between its two copies (run survivors-04).
+* Open: the project checks passed 10 of 11 on the new block. The one that failed, `survivor-proofs`, passes since run survivors-04 with its bad mutations failing, but the project checks were not run again as a whole. Sign-off's `clocks` check (13 clock pins at 61.5 ps of slew at TT against 60, and the port register skew of `scan_en` in the `capture` mode, 72.7 ps at SS against 50, since every flip-flop is a port register of `scan_en` there); `mutants` with its `tool:` row; review items L2 to L4, L6, L7 and L11; the project checks and the rest of sign-off as runs/release-14.rst gives them.
 * Release 1.3's base and metal-only stages (`flow/base.mk`, `flow/metal_eco.mk`, `flow/metal_eco.tcl`, `scripts/eco_patch.py`, `scripts/base_hashes.py`, `scripts/gds_layers.py`) stay in the tree, outside the build and CI, and run at commit `8a7f64d`.
 
 Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
