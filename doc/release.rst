@@ -4,13 +4,15 @@ Penstemon-RFE releases
 Release 1.4
 -----------
 
-Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). ``make signoff`` builds it from commit ``23f6f50`` on, and its figures come from runs flow-14-01 and signoff-14-01 (``runs/release-14.rst``). It is in progress and not signed off: sign-off gives SIGNOFF FAIL on ``clocks`` (13 clock pins at 61.5 ps of slew at TT, and the port register skew of ``scan_en`` in the ``capture`` mode, where every flip-flop is its port register), both now listed in ``signoff/pending``, besides the ``mutants`` row.
+Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). ``make signoff`` builds it from commit ``78a1572`` on, and its figures come from runs flow-14-02 and signoff-14-02 (``runs/flow-14-02.rst``). Like releases 1.2 and 1.3 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``, and all eleven project checks pass.
 
 * ``STATUS`` after an abandoned estimate: bits 3:0 now show the abandoned lane as running until the next estimate loads its first window, for every kind of abandonment. The capture unit passes each abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``).
-* The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L11 of the review of the changed sections, all of them settled in those sections.
-* ``scan_en`` at speed: sign-off times it in a third mode, ``capture`` (200 ps after a ``core_clk`` edge, and into the ``ring_clk`` flip-flops within one core period), and the RVT swap keeps the scan enable tree, whose RVT buffers missed that budget by 42.3 ps on release 1.2's block (run capture-12).
+* The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L12 of the review of the changed sections, all of them settled in those sections.
+* ``scan_en`` at speed: sign-off times it in a third mode, ``capture``. There ``scan_en`` is bounded from its port as an input without a clock, by 800 ps less the mean clock arrival of the ``core_clk`` registers with each flop's clock latency and uncertainty, which is the check of 200 ps after a ``core_clk`` edge, and into the ``ring_clk`` flip-flops within one core period. The RVT swap keeps the scan enable tree, whose RVT buffers missed that budget by 42.3 ps on release 1.2's block (run capture-12). The mode makes no hold check on ``scan_en``.
 
 Seven new bench cases pass on release 1.4's RTL. Six of them (``abandon_timeout``, ``abandon_disable``, ``lane_added``, ``lanes_restored``, ``lane_pulse`` and ``single_pulse``) fail on release 1.3's RTL, with the failing line of each in the cases guide, and ``lane_blip`` was run only against a draft of the change in which a disable's abandonment moved the collection, where it fails. ``wincount``'s register check now keeps lane 0 enabled.
+
+The interface guide now states that the ``STATUS`` count rises when an estimate's profile ends, 6 to 56 core cycles before its report reaches the ``PEAK`` registers, so that with ``GUARD`` at 6 or 7 a read of ``PEAK_INFO`` sent as soon as a ``STATUS`` read returns can give the previous report. Wait 20 ns after the ``STATUS`` response, or read another register first (design review L12). The RTL is unchanged here.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +20,30 @@ Seven new bench cases pass on release 1.4's RTL. Six of them (``abandon_timeout`
 
    * - figure
      - release 1.3 (signoff-13-03)
-     - release 1.4 (signoff-14-01)
+     - release 1.4 (signoff-14-02)
    * - setup at SS, ``func``
      - +9.4 ps
      - +15.9 ps
-   * - setup at SS, ``capture`` (``scan_en`` at 200 ps)
+   * - setup at SS, ``capture``
      - not timed
-     - +15.9 ps
+     - +15.9 ps, ``scan_en`` +56.1 ps
    * - hold at FF, every mode
      - +10.2 ps
      - +10.0 ps
    * - clock pin slew at TT
      - 54.4 ps
-     - 61.5 ps, against 60
+     - 52.6 ps
+   * - port register skew at SS
+     - 30.7 ps
+     - 34.7 ps
    * - placed cells
      - 87,393
-     - 87,498
+     - 87,488
    * - LEF abstract
      - ``657b677b10c6``
      - ``657b677b10c6``
+
+A top that timed release 1.3's Liberty models must time the block again, since the block was laid out anew. The port arcs were not compared with release 1.3's.
 
 Release 1.3's base and metal-only stages (``flow/base.mk``, ``flow/metal_eco.mk``, ``flow/metal_eco.tcl``, ``scripts/eco_patch.py``, ``scripts/base_hashes.py`` and ``scripts/gds_layers.py``) stay in the tree, outside the build and CI. They run at commit ``8a7f64d``.
 

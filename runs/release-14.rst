@@ -134,3 +134,5 @@ Not run
 * ``make signoff`` as one command from an empty build: the flow, sign-off, views and checks were started one by one.
 * ``signoff run --release``.
 * A second build for byte-equal outputs.
+
+Run flow-14-02 built the block again from an empty folder with both ``clocks`` misses mended, and run signoff-14-02 gave SIGNOFF OPEN with the ``mutants`` row alone (``runs/flow-14-02.rst``).

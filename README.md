@@ -4,9 +4,9 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 <img src="doc/images/rfe_routed.png" width="240" alt="routed block: capture banks west, work sets A and B north and south, twiddle and accumulator banks east">
 
-The picture shows the routed block of run flow-14-01 (release 1.4, in progress): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
+The picture shows the routed block of run flow-14-02 (release 1.4): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
-**Release 1.4 is in progress and not signed off.** It mends `STATUS` after an abandoned estimate, makes the collection alone choose the lane of each estimate, so that a lane DSP that sends only the lane named keeps its windows whatever software writes to `LANE_ENABLE`, and times `scan_en` at speed on the final block in a sign-off mode of its own (`capture`). The RTL change adds registers, so `make signoff` now lays the block out again from synthesis (run flow-14-01, at the content of commit `23f6f50`). Run signoff-14-01 on that block gives SIGNOFF FAIL on `clocks` alone besides the `mutants` row: 13 clock pins in the capture unit reach 61.5 ps of slew at TT (at most 60), and in the `capture` mode every flip-flop is a port register of `scan_en`, so the port register skew reads 72.7 ps at SS (at most 50). Setup, hold and the 200 ps `scan_en` budget are met in all three modes (`slack` passes 60 of 60). The figures of the table below stay release 1.3's until release 1.4 is signed off (runs/release-14.rst).
+**Release 1.4 is built by `make signoff` from commit `78a1572` on, and like releases 1.2 and 1.3 it is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed, the same five survivors), whose pending reason starts with `tool:`; every other check passes, and the release bars (`signoff run --release`) give SIGNOFF FAIL on that item alone with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. Release 1.4 mends `STATUS` after an abandoned estimate, makes the collection alone choose the lane of each estimate, so that a lane DSP that sends only the lane named keeps its windows whatever software writes to `LANE_ENABLE`, and times `scan_en` at speed on the final block in a sign-off mode of its own (`capture`). The RTL change adds registers, so the block is laid out again from synthesis in its frozen die, with release 1.1's pins. The figures below come from run flow-14-02, `make gds layout-picture views` from an empty build at commit `78a1572`, and run signoff-14-02, `make signoff` at commit `887a9ba` on that build, whose layout inputs are the same (runs/flow-14-02.rst; the earlier runs flow-14-01 and signoff-14-01 in runs/release-14.rst). The release notes are in `doc/release.rst`.
 
 **Release 1.3 fixes design review item V22 in the metal layers of release 1.2's base, and like release 1.2 it is not signed off; `make signoff` at commit `8a7f64d` builds it.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`; every other check passes, and all twelve of the project's own checks pass, each with its bad case refused. Once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12-02, checked against `flow/base_hashes.txt`), patches it from 18 spare cells, a spare flop that clones the enable beside the handoff controller among them, with no cell added, removed, resized or moved, and signs the changed block off. The figures below come from runs metal-13-05, metal-13-06 (the same stage again, byte-equal) and signoff-13-03 at commit `5feded5` (runs/metal-13.rst); the release notes are in `doc/release.rst`.
 
@@ -21,38 +21,40 @@ Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of fun
 
 ## Targets and measured results
 
-Timing is sign-off's, on its own extraction, in both modes at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power, the macro leakage and the IR drop.
+Timing is sign-off's, on its own extraction, in its three modes (`func`, `shift` and `capture`) at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power, the macro leakage and the IR drop.
 
-| target | limit | measured in signoff-13-03 (release 1.3) |
+| target | limit | measured in signoff-14-02 (release 1.4) |
 |---|---|---|
-| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +9.4 ps in `func` (release 1.2: +23.0), +190.1 ps in `shift` (TT +206.6, FF +259.7 in `func`) |
-| hold | no negative slack at any corner | +10.2 ps at FF in `func` and in `shift` (SS +22.0, TT +14.5) |
-| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 30.7 ps at SS (at most 50) |
-| clock pin slew at TT | at most 60 ps | 54.4 ps |
-| macro clock ahead of P and R at FF (R12) | at least 45 ps | 52.4 ps at the closest bank after the tree |
-| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; worst bank path +239.9 ps at SS and +11.9 ps of hold at FF, macro input hold +33.0 ps at FF (`make bank-paths`) |
+| core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +15.9 ps in `func` and `capture` (release 1.3: +9.4), +151.8 ps in `shift` (TT +188.4, FF +247.5 in `func`) |
+| hold | no negative slack at any corner | +10.0 ps at FF in every mode (SS +17.6, TT +12.6) |
+| port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 34.7 ps at SS (at most 50) |
+| at-speed `scan_en` | 200 ps after a `core_clk` edge (integration guide, Scan) | met in the `capture` mode: +61.4 ps into the `core_clk` flip-flops and +56.1 ps into the `ring_clk` flip-flops at SS |
+| clock pin slew at TT | at most 60 ps | 52.6 ps |
+| macro clock ahead of P and R at FF (R12) | at least 45 ps | 50.7 ps at the closest bank after the tree (flow report of flow-14-02) |
+| bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; worst bank path +197.2 ps at SS and +10.5 ps of hold at FF, macro input hold +24.4 ps at FF (`make bank-paths`) |
 | window rate at W = 4 | at most 2,700 cycles a window | 2,468, also with the slowest status delay the interface guide allows |
-| placed cells | about 50,000 | 87,393 in sign-off, of which 86,511 logic cells and 882 spares and ties (83,020 at synthesis), against the corrected plan of about 84,000; the requirements' estimate is not met, because three complex multipliers and the full-size crossbars, candidate list and scan need that many cells (specification, section Sizes and margins) |
-| SLVT share | at most 28% of cells | 1.6% (`make check-layout`, spares apart) |
-| leakage | SLVT limited for 64 instances | 2.233 mW at TT in sign-off (workload); 2.487 mW at SS, 0.296 mW of it in the standard cells (`make leakage`) |
-| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen at RTL freeze; 49.67% at the floorplan (`make check-floorplan`), 55.5% final (55.2% without spares) |
-| spare cells | about 1% of the logic cells, every cell near a cluster (specification) | 801 free spares (0.93%) and 18 in use, largest distance 21.27 um, at most 25; the spare flop in use on a leaf of its register's own clock root (`make check-spares`) |
+| placed cells | about 50,000 | 87,488 in sign-off, of which 86,606 logic cells and 882 spares and ties (82,948 at synthesis), against the corrected plan of about 84,000; the requirements' estimate is not met, because three complex multipliers and the full-size crossbars, candidate list and scan need that many cells (specification, section Sizes and margins) |
+| SLVT share | at most 28% of cells | 1.5% (`make check-layout`, spares apart) |
+| leakage | SLVT limited for 64 instances | 2.234 mW at TT in sign-off (workload); `make leakage` at SS was not run on release 1.4 |
+| outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen at RTL freeze; 49.66% at the floorplan, 55.5% final |
+| spare cells | about 1% of the logic cells, every cell near a cluster (specification) | 819 free spares (0.95%), none in use, largest distance 20.27 um, at most 25 (`make check-spares`) |
 | reserved M7 tracks | every third track free | 868 of 868 reserved tracks free in the routed DEF and the LEF abstract |
 | static IR drop | 3% per rail | 0.64% (4.5 mV) on VDD, fed over the 16 M7 straps of each rail |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (28,988 markers in rules that stock blocks break too), LVS clean with the spares, 0 router violations |
-| scan | 16 chains flush | 16 of 16 on the final netlist (`make scan-flush`), the enable's clone in chain 1 and the free spare flops outside the chains |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged violations (28,645 markers in rules that stock blocks break too), LVS clean with the spares, 0 router violations |
+| scan | 16 chains flush | 16 of 16 on the final netlist (`make scan-flush`), the free spare flops outside the chains |
 | reset | no control output unknown after reset (R1) | none on the final netlist |
 | Liberty models | agree with the flat block | within 0.01 ps at every port in setup (latest model) and hold (earliest model) at SS, TT and FF (0.00 ps on 984 arcs at each corner) |
-| power | reported | 71.8 mW at TT in the bench workload, of which 58.7 mW is the macros' assumed power (estimate) |
+| power | reported | 71.7 mW at TT in the bench workload, of which 58.7 mW is the macros' assumed power (estimate) |
 
 Release 1.1's figures and the changes between the releases are in the release notes.
 
 ## What is closed and what is open
 
-Release 1.4, in progress (runs capture-12, flow-14-01 and signoff-14-01, runs/release-14.rst; RTL of commit `a48c8fd`, flow at the content of `23f6f50`):
+Release 1.4 (runs capture-12, flow-14-01, signoff-14-01, survivors-04, flow-14-02 and signoff-14-02, runs/release-14.rst and runs/flow-14-02.rst; figures from commits `78a1572` and `887a9ba`):
 
-* Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L11, all settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); the capture mode in the flow and in sign-off, with the swap keeping the scan enable tree; the new layout, whose LEF abstract has release 1.1's hash `657b677b10c6`.
-* Open: the project checks passed 10 of 11 on the new block; `survivor-proofs` fails, because the proof of the capture gate survivor ends undecided at its 600 s limit on release 1.4's capture unit. Sign-off's `clocks` check (13 clock pins at 61.5 ps of slew at TT against 60, and the port register skew of `scan_en` in the `capture` mode, 72.7 ps at SS against 50, since every flip-flop is a port register of `scan_en` there); `mutants` with its `tool:` row; no bench case for review items L2, L3, L6, L7 and L11; the project checks and the rest of sign-off as runs/release-14.rst gives them.
+* Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L12, settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); `scan_en` timed at speed in the `capture` mode in sign-off, bounded from its port without a clock so that its flip-flops are no port registers, with the swap keeping the scan enable tree; the ECO's port clock delay buffers drive at most eight registers; the layout from an empty build, whose LEF abstract has release 1.1's hash `657b677b10c6`; the unit proof of the capture gate survivor, decided again (run survivors-04); sign-off (SIGNOFF OPEN with the `mutants` row alone) and all eleven project checks.
+* Open: `mutants` with its `tool:` row, as in releases 1.2 and 1.3. Design review L12: the `STATUS` count rises 6 to 56 core cycles before the `PEAK` registers change, so with `GUARD` at 6 or 7 a read of `PEAK_INFO` sent as soon as a `STATUS` read returns can give the previous report; the interface guide states it with a 20 ns wait, the RTL is not changed, and no stale read was seen in a run. No bench case covers review items L2, L3, L6, L7, L11 and L12. The capture mode has no hold check on `scan_en` (+80.3 ps as a clocked input on flow-14-01's block), and the hand-off views carry no `capture` constraints.
+* Not run for release 1.4: a second build from empty for byte-equal final outputs (the stages up to the RVT swap repeated flow-14-01's byte for byte), `make leakage`, and the Liberty port arcs against release 1.3's models.
 * Release 1.3's base and metal-only stages (`flow/base.mk`, `flow/metal_eco.mk`, `flow/metal_eco.tcl`, `scripts/eco_patch.py`, `scripts/base_hashes.py`, `scripts/gds_layers.py`) stay in the tree, outside the build and CI, and run at commit `8a7f64d`.
 
 Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
