@@ -43,7 +43,7 @@ The interface guide now states that the ``STATUS`` count rises when an estimate'
      - ``657b677b10c6``
      - ``657b677b10c6``
 
-A top that timed release 1.3's Liberty models must time the block again, since the block was laid out anew. The port arcs were not compared with release 1.3's.
+A top that timed release 1.3's Liberty models must time the block again, since the block was laid out anew: 1,513 of 1,761 port arcs moved by more than 5 ps at SS (``runs/flow-14-02.rst``).
 
 Release 1.3's base and metal-only stages (``flow/base.mk``, ``flow/metal_eco.mk``, ``flow/metal_eco.tcl``, ``scripts/eco_patch.py``, ``scripts/base_hashes.py`` and ``scripts/gds_layers.py``) stay in the tree, outside the build and CI. They run at commit ``8a7f64d``.
 

@@ -89,8 +89,48 @@ Project checks
 
 ``scripts/project_checks.sh`` after sign-off passed all eleven checks, each with its bad case refused (``checks: 11 passed, 0 open, 0 failed``). The survivor proofs gave the capture gate PROVED in 31 s with 1,550 register bits compared (run survivors-04 gives the cause), the engine gate in 248 s, and every bad mutation FAILED. ``make check-spares`` found no spare in use, 819 free spares over 86,606 logic cells (0.95%), and every logic cell within 20.27 um of a cluster. The Liberty models agree with the flat block to 0.00 ps on 984 port arcs at each corner, the LEF abstract's hash is ``657b677b10c6`` (release 1.1's), and the bank path table came out as flow-14-01's but for the database hash in its header.
 
+``make leakage`` on the final block gave 2.491 mW at SS (100 C), 0.300 mW of it in the standard cells (release 1.3: 2.487 and 0.296 mW), and 2.223 mW at TT.
+
+Liberty port arcs against release 1.3
+-------------------------------------
+
+``scripts/liberty_compare.py`` compared the latest models with release 1.3's (the views of signoff-13-03's block). 1,513 of 1,761 arcs moved by more than 5 ps at SS, 1,383 at TT and 1,338 at FF, and 1,498 of the earliest model's at SS. The median change by port group at SS, from ``--summary``, for the groups that moved most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - median
+     - range
+   * - ``snap_req_lane``
+     - clock to output
+     - +95.9 ps
+     - +85.2 to +121.8 ps
+   * - ``scan_in``
+     - hold
+     - +89.4 ps
+     - +5.2 to +114.1 ps
+   * - ``ring_out_ready``
+     - setup
+     - -85.0 ps
+     - -115.2 to -54.8 ps
+   * - ``ring_in_ready``
+     - clock to output
+     - +62.6 ps
+     - +42.1 to +73.5 ps
+   * - ``snap_last``
+     - hold
+     - +52.2 ps
+     - +51.9 to +52.6 ps
+   * - ``core_clk``
+     - clock to output
+     - +22.5 ps
+     - +19.5 to +30.4 ps
+
+The block was synthesized, placed and routed anew, so most arcs moved. The causes of the single groups were not traced. A top that timed release 1.3's models must time the block again with release 1.4's.
+
 Not run
 -------
 
 * A second build from empty for byte-equal final outputs. The stages up to the RVT swap repeated flow-14-01's byte for byte.
-* The Liberty port arcs against release 1.3's models.

@@ -35,7 +35,7 @@ Timing is sign-off's, on its own extraction, in its three modes (`func`, `shift`
 | window rate at W = 4 | at most 2,700 cycles a window | 2,468, also with the slowest status delay the interface guide allows |
 | placed cells | about 50,000 | 87,488 in sign-off, of which 86,606 logic cells and 882 spares and ties (82,948 at synthesis), against the corrected plan of about 84,000; the requirements' estimate is not met, because three complex multipliers and the full-size crossbars, candidate list and scan need that many cells (specification, section Sizes and margins) |
 | SLVT share | at most 28% of cells | 1.5% (`make check-layout`, spares apart) |
-| leakage | SLVT limited for 64 instances | 2.234 mW at TT in sign-off (workload); `make leakage` at SS was not run on release 1.4 |
+| leakage | SLVT limited for 64 instances | 2.234 mW at TT in sign-off (workload); 2.491 mW at SS, 0.300 mW of it in the standard cells (`make leakage` on flow-14-02's block) |
 | outline | 3:2, long edge west, 50% at the floorplan | die 166.536 x 249.750 um (ratio 1.4997), frozen at RTL freeze; 49.66% at the floorplan, 55.5% final |
 | spare cells | about 1% of the logic cells, every cell near a cluster (specification) | 819 free spares (0.95%), none in use, largest distance 20.27 um, at most 25 (`make check-spares`) |
 | reserved M7 tracks | every third track free | 868 of 868 reserved tracks free in the routed DEF and the LEF abstract |
@@ -54,7 +54,7 @@ Release 1.4 (runs capture-12, flow-14-01, signoff-14-01, survivors-04, flow-14-0
 
 * Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L12, settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); `scan_en` timed at speed in the `capture` mode in sign-off, bounded from its port without a clock so that its flip-flops are no port registers, with the swap keeping the scan enable tree; the ECO's port clock delay buffers drive at most eight registers; the layout from an empty build, whose LEF abstract has release 1.1's hash `657b677b10c6`; the unit proof of the capture gate survivor, decided again (run survivors-04); sign-off (SIGNOFF OPEN with the `mutants` row alone) and all eleven project checks.
 * Open: `mutants` with its `tool:` row, as in releases 1.2 and 1.3. Design review L12: the `STATUS` count rises 6 to 56 core cycles before the `PEAK` registers change, so with `GUARD` at 6 or 7 a read of `PEAK_INFO` sent as soon as a `STATUS` read returns can give the previous report; the interface guide states it with a 20 ns wait, the RTL is not changed, and no stale read was seen in a run. No bench case covers review items L2, L3, L6, L7, L11 and L12. The capture mode has no hold check on `scan_en` (+80.3 ps as a clocked input on flow-14-01's block), and the hand-off views carry no `capture` constraints.
-* Not run for release 1.4: a second build from empty for byte-equal final outputs (the stages up to the RVT swap repeated flow-14-01's byte for byte), `make leakage`, and the Liberty port arcs against release 1.3's models.
+* Not run for release 1.4: a second build from empty for byte-equal final outputs (the stages up to the RVT swap repeated flow-14-01's byte for byte). The Liberty port arcs moved by more than 5 ps on 1,513 of 1,761 arcs at SS against release 1.3's models, and the causes of the single port groups were not traced (runs/flow-14-02.rst).
 * Release 1.3's base and metal-only stages (`flow/base.mk`, `flow/metal_eco.mk`, `flow/metal_eco.tcl`, `scripts/eco_patch.py`, `scripts/base_hashes.py`, `scripts/gds_layers.py`) stay in the tree, outside the build and CI, and run at commit `8a7f64d`.
 
 Release 1.3 (runs base-12 to metal-13-06, cm-13, mutants-13b and signoff-13-01 to signoff-13-03, runs/metal-13.rst; figures from commit `5feded5`):
