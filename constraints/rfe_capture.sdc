@@ -63,14 +63,13 @@ set_output_delay {*}$ring -min 0 $ring_out
 # register of core_clk, so scan_en is bounded from its port as an input without a clock: the period
 # less the 200 ps and the latest mean arrival of the session's corners. The bound counts the clock
 # latency and uncertainty at each flip-flop, so it is the clocked check with the port's edge at the mean.
+# The ring_clk flops take the same bound, which is tighter than the 1 ns that the integration guide
+# leaves between a change and a ring_clk edge.
 set core_mean 0.0
 foreach corner [sta::scenes] {
     set core_mean [expr {max($core_mean, [mean_clock_arrival core_clk $corner])}]
 }
 set_max_delay [expr {1000 - 200 - $core_mean}] -from [get_ports scan_en]
-# scan_en reaches the ring_clk flops as a crossing: the same bound without the ring clock's latency,
-# so that it arrives within one core period of the core_clk edge.
-set_max_delay [expr {1000 - 200 - $core_mean}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 # scan_en changes no earlier than a core_clk edge at the registers' mean arrival, and its buffer tree
 # is slower than the spread of the clock tree: timed as a clocked input with no delay, its hold slack
 # at FF was +80.3 ps (run signoff-14-01). As a port without a clock it keeps no hold check.

@@ -243,7 +243,7 @@ The block has full scan over 16 chains, one for each pair of ports ``scan_in[i]`
      - ``ring_clk``
      - 324
 
-``scan_mode`` is static and is changed only with both clocks stopped. ``scan_en`` selects the scan input of every flip-flop and opens every clock gate through its test enable. Change it at most 200 ps after a ``core_clk`` edge, and give no ``ring_clk`` edge within 1 ns of a change. Sign-off times it so in the mode ``capture`` (``constraints/rfe_capture.sdc``), with the functional clocks, ``scan_mode`` and both resets high and ``scan_en`` switching. There ``scan_en`` is an input without a clock, bounded from its port by a maximum delay of 800 ps less the mean clock arrival of the ``core_clk`` registers. The bound counts the clock latency and the 30 ps setup uncertainty at each flip-flop, so it is the check of a 200 ps input delay taken from that mean arrival. Into the ``ring_clk`` flip-flops the same bound holds without their clock latency. The mode makes no hold check on ``scan_en``, so never change it before the ``core_clk`` edge. The hand-off constraints cover the modes ``func`` and ``shift`` only, and the at-speed figure holds at the block's ports. Run a test in this order:
+``scan_mode`` is static and is changed only with both clocks stopped. ``scan_en`` selects the scan input of every flip-flop and opens every clock gate through its test enable. Change it at most 200 ps after a ``core_clk`` edge, and give no ``ring_clk`` edge within 1 ns of a change. Sign-off times it so in the mode ``capture`` (``constraints/rfe_capture.sdc``), with the functional clocks, ``scan_mode`` and both resets high and ``scan_en`` switching. There ``scan_en`` is an input without a clock, bounded from its port by a maximum delay of 800 ps less the mean clock arrival of the ``core_clk`` registers. The bound counts the clock latency and the 30 ps setup uncertainty at each flip-flop, so it is the check of a 200 ps input delay taken from that mean arrival. The ``ring_clk`` flip-flops take the same bound, which is tighter than the 1 ns before a ``ring_clk`` edge. The mode makes no hold check on ``scan_en``, so never change it before the ``core_clk`` edge. The hand-off constraints cover the modes ``func`` and ``shift`` only, and the at-speed figure holds at the block's ports. Run a test in this order:
 
 1. Stop both clocks, with ``core_rst_n`` and ``ring_rst_n`` high.
 2. Raise ``scan_mode``. From now on the reset pins act on the logic directly, so hold them high.

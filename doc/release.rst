@@ -8,7 +8,7 @@ Release 1.4 mends three faults and lays the block out again from synthesis in it
 
 * ``STATUS`` after an abandoned estimate: bits 3:0 now show the abandoned lane as running until the next estimate loads its first window, for every kind of abandonment. The capture unit passes each abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``).
 * The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L12 of the review of the changed sections, all of them settled in those sections.
-* ``scan_en`` at speed: sign-off times it in a third mode, ``capture``. There ``scan_en`` is bounded from its port as an input without a clock, by 800 ps less the mean clock arrival of the ``core_clk`` registers with each flop's clock latency and uncertainty, which is the check of 200 ps after a ``core_clk`` edge, and into the ``ring_clk`` flip-flops within one core period. The RVT swap keeps the scan enable tree, whose RVT buffers missed that budget by 42.3 ps on release 1.2's block (run capture-12). The mode makes no hold check on ``scan_en``.
+* ``scan_en`` at speed: sign-off times it in a third mode, ``capture``. There ``scan_en`` is bounded from its port as an input without a clock, by 800 ps less the mean clock arrival of the ``core_clk`` registers with each flop's clock latency and uncertainty, which is the check of 200 ps after a ``core_clk`` edge, and the ``ring_clk`` flip-flops take the same bound. The RVT swap keeps the scan enable tree, whose RVT buffers missed that budget by 42.3 ps on release 1.2's block (run capture-12). The mode makes no hold check on ``scan_en``.
 
 Seven new bench cases pass on release 1.4's RTL. Six of them (``abandon_timeout``, ``abandon_disable``, ``lane_added``, ``lanes_restored``, ``lane_pulse`` and ``single_pulse``) fail on release 1.3's RTL, with the failing line of each in the cases guide, and ``lane_blip`` was run only against a draft of the change in which a disable's abandonment moved the collection, where it fails. ``wincount``'s register check now keeps lane 0 enabled.
 

@@ -8,7 +8,7 @@ Causes and fixes
 
 Clock pin slew. The 13 pins at 61.5 ps of slew at TT were the snapshot port registers ``u_capture.in_data[*]`` of one leaf. The ECO clocks port registers that the tree clocks more than 35 ps ahead of the mean later, behind a BUFx2, and it had put all 13 behind one BUFx2. The ECO now splits a leaf's early registers into groups of at most eight, from left to right, each behind its own BUFx2. On flow-14-02 the leaf's registers sit behind two buffers (7 and 6), and the worst clock pin slew at TT is 52.6 ps, at ``u_capture.read_word[0][12]``.
 
-Port register skew in the capture mode. As a clocked input, ``scan_en`` made every flip-flop a port register of ``core_clk``, so the check judged the whole tree's spread (72.7 ps at SS). The capture mode now bounds ``scan_en`` from its port as an input without a clock. The bound is 800 ps less the latest mean clock arrival of ``core_clk`` among the session's corners, and OpenSTA counts the clock latency and the 30 ps setup uncertainty at each flip-flop, so each flop gets the clocked check with the port's edge at the mean arrival. The ``ring_clk`` flops keep the crossing form, the same bound without their clock latency. The mode makes no hold check on ``scan_en``; timed as a clocked input with no delay on flow-14-01's block it had +80.3 ps of hold at FF (run signoff-14-01). ``signoff run --only clocks,slack,sdc,constrained,exceptions,crossings,electrical`` with the recast constraints on flow-14-01's block passed all but the 13 slew pins, and the capture mode's port registers fell to the 364 of the functional mode.
+Port register skew in the capture mode. As a clocked input, ``scan_en`` made every flip-flop a port register of ``core_clk``, so the check judged the whole tree's spread (72.7 ps at SS). The capture mode now bounds ``scan_en`` from its port as an input without a clock. The bound is 800 ps less the latest mean clock arrival of ``core_clk`` among the session's corners, and OpenSTA counts the clock latency and the 30 ps setup uncertainty at each flip-flop, so each flop gets the clocked check with the port's edge at the mean arrival. The ``ring_clk`` flops take the same bound, which is tighter than the 1 ns that the integration guide leaves between a change of ``scan_en`` and a ``ring_clk`` edge. A first draft gave them a bound of their own without their clock latency, the crossing form of the earlier clocked constraint. On a placed database, before the chains are stitched, that exception matched no path, and the early sign-off run of the continuous integration failed ``exceptions`` on it (commit ``60ca02a``), so it was taken out. The mode makes no hold check on ``scan_en``; timed as a clocked input with no delay on flow-14-01's block it had +80.3 ps of hold at FF (run signoff-14-01). ``signoff run --only clocks,slack,sdc,constrained,exceptions,crossings,electrical`` with the recast constraints on flow-14-01's block passed all but the 13 slew pins, and the capture mode's port registers fell to the 364 of the functional mode.
 
 The layout stages now read only the functional and shift constraints, and the capture mode is timed on the final block, so that a change to it reruns the final stage alone.
 
