@@ -4,7 +4,7 @@ Penstemon-RFE releases
 Release 1.4
 -----------
 
-Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). ``make signoff`` builds it from commit ``78a1572`` on, and its figures come from runs flow-14-02 and signoff-14-02 (``runs/flow-14-02.rst``). Like releases 1.2 and 1.3 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``, and all eleven project checks pass.
+Release 1.4 mends three faults and lays the block out again from synthesis in its frozen die, with the pins of release 1.1 (the LEF abstract's hash is ``657b677b10c6`` again). ``make signoff`` builds it from commit ``78a1572`` on, and its figures come from runs flow-14-02 and signoff-14-03 (``runs/flow-14-02.rst``). Like releases 1.2 and 1.3 it is not signed off: sign-off gives SIGNOFF OPEN with one open item, ``mutants``, whose pending reason starts with ``tool:``, and all eleven project checks pass.
 
 * ``STATUS`` after an abandoned estimate: bits 3:0 now show the abandoned lane as running until the next estimate loads its first window, for every kind of abandonment. The capture unit passes each abandonment and its lane to the engine (``abandon_valid``, ``abandon_lane``).
 * The lane of an estimate: the collection alone chooses lanes. An estimate follows ``snap_req_lane`` until it loads its first window and keeps its lane from then on, only a time-out moves the collection, an estimate whose lane is disabled after its first window loads nothing more and is abandoned at its next request, and a window whose lane was disabled after its capture is dropped. A lane DSP that sends only the lane named no longer has its windows dropped after a write to ``LANE_ENABLE``. The interface guide's sections Snapshot link, Estimates and Registers and the specification's section Estimate sequence give the rules, and the design review's section on the estimate's lane gives the findings L1 to L12 of the review of the changed sections, all of them settled in those sections.
@@ -20,13 +20,13 @@ The interface guide now states that the ``STATUS`` count rises when an estimate'
 
    * - figure
      - release 1.3 (signoff-13-03)
-     - release 1.4 (signoff-14-02)
+     - release 1.4 (signoff-14-03)
    * - setup at SS, ``func``
      - +9.4 ps
      - +15.9 ps
    * - setup at SS, ``capture``
      - not timed
-     - +15.9 ps, ``scan_en`` +56.1 ps
+     - +15.9 ps, ``scan_en`` +131.4 ps
    * - hold at FF, every mode
      - +10.2 ps
      - +10.0 ps

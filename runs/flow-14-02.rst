@@ -1,5 +1,5 @@
-Runs flow-14-02 and signoff-14-02: release 1.4 from an empty build
-===================================================================
+Runs flow-14-02, signoff-14-02 and signoff-14-03: release 1.4 from an empty build
+==================================================================================
 
 Run signoff-14-01 failed ``clocks`` on flow-14-01's block twice (runs/release-14.rst). Both causes were mended in the ECO and in the capture mode's constraints at commit ``78a1572``, and the block was built again from an empty folder.
 
@@ -42,7 +42,7 @@ Run signoff-14-02
 
 The five survivors are those of release 1.3's draw (6, 8 and 24 hold a clock gate open, 10 and 11 reload bank B2's read registers), under the ``tool:`` row of ``signoff/pending``. ``record`` wrote the figures to ``runs/signoff.csv``.
 
-In the capture mode the worst ``scan_en`` path at SS has +56.1 ps, into the ring node's ``u_ring.fifo_data[1][38]``, and +61.4 ps into a ``core_clk`` flip-flop.
+In the capture mode the worst ``scan_en`` path at SS had +56.1 ps, into the ring node's ``u_ring.fifo_data[1][38]``, under the crossing bound of the ``ring_clk`` flops that commit ``0dae46f`` took out (see below).
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +75,23 @@ In the capture mode the worst ``scan_en`` path at SS has +56.1 ps, into the ring
      - 71.7 mW
      - 71.7 mW
 
+Run signoff-14-03
+-----------------
+
+The continuous integration of commit ``60ca02a`` failed its early sign-off run on a placed database: the capture mode's separate bound for the ``ring_clk`` flops matched no path there, since the chains and their scan enables are joined after global placement. Commit ``0dae46f`` takes that bound out, so the ``ring_clk`` flops take the general one. ``signoff run --early`` on flow-14-02's ``3_1_global.odb`` then passed ``exceptions``.
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``0dae46f`` on the same build reran the final stage alone, whose inputs include the capture constraints. Its database, DEF and netlist came out byte-equal with flow-14-02's, so the views were kept, and the GDS was written again. Sign-off gave the figures of signoff-14-02 but for the capture mode's ``scan_en`` paths:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rfe (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst ``scan_en`` path at SS has +131.4 ps, into ``u_ring.request_data[25]``, and the worst into a ``core_clk`` flip-flop +233.8 ps, into ``u_capture.in_data[76]``. The five mutant survivors are the same. ``record`` wrote the figures to ``runs/signoff.csv``.
+
 Release bars
 ------------
 
-``signoff run --release`` on the same block and commit, with its own output folder and six cores beside the run above, gave the standing of releases 1.2 and 1.3 under those bars, which admit nothing open:
+``signoff run --release`` on the same block at ``0dae46f``, with its own output folder and six cores beside the run above, gave the standing of releases 1.2 and 1.3 under those bars, which admit nothing open. The same run at ``887a9ba`` gave the same line.
 
 .. code-block:: text
 
@@ -87,7 +100,7 @@ Release bars
 Project checks
 --------------
 
-``scripts/project_checks.sh`` after sign-off passed all eleven checks, each with its bad case refused (``checks: 11 passed, 0 open, 0 failed``). The survivor proofs gave the capture gate PROVED in 31 s with 1,550 register bits compared (run survivors-04 gives the cause), the engine gate in 248 s, and every bad mutation FAILED. ``make check-spares`` found no spare in use, 819 free spares over 86,606 logic cells (0.95%), and every logic cell within 20.27 um of a cluster. The Liberty models agree with the flat block to 0.00 ps on 984 port arcs at each corner, the LEF abstract's hash is ``657b677b10c6`` (release 1.1's), and the bank path table came out as flow-14-01's but for the database hash in its header.
+``scripts/project_checks.sh`` after sign-off passed all eleven checks, each with its bad case refused (``checks: 11 passed, 0 open, 0 failed``), in signoff-14-02 and again in signoff-14-03, whose ``make signoff`` exited 0. The survivor proofs gave the capture gate PROVED in 31 s with 1,550 register bits compared (run survivors-04 gives the cause), the engine gate in 248 s, and every bad mutation FAILED. ``make check-spares`` found no spare in use, 819 free spares over 86,606 logic cells (0.95%), and every logic cell within 20.27 um of a cluster. The Liberty models agree with the flat block to 0.00 ps on 984 port arcs at each corner, the LEF abstract's hash is ``657b677b10c6`` (release 1.1's), and the bank path table came out as flow-14-01's but for the database hash in its header.
 
 ``make leakage`` on the final block gave 2.491 mW at SS (100 C), 0.300 mW of it in the standard cells (release 1.3: 2.487 and 0.296 mW), and 2.223 mW at TT.
 

@@ -135,4 +135,4 @@ Not run
 * ``signoff run --release``.
 * A second build for byte-equal outputs.
 
-Run flow-14-02 built the block again from an empty folder with both ``clocks`` misses mended, and run signoff-14-02 gave SIGNOFF OPEN with the ``mutants`` row alone (``runs/flow-14-02.rst``).
+Run flow-14-02 built the block again from an empty folder with both ``clocks`` misses mended, and runs signoff-14-02 and signoff-14-03 gave SIGNOFF OPEN with the ``mutants`` row alone (``runs/flow-14-02.rst``).

@@ -88,3 +88,4 @@ signoff-14-01,2026-12-25,23f6f50,signoff,15.9,,10.0,,0,,87498,SIGNOFF FAIL on cl
 survivors-04,2026-12-25,de15c07,proofs,,,,,,,,capture gate survivor proved again on release 1.4's RTL in 34 s (was undecided at 596 s): the lane marks bank_stale and loader_lane_lost leave the helper register comparison; all six proofs pass in 290 s at 3 jobs and the three bad mutations fail
 flow-14-02,2026-12-25,78a1572,gds,15.9,0.0,10.0,,0,12619.2,87488,from an empty build; port clock delay buffers of at most eight registers; databases to the RVT swap byte-equal with flow-14-01
 signoff-14-02,2026-12-25,887a9ba,signoff,15.9,,10.0,,0,12619.2,87488,make signoff on flow-14-02's block: SIGNOFF OPEN with mutants alone (tool:); clock pin slew 52.6 ps at TT; capture port register skew 34.7 ps; project checks 11 of 11; release bars FAIL on mutants alone
+signoff-14-03,2026-12-25,0dae46f,signoff,15.9,,10.0,,0,12619.2,87488,make signoff after the capture mode's ring_clk crossing bound was taken out (it matched no path before stitching): final stage byte-equal; SIGNOFF OPEN with mutants alone (tool:); scan_en +131.4 ps at SS; release bars FAIL on mutants alone

@@ -8,8 +8,8 @@ rfe,bench_window_cycles,2468
 rfe,cell_area_um2,12619.2
 rfe,core_area_um2,40697.9
 rfe,die_area_um2,41592.4
-rfe,excepted_endpoints,28868
-rfe,exceptions,30
+rfe,excepted_endpoints,28544
+rfe,exceptions,29
 rfe,hold_slack_ns,0.01003
 rfe,max_delays_ns,6.46308
 rfe,period_ns,1

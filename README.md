@@ -6,7 +6,7 @@ Penstemon-RFE is the reflection estimator of a PAM4 receiver DSP. It collects 1,
 
 The picture shows the routed block of run flow-14-02 (release 1.4): cell density per 2 um bin, with the 17 banks named (`scripts/small_picture.py`, which `make layout-picture` runs).
 
-**Release 1.4 is built by `make signoff` from commit `78a1572` on, and like releases 1.2 and 1.3 it is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed, the same five survivors), whose pending reason starts with `tool:`; every other check passes, and the release bars (`signoff run --release`) give SIGNOFF FAIL on that item alone with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. Release 1.4 mends `STATUS` after an abandoned estimate, makes the collection alone choose the lane of each estimate, so that a lane DSP that sends only the lane named keeps its windows whatever software writes to `LANE_ENABLE`, and times `scan_en` at speed on the final block in a sign-off mode of its own (`capture`). The RTL change adds registers, so the block is laid out again from synthesis in its frozen die, with release 1.1's pins. The figures below come from run flow-14-02, `make gds layout-picture views` from an empty build at commit `78a1572`, and run signoff-14-02, `make signoff` at commit `887a9ba` on that build, whose layout inputs are the same (runs/flow-14-02.rst; the earlier runs flow-14-01 and signoff-14-01 in runs/release-14.rst). The release notes are in `doc/release.rst`.
+**Release 1.4 is built by `make signoff` from commit `78a1572` on, and like releases 1.2 and 1.3 it is not signed off.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed, the same five survivors), whose pending reason starts with `tool:`; every other check passes, and the release bars (`signoff run --release`) give SIGNOFF FAIL on that item alone with 28 checks passing. All eleven of the project's own checks pass, each with its bad case refused. Release 1.4 mends `STATUS` after an abandoned estimate, makes the collection alone choose the lane of each estimate, so that a lane DSP that sends only the lane named keeps its windows whatever software writes to `LANE_ENABLE`, and times `scan_en` at speed on the final block in a sign-off mode of its own (`capture`). The RTL change adds registers, so the block is laid out again from synthesis in its frozen die, with release 1.1's pins. The figures below come from run flow-14-02, `make gds layout-picture views` from an empty build at commit `78a1572`, and run signoff-14-03, `make signoff` at commit `0dae46f` on that build, whose layout inputs are the same (runs/flow-14-02.rst; the earlier runs flow-14-01 and signoff-14-01 in runs/release-14.rst). The release notes are in `doc/release.rst`.
 
 **Release 1.3 fixes design review item V22 in the metal layers of release 1.2's base, and like release 1.2 it is not signed off; `make signoff` at commit `8a7f64d` builds it.** Sign-off gives SIGNOFF OPEN with one open item, `mutants` (25 of 30 caught, 26 needed), whose pending reason starts with `tool:`; every other check passes, and all twelve of the project's own checks pass, each with its bad case refused. Once `CONTROL.ENABLE` is 0 no handoff starts and no report is held, and five bench cases that fail on release 1.2's RTL pass on release 1.3's. `make signoff` rebuilds release 1.2's final block from commit `06149a3` (run base-12-02, checked against `flow/base_hashes.txt`), patches it from 18 spare cells, a spare flop that clones the enable beside the handoff controller among them, with no cell added, removed, resized or moved, and signs the changed block off. The figures below come from runs metal-13-05, metal-13-06 (the same stage again, byte-equal) and signoff-13-03 at commit `5feded5` (runs/metal-13.rst); the release notes are in `doc/release.rst`.
 
@@ -23,12 +23,12 @@ Release 1.2 has the RTL, pins and frozen die of release 1.1 and no change of fun
 
 Timing is sign-off's, on its own extraction, in its three modes (`func`, `shift` and `capture`) at SS (0.63 V, 100 C), TT and FF. Paths through the SRAM macros rest on their typical-only views with a 10% derate, so they are estimates, and so are the macro power, the macro leakage and the IR drop.
 
-| target | limit | measured in signoff-14-02 (release 1.4) |
+| target | limit | measured in signoff-14-03 (release 1.4) |
 |---|---|---|
 | core clock, setup | no negative slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | +15.9 ps in `func` and `capture` (release 1.3: +9.4), +151.8 ps in `shift` (TT +188.4, FF +247.5 in `func`) |
 | hold | no negative slack at any corner | +10.0 ps at FF in every mode (SS +17.6, TT +12.6) |
 | port budgets | snapshot 400 ps, tap 450 ps, ring 2.0 ns | met in the slack check; port register skew 34.7 ps at SS (at most 50) |
-| at-speed `scan_en` | 200 ps after a `core_clk` edge (integration guide, Scan) | met in the `capture` mode: +61.4 ps into the `core_clk` flip-flops and +56.1 ps into the `ring_clk` flip-flops at SS |
+| at-speed `scan_en` | 200 ps after a `core_clk` edge (integration guide, Scan) | met in the `capture` mode: +131.4 ps at SS at the worst flip-flop (`u_ring.request_data[25]`), +233.8 ps at the worst `core_clk` flip-flop |
 | clock pin slew at TT | at most 60 ps | 52.6 ps |
 | macro clock ahead of P and R at FF (R12) | at least 45 ps | 50.7 ps at the closest bank after the tree (flow report of flow-14-02) |
 | bank read latency | five cycles from A to O, equal for every work bank, positive slack | 5 at every work and twiddle bank; worst bank path +197.2 ps at SS and +10.5 ps of hold at FF, macro input hold +24.4 ps at FF (`make bank-paths`) |
@@ -50,7 +50,7 @@ Release 1.1's figures and the changes between the releases are in the release no
 
 ## What is closed and what is open
 
-Release 1.4 (runs capture-12, flow-14-01, signoff-14-01, survivors-04, flow-14-02 and signoff-14-02, runs/release-14.rst and runs/flow-14-02.rst; figures from commits `78a1572` and `887a9ba`):
+Release 1.4 (runs capture-12, flow-14-01, signoff-14-01, survivors-04, flow-14-02, signoff-14-02 and signoff-14-03, runs/release-14.rst and runs/flow-14-02.rst; figures from commits `78a1572` and `0dae46f`):
 
 * Closed: `STATUS` shows an abandoned lane as running until the next first window, for every kind of abandonment; the collection alone chooses lanes; the rules in the interface guide and the specification, reviewed again against the requirements (L1 to L12, settled in the documents); the reference model (89 tests); seven new bench cases, six of them failing on release 1.3's RTL (16 of 16 bench items pass); `scan_en` timed at speed in the `capture` mode in sign-off, bounded from its port without a clock so that its flip-flops are no port registers, with the swap keeping the scan enable tree; the ECO's port clock delay buffers drive at most eight registers; the layout from an empty build, whose LEF abstract has release 1.1's hash `657b677b10c6`; the unit proof of the capture gate survivor, decided again (run survivors-04); sign-off (SIGNOFF OPEN with the `mutants` row alone) and all eleven project checks.
 * Open: `mutants` with its `tool:` row, as in releases 1.2 and 1.3. Design review L12: the `STATUS` count rises 6 to 56 core cycles before the `PEAK` registers change, so with `GUARD` at 6 or 7 a read of `PEAK_INFO` sent as soon as a `STATUS` read returns can give the previous report; the interface guide states it with a 20 ns wait, the RTL is not changed, and no stale read was seen in a run. No bench case covers review items L2, L3, L6, L7, L11 and L12. The capture mode has no hold check on `scan_en` (+80.3 ps as a clocked input on flow-14-01's block), and the hand-off views carry no `capture` constraints.
